@@ -1,0 +1,25 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 36000
+
+[timing]
+max_delay_ns = 8.333
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 8.333
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[limits]
+ir_drop_pct = 1.5
