@@ -235,7 +235,7 @@ PATTERNS: 32-bit count of pattern starts, cleared by a core reset.
 CFG window: address bits [9:8] select the group, bits [7:2] give
 ``cfg_addr``. A group's configuration words are its maps: word
 ``16m + w`` holds the lane indices of channels ``4w`` to ``4w+3`` of map
-``m``, channel ``4w+i`` in bits [8i+5:8i]. Other bits read as zero. Words of
+``m``, channel ``4w+i`` in bits [8i+5:8i]. Other bits read as zero, and a core reset clears every map to zero. Words of
 maps ``m >= NUM_MAPS`` and addresses above them read as zero and ignore
 writes (OKAY).
 
@@ -359,8 +359,13 @@ Engine credits
 ~~~~~~~~~~~~~~
 
 An engine buffers 256 link words in its 512x64 SRAM. It returns exactly one
-credit for each link word that it receives: once both SRAM words of the slot
-have been read, or at the switch from the pattern if it was never read.
+credit for each link word that it receives. A slot of the running pattern
+is credited once both of its SRAM words have been read into the prefetch,
+or at the switch away from the pattern if it was never read. The slot held
+in the head buffer (the next pattern's first link word) is credited at the
+start that loads it into the window, because the router writes slots in
+address order and an earlier credit would let it overwrite an unread slot
+of the running pattern.
 Credits queued in one cycle leave one a cycle on ``cr_return[k]``. A link
 word that arrives while the engine's staging is full is dropped and raises
 ``st_error`` (an overrun); it cannot happen while the router keeps the

@@ -1,0 +1,25 @@
+include = "signoff/sde_group.limits.toml"
+design = "designs/sde_group.json"
+patience = 4
+
+[files]
+synth = "build/flow/group/results/ihp-sg13g2/sde_group/base/1_2_yosys.v"
+odb = "build/flow/group/results/ihp-sg13g2/sde_group/base/6_final.odb"
+gds = "build/flow/group/results/ihp-sg13g2/sde_group/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sde_group.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sde_group.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"

@@ -1,0 +1,42 @@
+include = "signoff/sde_top.limits.toml"
+design = "designs/sde_top.json"
+patience = 6
+related_clocks = [["clk", "clk_axi"]]
+
+[files]
+synth = "build/flowtop/results/ihp-sg13g2/sde_top/base/1_2_yosys.v"
+odb = "build/flowtop/results/ihp-sg13g2/sde_top/base/6_final.odb"
+gds = "build/flowtop/results/ihp-sg13g2/sde_top/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "sde_group"
+lef = "build/flow/group/abstract/sde_group.lef"
+gds = "build/flow/group/results/ihp-sg13g2/sde_group/base/6_final.gds"
+lib = { slow = "build/flow/group/abstract/sde_group_slow.lib", typical = "build/flow/group/abstract/sde_group_typ.lib", fast = "build/flow/group/abstract/sde_group_fast.lib" }
+report = "build/signoff/sde_group/report.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sde_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sde_top.shift.sdc"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous pins, each taken through its own two-stage synchronizer on assertion and release"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
