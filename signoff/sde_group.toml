@@ -10,6 +10,10 @@ gds = "build/flow/group/results/ihp-sg13g2/sde_group/base/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The bench runs the whole top, so the header SRAM's model is needed here too.
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sde_group.func.sdc"]
