@@ -27,3 +27,30 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
+
+# PORT BUDGETS
+# The partition's own share of each hub-registered path; the derivation is in
+# doc/constraints.rst. Channel outputs get the block's 3.3 ns plus 0.4 ns of
+# the top's wiring to the die edge.
+[[timing.port]]
+name = ["ch_*"]
+modes = ["func"]
+output_ns = [0.0, 3.7]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 10.0

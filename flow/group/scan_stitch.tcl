@@ -1,0 +1,103 @@
+set block [ord::get_db_block]
+
+# Net that a port reaches through the buffers that buffer_ports put in.
+proc port_net {block name} {
+  set net [[$block findBTerm $name] getNet]
+  while {[llength [$net getITerms]] == 1} {
+    set load [lindex [$net getITerms] 0]
+    set inst [$load getInst]
+    if {![string match *buf* [[$inst getMaster] getName]] || ![$load isInputSignal]} {
+      break
+    }
+    set net [[$inst findITerm X] getNet]
+  }
+  return $net
+}
+
+# Net on a flop's Q, made when the output was left open.
+proc output_net {block flop} {
+  set q [$flop findITerm Q]
+  set net [$q getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$flop getName]_scan_q"]
+    $q connect $net
+  }
+  return $net
+}
+
+# SCAN FLOPS BY LOCATION
+# A serpentine over rows of 37.8 um from the bottom, east-bound on even
+# rows, orders every scan flop. The order is cut into four chains of equal
+# length, so each chain covers one stretch of the L.
+set stripe [ord::microns_to_dbu 37.8]
+set flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master findMTerm SCD] eq "NULL" || [$master findMTerm SCE] eq "NULL"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set row [expr {$y / $stripe}]
+  set along [expr {$row % 2 ? -$x : $x}]
+  lappend flops [list $row $along $inst]
+}
+set flops [lsort -integer -index 1 $flops]
+set flops [lsort -integer -index 0 $flops]
+set count [llength $flops]
+if {$count < 4} {
+  error "scan_stitch: only $count scan flops"
+}
+
+# SCAN ENABLE
+set scan_enable [port_net $block scan_en]
+foreach entry $flops {
+  set sce [[lindex $entry 2] findITerm SCE]
+  $sce disconnect
+  $sce connect $scan_enable
+}
+
+# CHAINS
+for {set chain 0} {$chain < 4} {incr chain} {
+  set first [expr {$chain * $count / 4}]
+  set last [expr {($chain + 1) * $count / 4 - 1}]
+  set previous [port_net $block "scan_in\[$chain\]"]
+  foreach entry [lrange $flops $first $last] {
+    set flop [lindex $entry 2]
+    set scd [$flop findITerm SCD]
+    $scd disconnect
+    $scd connect $previous
+    set previous [output_net $block $flop]
+  }
+
+  # The scan output is tied low in the RTL. Its driver, the port buffer or
+  # the tie cell, is moved onto the chain's last flop.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$port getNet]
+  set driver ""
+  foreach iterm [$tied getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver ne "" && [string match *buf* [[[$driver getInst] getMaster] getName]]} {
+    set input [[$driver getInst] findITerm A]
+    set tie_net [$input getNet]
+    $input disconnect
+    $input connect $previous
+  } else {
+    set tie_net $tied
+    $port disconnect
+    $port connect $previous
+  }
+
+  # Tie cells left without a load go.
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] <= 1 && ![llength [$tie_net getBTerms]]} {
+    foreach iterm [$tie_net getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $tie_net
+  }
+  puts "scan_stitch: chain $chain from scan_in\[$chain\] to scan_out\[$chain\], [expr {$last - $first + 1}] flops"
+}
