@@ -261,7 +261,10 @@ class NaiveRuleTests(unittest.TestCase):
 def case_files(directory):
     if not os.path.isdir(directory):
         raise AssertionError("no case folder %s" % directory)
-    return sorted(os.listdir(directory))
+    # Only folders with a size file are model cases; the flow keeps its own
+    # bad inputs beside them.
+    return sorted(name for name in os.listdir(directory)
+                  if os.path.isfile(os.path.join(directory, name, "size.hex")))
 
 
 class WorkloadTests(unittest.TestCase):
@@ -297,7 +300,7 @@ class CaseTests(unittest.TestCase):
         for name in gen_cases.BUILDERS:
             folder = os.path.join(CASES, name)
             texts = built(name).texts()
-            self.assertEqual(case_files(folder), sorted(texts))
+            self.assertEqual(sorted(os.listdir(folder)), sorted(texts))
             for file_name, text in texts.items():
                 with open(os.path.join(folder, file_name)) as handle:
                     self.assertTrue(handle.read() == text, "%s/%s differs" % (name, file_name))

@@ -1,6 +1,6 @@
 // Scan channel group with four decode engines and the lane crossbar.
 module sde_group #(
-  parameter NUM_MAPS = 2
+  parameter NUM_MAPS = 3
 ) (
   input  wire         clk,
   input  wire         rst_n,

@@ -1,6 +1,6 @@
 // Lane crossbar with register-held channel maps and the channel output register.
 module sde_xbar #(
-  parameter NUM_MAPS = 2
+  parameter NUM_MAPS = 3
 ) (
   input  wire        clk,
   input  wire        rst_n,

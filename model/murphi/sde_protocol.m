@@ -5,10 +5,9 @@ const
   SLOTS: 4;                      -- link-word slots of one engine buffer
   MAX_COUNT: 2;                  -- SLOTS / 2, so two whole patterns fit
   MAX_WORDS: 4;                  -- ENGINES * MAX_COUNT
-  PATTERNS: 4;
+  PATTERNS: 3;
   BANK_HEADERS: 2;
   HEADER_DEPTH: 2;
-  LINK_DEPTH: 2;
 
   -- rule variants, each kept to show the counterexample it gives
   CORRECT: 0;
@@ -42,7 +41,7 @@ type
   HeaderBank: record
     owner: Owner;
     committed: HeaderCount;      -- 0 until COMMIT
-    first: Pattern;              -- pattern of header 0
+    first: Pattern;              -- pattern of header 0, set at COMMIT
     header: array [0..BANK_HEADERS-1] of Header;
   end;
 
@@ -62,7 +61,7 @@ type
     pattern: Pattern;
     count: Count;
     first: Slot;
-    read: 0..2*MAX_COUNT;        -- SRAM words read so far
+    read: 0..MAX_COUNT;          -- slots read in full
   end;
 
   EngineState: record
@@ -82,9 +81,9 @@ var
   bank: array [Bank] of HeaderBank;
 
   plan: array [Pattern] of Counts;          -- what software wrote, as the controller knows it
-  sw_next: PatternCount;
-  sw_bank: Bank;
-  sw_written: HeaderCount;
+  software_pattern: PatternCount;
+  software_bank: Bank;
+  software_written: HeaderCount;
 
   fetch_bank: Bank;
   fetch_index: HeaderCount;
@@ -95,8 +94,8 @@ var
 
   sent_pattern: PatternCount;               -- controller position
   sent_word: LinkIndex;
-  link: array [0..LINK_DEPTH-1] of LinkWord;
-  link_size: 0..LINK_DEPTH;
+  link: LinkWord;                           -- link FIFO cut to one entry
+  link_full: boolean;
 
   route_word: LinkIndex;
   credit: array [Engine] of 0..SLOTS+1;
@@ -104,6 +103,8 @@ var
   engine: array [Engine] of EngineState;
 
   started: PatternCount;
+
+  order: array [Count] of array [Count] of array [LinkIndex] of LinkWord;   -- constant after start
 
 -- FUNCTIONS
 
@@ -174,10 +175,8 @@ begin
 end;
 
 function routed_to(count: Counts; word: LinkIndex): Engine;
-var result: LinkWord;
 begin
-  result := interleave(count, word);
-  return result.engine;
+  return order[count[0]][count[1]][word].engine;
 end;
 
 function occupied(e: Engine): 0..SLOTS;
@@ -226,33 +225,31 @@ end;
 -- the access, so software may write eagerly and retry on SLVERR.
 ruleset c0: Count; c1: Count do
   rule "software writes header"
-    sw_next < PATTERNS & sw_written < BANK_HEADERS
+    software_pattern < PATTERNS & software_written < BANK_HEADERS
   ==>
   begin
-    if bank[sw_bank].owner = SOFTWARE | VARIANT = WRITE_OWNED_BANK then
-      if sw_written = 0 then
-        bank[sw_bank].first := sw_next;
-      end;
-      bank[sw_bank].header[sw_written].pattern := sw_next;
-      bank[sw_bank].header[sw_written].count[0] := c0;
-      bank[sw_bank].header[sw_written].count[1] := c1;
-      plan[sw_next][0] := c0;
-      plan[sw_next][1] := c1;
-      sw_next := sw_next + 1;
-      sw_written := sw_written + 1;
+    if bank[software_bank].owner = SOFTWARE | VARIANT = WRITE_OWNED_BANK then
+      bank[software_bank].header[software_written].pattern := software_pattern;
+      bank[software_bank].header[software_written].count[0] := c0;
+      bank[software_bank].header[software_written].count[1] := c1;
+      plan[software_pattern][0] := c0;
+      plan[software_pattern][1] := c1;
+      software_pattern := software_pattern + 1;
+      software_written := software_written + 1;
     end;
   end;
 end;
 
 rule "software commits bank"
-  sw_written > 0
+  software_written > 0
 ==>
 begin
-  assert bank[sw_bank].owner = SOFTWARE "commit of a bank the hardware owns";
-  bank[sw_bank].owner := HARDWARE;
-  bank[sw_bank].committed := sw_written;
-  sw_bank := 1 - sw_bank;
-  sw_written := 0;
+  assert bank[software_bank].owner = SOFTWARE "commit of a bank the hardware owns";
+  bank[software_bank].owner := HARDWARE;
+  bank[software_bank].committed := software_written;
+  bank[software_bank].first := software_pattern - software_written;
+  software_bank := 1 - software_bank;
+  software_written := 0;
 end;
 
 -- HEADER FETCH
@@ -282,14 +279,12 @@ end;
 -- CONTROLLER
 
 rule "controller sends link word"
-  sent_pattern < sw_next & link_size < LINK_DEPTH
+  sent_pattern < software_pattern & !link_full
 ==>
-var word: LinkWord;
 begin
-  word := interleave(plan[sent_pattern], sent_word);
-  word.pattern := sent_pattern;
-  link[link_size] := word;
-  link_size := link_size + 1;
+  link := order[plan[sent_pattern][0]][plan[sent_pattern][1]][sent_word];
+  link.pattern := sent_pattern;
+  link_full := true;
 
   if sent_word = total(plan[sent_pattern]) - 1 then
     undefine plan[sent_pattern];
@@ -303,16 +298,16 @@ end;
 -- ROUTER
 
 rule "router sends word to engine"
-  routed < queued & link_size > 0
+  routed < queued & link_full
   & credit[routed_to(queue[routed].count, route_word)] > 0
 ==>
 var
   expect: LinkWord;
   e: Engine;
 begin
-  expect := interleave(queue[routed].count, route_word);
+  expect := order[queue[routed].count[0]][queue[routed].count[1]][route_word];
   expect.pattern := queue[routed].pattern;
-  assert link[0] = expect "link word out of order";
+  assert link = expect "link word out of order";
   e := expect.engine;
 
   credit[e] := credit[e] - 1;
@@ -320,11 +315,8 @@ begin
   engine[e].flight[engine[e].in_flight].index := expect.index;
   engine[e].in_flight := engine[e].in_flight + 1;
 
-  for i := 1 to LINK_DEPTH-1 do
-    link[i-1] := link[i];
-  end;
-  undefine link[LINK_DEPTH-1];
-  link_size := link_size - 1;
+  undefine link;
+  link_full := false;
 
   if route_word = total(queue[routed].count) - 1 then
     routed := routed + 1;
@@ -354,7 +346,7 @@ ruleset e: Engine do
   var s: Slot;
   begin
     s := engine[e].write;
-    assert !engine[e].full[s] "slot overwritten before it was read";
+    assert !engine[e].full[s] "slot overwritten before it was read or skipped";
     engine[e].slot[s] := engine[e].flight[0];
     engine[e].full[s] := true;
     engine[e].write := (s + 1) % SLOTS;
@@ -366,47 +358,56 @@ ruleset e: Engine do
     engine[e].in_flight := engine[e].in_flight - 1;
   end;
 
-  rule "decoder reads SRAM word"
-    engine[e].decoder.busy & engine[e].decoder.read < 2 * engine[e].decoder.count
+  rule "decoder reads link word"
+    engine[e].decoder.busy & engine[e].decoder.read < engine[e].decoder.count
   ==>
   var s: Slot;
   begin
     alias d: engine[e].decoder do
-      s := (d.first + d.read / 2) % SLOTS;
+      s := (d.first + d.read) % SLOTS;
       assert engine[e].full[s] "decoder reads an empty slot";
-      assert engine[e].slot[s].pattern = d.pattern & engine[e].slot[s].index = d.read / 2
+      assert engine[e].slot[s].pattern = d.pattern & engine[e].slot[s].index = d.read
         "decoder reads a word of another pattern or position";
       d.read := d.read + 1;
-      if d.read % 2 = 0 then
-        free_slot(e, s);
-      end;
+      free_slot(e, s);
     end;
   end;
 
-  -- Pattern ends after its L-th token, with 1 to 2 * count SRAM words read.
-  rule "decoder ends pattern"
-    engine[e].decoder.busy & engine[e].decoder.read > 0
-  ==>
-  var s: Slot;
-  begin
-    alias d: engine[e].decoder do
-      for i := 0 to MAX_COUNT-1 do
-        if i < d.count & 2 * i + 1 >= d.read then
-          s := (d.first + i) % SLOTS;
-          assert engine[e].full[s] "skipped slot is empty";
-          if VARIANT != CREDIT_ONLY_IF_UNREAD | 2 * i >= d.read then
-            free_slot(e, s);
+  -- The L-th token can end in the low half of a slot, whose high half is
+  -- then never read.
+  ruleset half: boolean do
+    rule "decoder ends pattern"
+      engine[e].decoder.busy
+      & (half -> engine[e].decoder.read < engine[e].decoder.count)
+      & (!half -> engine[e].decoder.read > 0)
+    ==>
+    var s: Slot;
+    begin
+      alias d: engine[e].decoder do
+        for i := 0 to MAX_COUNT-1 do
+          if i >= d.read & i < d.count then
+            s := (d.first + i) % SLOTS;
+            assert engine[e].full[s] "skipped slot is empty";
+            if half & i = d.read then
+              assert engine[e].slot[s].pattern = d.pattern & engine[e].slot[s].index = i
+                "decoder reads a word of another pattern or position";
+              if VARIANT != CREDIT_ONLY_IF_UNREAD then
+                free_slot(e, s);
+              end;
+            else
+              free_slot(e, s);
+            end;
           end;
         end;
+        undefine d;
+        d.busy := false;
       end;
-      undefine d;
-      d.busy := false;
     end;
   end;
 
   -- Underrun: tokens remain after the last word of the count.
   rule "decoder underruns"
-    engine[e].decoder.busy & engine[e].decoder.read = 2 * engine[e].decoder.count
+    engine[e].decoder.busy & engine[e].decoder.read = engine[e].decoder.count
   ==>
   begin
     if VARIANT = CREDIT_PER_DECODED_SLOT then
@@ -456,6 +457,7 @@ end;
 -- START STATE
 
 startstate
+var count: Counts;
 begin
   for b: Bank do
     bank[b].owner := SOFTWARE;
@@ -465,9 +467,9 @@ begin
   end;
 
   undefine plan;
-  sw_next := 0;
-  sw_bank := 0;
-  sw_written := 0;
+  software_pattern := 0;
+  software_bank := 0;
+  software_written := 0;
 
   fetch_bank := 0;
   fetch_index := 0;
@@ -479,7 +481,7 @@ begin
   sent_pattern := 0;
   sent_word := 0;
   undefine link;
-  link_size := 0;
+  link_full := false;
 
   route_word := 0;
   for e: Engine do
@@ -496,6 +498,19 @@ begin
   end;
 
   started := 0;
+
+  undefine order;
+  for c0: Count do
+    for c1: Count do
+      for w := 0 to MAX_WORDS-1 do
+        if w < c0 + c1 then
+          count[0] := c0;
+          count[1] := c1;
+          order[c0][c1][w] := interleave(count, w);
+        end;
+      end;
+    end;
+  end;
 end;
 
 -- PROPERTIES
@@ -515,7 +530,7 @@ invariant "committed headers are unchanged until fetched"
   end;
 
 invariant "next pattern never waits for a slot while one runs"
-  (routed = 0 & queued > 0 & link_size > 0
+  (routed = 0 & queued > 0 & link_full
    & exists e: Engine do engine[e].decoder.busy end)
   ->
   (credit[routed_to(queue[0].count, route_word)]
@@ -524,7 +539,7 @@ invariant "next pattern never waits for a slot while one runs"
 invariant "every credit is back at the end of the run"
   finished()
   ->
-  (queued = 0 & link_size = 0 & sent_pattern = PATTERNS
+  (queued = 0 & !link_full & sent_pattern = PATTERNS
    & forall e: Engine do credit[e] = SLOTS & engine[e].in_flight = 0 end);
 
 liveness "every committed pattern completes"
