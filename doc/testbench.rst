@@ -1,0 +1,216 @@
+Top-level testbench
+===================
+
+The bench ``sde_tb`` (``tb/sde_tb.sv``) drives one ``sde_top`` as instance
+``dut`` through its ports only. It was written from the Sandflat-SDE
+interface specification and does not look inside the design. Every run
+checks every output it can in every cycle and ends with ``BENCH PASS`` or
+``BENCH FAIL``. We build it with Verilator (``--binary --timing``) and run
+it with ``make bench``, which writes one log a run into ``build/bench/``.
+
+How the bench drives the design
+-------------------------------
+
+The clock period comes from ``+period_ns`` (8.333 ns by default). All
+inputs change a fixed fraction of a period after the rising edge of
+``clk``, and all outputs are sampled at the falling edge, so a transfer at
+an edge is decided by the values sampled in the cycle before it. Each bench
+process has its own offset after the edge, which fixes their order within a
+cycle.
+
+``clk_axi`` is internal, so the AXI4-Lite master follows ``axi_phase``. It
+changes its signals, and takes the slave's outputs, only at ``clk`` edges
+that end a cycle in which ``axi_phase`` was high. ``s_axi_bready`` and
+``s_axi_rready`` are held high. Write address and write data can be offered
+with a lag of their own, and a write and a read can be offered at the same
+edge.
+
+The link driver offers the words of the program in order and holds
+``link_valid`` and the data until the word is taken. Random gaps, when a
+run asks for them, go only before a word.
+
+Programs
+--------
+
+A program is a list of headers in commit sets, the CFG writes for the maps,
+the link words in link order, and the expected ``ch_out`` and ``ch_first``
+of every shift cycle. It comes either from a case in ``tests/cases`` (read
+with ``$readmemh``) or from the bench's own generator.
+
+The generator draws random tokens for every engine (repeat, fill and
+literal), random padding after the last token, random extra words within
+the count limit, and random bits in every header bit that is not a field.
+It orders the link words by the deficit rule of the specification
+(section *Word order on the link*), so the design's router is checked
+against an order that was computed apart from it. Maps are random lane
+selects with random bits in the unused bits of each CFG word.
+
+NUM_MAPS is a parameter that the bench cannot read. It is taken from
+``tests/cases/maps/size.hex``, and every case must agree with it.
+
+Software writes a set into bank ``s mod 2`` through HBANK and the HEADER
+window (words 0 to 2 of each header, word 3 is unused), commits it with
+CTRL.COMMIT, and refills each bank once STATUS shows that the hardware has
+returned it.
+
+Checks in every cycle
+---------------------
+
+====================  ==========================================================
+item                  rule
+====================  ==========================================================
+channels              ``ch_shift`` equal on all four groups. In a shift cycle,
+                      every ``ch_out`` bit and ``ch_first`` of each group equal
+                      the next expected shift. In other cycles ``ch_out`` and
+                      ``ch_first`` are zero. A shift beyond the program fails.
+core reset            From the second edge after ``rst_n`` falls to the second
+                      edge after it rises, ``link_ready`` and every channel
+                      output are low. ``s_axi_awready``, ``s_axi_wready`` and
+                      ``s_axi_arready`` are low at every clk_axi sample from the
+                      third cycle of that span on.
+AXI reset             Over the same span of ``axi_rst_n``, every AXI ready and
+                      valid output is low at the clk_axi samples from its third
+                      cycle on.
+responses             ``s_axi_bvalid`` or ``s_axi_rvalid`` with no access open
+                      fails, so a transfer dropped by an AXI reset must never be
+                      answered.
+axi_phase             High in exactly every second cycle, with the phase kept
+                      through a reset of one domain.
+====================  ==========================================================
+
+Every AXI response and every read value is compared exactly, under a mask
+only where the specification leaves bits open (STATUS bits [7:4] and
+[31:16], ERROR bits [15:1]). At the end of a program the bench reads STATUS
+(RUN and IDLE set, both banks with software, no pattern waiting), PATTERNS
+(the number of patterns) and ERROR (the engine bits of the expected
+underruns, HDR clear), and checks that every link word was taken.
+
+Runs
+----
+
+Each run is selected with ``+test=NAME``. ``+seed=N`` changes the
+generator's content and the link gaps (default 1).
+
+===========  =================  =================================================
+run          program            what it checks besides the channels
+===========  =================  =================================================
+workload     case workload      three sets with bank swaps inside the run,
+                                set refill by polling STATUS, the two
+                                throughput figures
+latency      generated, 3       start latency on every channel, STOP after the
+             patterns           running pattern, a second START
+tokens       case tokens        every token at every pointer offset
+maps         case maps          map writes with the byte strobes off, read-back
+                                of every map word, words at and above NUM_MAPS
+                                read zero and ignore writes
+short        case short         back-to-back L = 16 patterns, counts that exceed
+                                the tokens
+late128      case late128       counts of 128, 30% random gaps on ``link_valid``
+underrun     case underrun      ERROR engine bits as the case gives them, later
+                                patterns exact
+axi          generated, 12      values after reset, HBANK, header window with
+             patterns           strobes, address and data apart, unmapped
+                                addresses, commit errors (COUNT 0 and 65, owned
+                                bank) with START acting, SLVERR and no change on
+                                an owned bank, write and read together, ERROR
+                                write 1 to clear, START and STOP together
+reset_core   generated, 9       ``rst_n`` low for 4 cycles while a map write is
+             patterns           accepted, SLVERR for it, a STATUS read and a link
+                                word offered in the first cycle after the reset,
+                                both banks with software, PATTERNS cleared, a
+                                fresh program exact with bank 1 committed
+                                before bank 0
+reset_axi    generated, 12      ``axi_rst_n`` low for 8 cycles during an open
+             patterns           header write, the core keeps shifting exactly,
+                                HBANK read in the first cycle after (zero), the
+                                set written again
+reset_both   generated, 4 x 4   both resets low for 8 cycles in mid-traffic, at
+             patterns           offsets 0 to 3 from the edge that accepts a map
+                                write, the first clk_axi edge after the release,
+                                then a fresh program exact
+malformed    generated, 4 x 4   L = 15, a count of 0, a count of 129, a map
+             patterns           select of NUM_MAPS: earlier patterns exact,
+                                ERROR.HDR set and not cleared by a write, the
+                                bank kept by the hardware, ``link_ready`` low
+                                for 100 cycles, a core reset clears it all
+===========  =================  =================================================
+
+Every run also starts from both resets held for 10 cycles. A watchdog ends
+a run that has not finished within its budget of cycles, and an AXI access
+with no response after 400 clk_axi cycles ends the run too.
+
+Figures
+-------
+
+* ``shift_pct`` is the number of shift cycles of the workload over the
+  cycles from its first pattern's first shift to its last pattern's last
+  shift, in percent.
+* ``compression_ratio`` is 256 channel bits a shift cycle over 128 link bits
+  an accepted link word, over the whole workload run.
+* ``start_latency_max_cycles`` and ``start_latency_min_cycles`` are taken
+  from the edge that accepts the write of CTRL.START to the cycle in which
+  the pattern's first bit is on a channel, over all 256 channels. Both
+  patterns start with a fill of ones on every engine, so each channel is
+  timed by its own first 1 after zero filler. We time two starts, the first
+  of the run and one after a STOP. The run fails unless all channels agree
+  and the value lies in 8 to 12, and ``ch_shift`` must rise with the first
+  bit.
+
+Results
+-------
+
+``make bench`` on the RTL as it stands (all runs together take about 10 s):
+
+===========  ======  ================================================
+run          result  figures or first mismatch
+===========  ======  ================================================
+workload     pass    shift_pct 99.54, compression_ratio 1.996
+latency      pass    start latency 8 cycles on every channel
+tokens       pass
+maps         pass
+short        pass
+late128      pass
+underrun     pass
+axi          pass
+reset_core   pass
+reset_axi    pass
+reset_both   pass
+malformed    fail    AXI readys high in the third cycle of a core reset
+===========  ======  ================================================
+
+The malformed run applies ``rst_n`` at a quiet time between its variants,
+with the fall one ``clk`` cycle later against clk_axi than in reset_core.
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are then still high
+in the cycle before the clk_axi edge that follows the core's entry into
+reset, so a transfer could be taken while the core is in reset. The row
+stands in ``tb/pending`` until the design lowers the readys from the first
+cycle of the reset.
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves a choice, the bench takes these readings:
+
+* Both resets together restart the divider through the synchronizers. The
+  divider leaves reset two edges after the release of the inputs, and
+  clk_axi first rises two edges later, so ``axi_phase`` is first high in the
+  third cycle after the release.
+* The AXI readys are judged from the third cycle of a core reset, since a
+  clk_axi register can only follow at the next clk_axi edge.
+* The reset value of the maps is not given, so the bench writes the maps
+  again after every core reset.
+* A write accepted at the clk_axi edge after ``rst_n`` falls must be
+  answered SLVERR. A write whose reset comes later, or that is cut by an
+  AXI reset, may be answered or dropped, and only the protocol is checked.
+
+Not covered
+-----------
+
+* The timing of a map write within a running pattern (3 cycles after
+  ``cfg_valid``), which the ports do not show.
+* Credits, staging overruns and the four-cycle spacing are seen only
+  through the channel bits and the ERROR engine bits.
+* Mode ``shift``, the scan chains and ``test_mode`` are held low here and
+  are covered by the scan shift simulation.
+* A link word accepted in the same cycle as a malformed header is found is
+  not aimed at a particular cycle.

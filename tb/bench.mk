@@ -1,0 +1,54 @@
+# TESTBENCH
+# Builds the top-level bench with Verilator, as the sign-off tool does, and
+# runs every run from the project root into build/bench/.
+BENCH_DIR ?= build/bench
+BENCH_JOBS ?= 4
+BENCH_PERIOD_NS ?= 8.333
+BENCH_RUNS ?= workload latency tokens maps short late128 underrun axi reset_core reset_axi reset_both malformed
+BENCH_RTL ?= $(sort $(wildcard rtl/*.v))
+BENCH_SOURCES := tb/sde_tb.sv
+
+# Kit models from the PDK, never copied into the project. The functional
+# SRAM view is selected, and the cell view is read as a library so that
+# only the clock gate cell is taken from it.
+BENCH_SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+BENCH_CELL_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+BENCH_KIT := $(BENCH_SRAM_VIEWS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+             $(BENCH_SRAM_VIEWS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+             $(BENCH_SRAM_VIEWS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+             $(BENCH_CELL_VIEWS)/sg13g2_udp.v
+BENCH_BINARY := $(BENCH_DIR)/obj/Vsde_tb
+
+.PHONY: bench bench-build
+bench-build: $(BENCH_BINARY)
+
+$(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_RTL)
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module sde_tb \
+	  +define+FUNCTIONAL --build-jobs $(BENCH_JOBS) -Mdir $(BENCH_DIR)/obj -o Vsde_tb \
+	  $(BENCH_SOURCES) $(BENCH_RTL) $(BENCH_KIT) -v $(BENCH_CELL_VIEWS)/sg13g2_stdcell.v \
+	  > $(BENCH_DIR)/build.log 2>&1 || (tail -40 $(BENCH_DIR)/build.log; exit 1)
+
+# A run passes when its last line, leaving out Verilator's own closing
+# report (lines that begin with "- "), is BENCH PASS and it printed neither
+# BENCH FAIL nor an error.
+bench: $(BENCH_BINARY)
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/$$run.log; \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_BINARY) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(awk -v start=$$start -v stop=$$(date +%s.%N) 'BEGIN { print stop - start }'); \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] \
+	     && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log; then \
+	    printf '%-12s pass  %6.2f s\n' $$run $$seconds; \
+	  else \
+	    printf '%-12s FAIL  %6.2f s  %s\n' $$run $$seconds "$$last"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	  grep '^FIGURE' $$log || true; \
+	done; \
+	echo "bench: $$failed of $(words $(BENCH_RUNS)) runs failed"; \
+	test $$failed -eq 0
