@@ -312,8 +312,13 @@ An AXI reset alone leaves the core running. The open AXI transfer is
 dropped without a response. An access that had been passed to the core
 completes there, and its response is discarded.
 
-Both resets together also reset the clock divider, which restarts with
-``clk_axi`` rising at the second ``clk`` edge after both are released.
+Both resets together also reset the clock divider. It restarts once the
+synchronized resets are released, with ``clk_axi`` rising at the second
+``clk`` edge after that release, so ``axi_phase`` is first high in the third
+``clk`` cycle after the later reset input rises.
+
+While the core is in reset, ``ch_out``, ``ch_shift`` and ``ch_first`` are
+zero, as in filler cycles.
 
 The first cycle after a reset ends is an ordinary cycle: a port whose ready
 is high then takes a transfer.

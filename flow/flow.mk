@@ -33,6 +33,12 @@ GROUP_FLOORPLAN_INPUTS = $(GROUP_RESULTS)/1_2_yosys.v $(GROUP_RESULTS)/1_synth.s
     scan_replace.tcl macro_place.tcl tapcell.tcl pdn.tcl supply_pins.tcl)
 GROUP_PLACE_INPUTS = $(GROUP_STAMPS)/floorplan \
   $(addprefix $(SDE_FLOW_DIR)/group/,place.mk scan_stitch.tcl resize.tcl repair_place.tcl)
+GROUP_CTS_INPUTS = $(GROUP_STAMPS)/place \
+  $(addprefix $(SDE_FLOW_DIR)/group/,cts.mk cts_repair.tcl)
+GROUP_GRT_INPUTS = $(GROUP_STAMPS)/cts \
+  $(addprefix $(SDE_FLOW_DIR)/group/,route.mk global_route_post.tcl)
+GROUP_ROUTE_INPUTS = $(GROUP_STAMPS)/grt
+GROUP_FINAL_INPUTS = $(GROUP_STAMPS)/route
 
 # $(1) stage, $(2) files that key it, $(3) ORFS targets
 define group_stage
@@ -48,7 +54,7 @@ define group_stage
 	fi
 endef
 
-.PHONY: group-synth group-floorplan group-place
+.PHONY: group-synth group-floorplan group-place group-cts group-grt group-route group-final
 group-synth: $(GROUP_SRAM_VIEWS)
 	$(call group_stage,synth,$(GROUP_SYNTH_INPUTS),clean_synth synth)
 
@@ -57,6 +63,18 @@ group-floorplan: group-synth
 
 group-place: group-floorplan
 	$(call group_stage,place,$(GROUP_PLACE_INPUTS),do-place)
+
+group-cts: group-place
+	$(call group_stage,cts,$(GROUP_CTS_INPUTS),do-cts)
+
+group-grt: group-cts
+	$(call group_stage,grt,$(GROUP_GRT_INPUTS),do-5_1_grt)
+
+group-route: group-grt
+	$(call group_stage,route,$(GROUP_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+group-final: group-route
+	$(call group_stage,final,$(GROUP_FINAL_INPUTS),do-finish do-gds)
 
 # WORST PATHS
 # Slack summary at both corners and the worst setup endpoints at the slow
@@ -67,6 +85,14 @@ group-timing: group-place
 	  RUN_LOG_NAME_STEM=timing_place REPORT_ODB=$(GROUP_RESULTS)/3_place.odb REPORT_PATHS=40 \
 	  > /dev/null 2>&1 || { echo "group-timing: report failed, see $(GROUP_LOGS)/timing_place.log"; exit 1; }
 	@sed -n '/^worst slack/p;/^tns/p;/^slack_ns/,/^Startpoint/p' $(GROUP_LOGS)/timing_place.log | grep -v '^Startpoint'
+
+.PHONY: group-timing-cts
+group-timing-cts: group-cts
+	@$(GROUP_ORFS) -s run RUN_SCRIPT=$(SDE_FLOW_DIR)/group/report_timing.tcl \
+	  RUN_LOG_NAME_STEM=timing_cts REPORT_ODB=$(GROUP_RESULTS)/4_cts.odb \
+	  REPORT_SDC=$(GROUP_RESULTS)/4_cts.sdc REPORT_PATHS=40 \
+	  > /dev/null 2>&1 || { echo "group-timing-cts: report failed, see $(GROUP_LOGS)/timing_cts.log"; exit 1; }
+	@sed -n '/^worst slack/p;/^tns/p;/latency$$/p;/skew$$/p;/^slack_ns/,/^Startpoint/p' $(GROUP_LOGS)/timing_cts.log | grep -v '^Startpoint'
 
 # PICTURE
 # A small PNG of the placed group, drawn by KLayout from a DEF in build/.

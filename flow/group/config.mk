@@ -23,3 +23,5 @@ export ADDITIONAL_TYP_LIBS = $(SDE_VIEWS)/$(GROUP_SRAM)_typ_1p20V_25C.lib
 include $(SDE_FLOW)/group/synth.mk
 include $(SDE_FLOW)/group/floorplan.mk
 include $(SDE_FLOW)/group/place.mk
+include $(SDE_FLOW)/group/cts.mk
+include $(SDE_FLOW)/group/route.mk

@@ -3,12 +3,12 @@
 # the row grid (3.78). Rows keep one row height from the bottom and top
 # edges, and the notch's top edge lies 0.84 um below a row boundary, so that
 # no Metal1 rail reaches past the outline.
-export GROUP_WIDTH = 1717.44
-export GROUP_HEIGHT = 1617.84
-export NOTCH_WIDTH = 858.72
-export NOTCH_HEIGHT = 808.08
+export GROUP_WIDTH = 1742.40
+export GROUP_HEIGHT = 1640.52
+export NOTCH_WIDTH = 871.20
+export NOTCH_HEIGHT = 819.42
 export DIE_AREA = 0 0 $(GROUP_WIDTH) $(GROUP_HEIGHT)
-export CORE_AREA = 0 3.78 $(GROUP_WIDTH) 1614.06
+export CORE_AREA = 0 3.78 $(GROUP_WIDTH) 1636.74
 export POST_FLOORPLAN_TCL = $(SDE_FLOW)/group/floorplan.tcl
 
 # SYNTHESIS BUFFERS

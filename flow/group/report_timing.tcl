@@ -2,8 +2,15 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(REPORT_ODB)
-read_sdc $::env(GROUP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# After the tree the stage's own SDC holds the propagated clock and the
+# port delays against the mean arrival.
+if {[info exists ::env(REPORT_SDC)]} {
+  read_sdc $::env(REPORT_SDC)
+} else {
+  read_sdc $::env(GROUP_SDC)
+}
 estimate_parasitics -placement
 
 # SUMMARY
@@ -12,6 +19,13 @@ report_worst_slack -max -digits 3
 report_tns -max -digits 1
 report_worst_slack -min -digits 3
 report_tns -min -digits 1
+
+# CLOCK ARRIVALS
+if {[info exists ::env(REPORT_SDC)]} {
+  foreach corner {slow fast} {
+    report_clock_latency -scenes $corner -digits 3
+  }
+}
 
 # WORST ENDPOINTS
 # One line for each of the worst setup endpoints at the slow corner, with

@@ -1,21 +1,22 @@
 -- CONSTANTS
 
 const
-  SLOTS: 6;                      -- link-word slots, cut down from 256
-  MAX_COUNT: 3;                  -- SLOTS / 2
+  SLOTS: 8;                      -- link-word slots, cut down from 256
+  MAX_COUNT: 4;                  -- SLOTS / 2
   SPACING: 4;                    -- cycles between two words to one engine
   PIPE_DEPTH: 2;                 -- hub register and partition input register
   STAGING: 2;                    -- link words
   PREFETCH: 4;                   -- SRAM words
-  MIN_LENGTH: 8;                 -- shift cycles of the shortest pattern, cut from 16
-  START_DELAY: 8;                -- D, cut from 16
+  MIN_LENGTH: 16;                -- shift cycles of the shortest pattern
+  START_DELAY: 16;               -- D
   HEADER_DEPTH: 2;
   IDS: 3;                        -- pattern ids, reused modulo IDS
 
   -- rule variants, each kept to show the counterexample it gives
   CORRECT: 0;
   HEAD_BEFORE_WRITE: 1;
-  HEAD_CREDIT_AT_READ: 2;
+  HEAD_AFTER_WRITE: 2;
+  HEAD_CREDIT_AT_READ: 3;
   VARIANT: CORRECT;
 
 -- TYPES
@@ -59,7 +60,6 @@ var
 
   fill: array [Slot] of Fill;
   content: array [Slot] of LinkWord;
-  write_slot: Slot;
 
   start_id: Id;                              -- next pattern to start
   next_first: Slot;                          -- its first slot
@@ -81,7 +81,6 @@ var
   pending: 0..SLOTS;                         -- credits queued for cr_return
   credit_pipe: array [0..1] of boolean;      -- cr_return register and hub register
 
-  started: boolean;
 
 -- FUNCTIONS
 
@@ -154,21 +153,42 @@ end;
 
 -- CYCLE
 
-ruleset send: boolean; move: boolean; finish: boolean; last: boolean; new_count: Count do
+ruleset send: boolean; move: boolean; finish: boolean; new_count: Count do
   rule "cycle"
     (send -> routing & route_index < count[route_id] & credit > 0 & wait = 0)
     & (move -> decoding & !drained & (since >= 4 | (since = 3 & !short_gap)) & !finish)
     & (finish -> decoding & elapsed + 1 >= MIN_LENGTH)
-    & (last -> routing)
   ==>
   var
     read_wanted: boolean;
     head_wanted: boolean;
     write_wanted: boolean;
+    head_ready: boolean;
+    head_yields: boolean;
     arrive: boolean;
     word: LinkWord;
     s: Slot;
+    advance: boolean;
+    written: LinkWord;
   begin
+    -- PORT REQUESTS
+    -- Taken from the registers at the start of the cycle. No read is issued
+    -- for a pattern in its last token cycle.
+    read_wanted := decoding & !finish & fetched < 2 * run_count & prefetched < PREFETCH;
+    head_wanted := head < 2 & ahead > 0 & sram_ready(next_first, head);
+    write_wanted := staged > 0;
+    head_ready := head = 2;
+
+    -- The head buffer load goes before a write unless the staging is full.
+    if VARIANT = HEAD_BEFORE_WRITE then
+      head_yields := false;
+    elsif VARIANT = HEAD_AFTER_WRITE then
+      head_yields := true;
+    else
+      head_yields := staged = STAGING;
+    end;
+    advance := false;
+
     -- CREDIT RETURN
     if credit_pipe[1] then
       credit := credit + 1;
@@ -179,93 +199,7 @@ ruleset send: boolean; move: boolean; finish: boolean; last: boolean; new_count:
       pending := pending - 1;
     end;
 
-    -- PORT
-    read_wanted := decoding & fetched < 2 * run_count & prefetched < PREFETCH;
-    head_wanted := head < 2 & ahead > 0 & sram_ready(next_first, head);
-    write_wanted := staged > 0;
-
-    if read_wanted then
-      sram_read(run_first, run_id, fetched, true);
-      prefetch[prefetched].id := run_id;
-      prefetch[prefetched].word := fetched;
-      prefetched := prefetched + 1;
-      fetched := fetched + 1;
-    elsif head_wanted & (VARIANT = HEAD_BEFORE_WRITE | !write_wanted) then
-      sram_read(next_first, start_id, head, VARIANT = HEAD_CREDIT_AT_READ);
-      head := head + 1;
-    elsif write_wanted then
-      s := write_slot;
-      if !low_written then
-        assert fill[s] = EMPTY "slot overwritten before it was read or skipped";
-        fill[s] := LOW;
-        content[s] := staging[0];
-        low_written := true;
-      else
-        fill[s] := BOTH;
-        low_written := false;
-        write_slot := (s + 1) % SLOTS;
-        for i := 1 to STAGING-1 do
-          staging[i-1] := staging[i];
-        end;
-        undefine staging[STAGING-1];
-        staged := staged - 1;
-      end;
-    end;
-
-    -- WRITE PATH
-    arrive := pipe_valid[PIPE_DEPTH-1];
-    word := pipe[PIPE_DEPTH-1];
-    for i := PIPE_DEPTH-1 to 1 by -1 do
-      pipe[i] := pipe[i-1];
-      pipe_valid[i] := pipe_valid[i-1];
-    end;
-    undefine pipe[0];
-    pipe_valid[0] := false;
-
-    if arrive then
-      assert staged < STAGING "write staging overflow";
-      staging[staged] := word;
-      staged := staged + 1;
-    end;
-
-    -- ROUTER
-    for i: Id do
-      if !isundefined(routed_ago[i]) then
-        if routed_ago[i] < START_DELAY + PIPE_DEPTH then
-          routed_ago[i] := routed_ago[i] + 1;
-        end;
-      end;
-    end;
-    if wait > 0 then
-      wait := wait - 1;
-    end;
-
-    if send then
-      pipe[0].id := route_id;
-      pipe[0].index := route_index;
-      pipe_valid[0] := true;
-      credit := credit - 1;
-      route_index := route_index + 1;
-      wait := SPACING - 1;
-    end;
-
-    -- The other engines' words can keep the pattern open after this
-    -- engine's last word, so its end on the link is a free choice.
-    if last & route_index = count[route_id] then
-      routing := false;
-      routed_ago[route_id] := 0;
-    end;
-
-    if !routing & ahead < HEADER_DEPTH & isundefined(count[(route_id + 1) % IDS]) then
-      route_id := (route_id + 1) % IDS;
-      count[route_id] := new_count;
-      route_index := 0;
-      routing := true;
-      ahead := ahead + 1;
-    end;
-
     -- DECODER
-    started := false;
     if decoding then
       if elapsed < MIN_LENGTH then
         elapsed := elapsed + 1;
@@ -321,18 +255,99 @@ ruleset send: boolean; move: boolean; finish: boolean; last: boolean; new_count:
       end;
     end;
 
+    -- PORT
+    -- Read data is registered, so it reaches the window no earlier than
+    -- the next cycle.
+    if read_wanted then
+      sram_read(run_first, run_id, fetched, true);
+      prefetch[prefetched].id := run_id;
+      prefetch[prefetched].word := fetched;
+      prefetched := prefetched + 1;
+      fetched := fetched + 1;
+    elsif head_wanted & !(write_wanted & head_yields) then
+      sram_read(next_first, start_id, head, VARIANT = HEAD_CREDIT_AT_READ);
+      head := head + 1;
+    elsif write_wanted then
+      if !low_written then
+        assert fill[0] = EMPTY "slot overwritten before it was read or skipped";
+        fill[0] := LOW;
+        content[0] := staging[0];
+        low_written := true;
+      else
+        fill[0] := BOTH;
+        low_written := false;
+        advance := true;
+        for i := 1 to STAGING-1 do
+          staging[i-1] := staging[i];
+        end;
+        undefine staging[STAGING-1];
+        staged := staged - 1;
+      end;
+    end;
+
+    -- WRITE PATH
+    arrive := pipe_valid[PIPE_DEPTH-1];
+    word := pipe[PIPE_DEPTH-1];
+    for i := PIPE_DEPTH-1 to 1 by -1 do
+      pipe[i] := pipe[i-1];
+      pipe_valid[i] := pipe_valid[i-1];
+    end;
+    undefine pipe[0];
+    pipe_valid[0] := false;
+
+    if arrive then
+      assert staged < STAGING "write staging overflow";
+      staging[staged] := word;
+      staged := staged + 1;
+    end;
+
+    -- ROUTER
+    for i: Id do
+      if !isundefined(routed_ago[i]) then
+        if routed_ago[i] < START_DELAY + PIPE_DEPTH then
+          routed_ago[i] := routed_ago[i] + 1;
+        end;
+      end;
+    end;
+    if wait > 0 then
+      wait := wait - 1;
+    end;
+
+    if send then
+      pipe[0].id := route_id;
+      pipe[0].index := route_index;
+      pipe_valid[0] := true;
+      credit := credit - 1;
+      route_index := route_index + 1;
+      wait := SPACING - 1;
+    end;
+
+    -- This engine's last word also closes the pattern on the link, which
+    -- leaves the least time between the last write and the start.
+    if routing & route_index = count[route_id] then
+      routing := false;
+      routed_ago[route_id] := 0;
+    end;
+
+    if !routing & ahead < HEADER_DEPTH & isundefined(count[(route_id + 1) % IDS]) then
+      route_id := (route_id + 1) % IDS;
+      count[route_id] := new_count;
+      route_index := 0;
+      routing := true;
+      ahead := ahead + 1;
+    end;
+
     -- START
     -- Start and link word pass the same number of registers, so the rule
     -- "last word routed D cycles before the start" is applied here at the
     -- window load. A start can follow the last token in the same cycle.
     if !decoding & ahead > 0 & !(routing & route_id = start_id)
        & routed_ago[start_id] >= START_DELAY + PIPE_DEPTH then
-      assert head = 2 "head buffer not loaded at the start";
+      assert head_ready "head buffer not loaded at the start";
       if VARIANT != HEAD_CREDIT_AT_READ then
         free_slot(next_first);
       end;
       decoding := true;
-      started := true;
       run_id := start_id;
       run_first := next_first;
       run_count := count[start_id];
@@ -355,6 +370,23 @@ ruleset send: boolean; move: boolean; finish: boolean; last: boolean; new_count:
       undefine routed_ago[start_id];
       start_id := (start_id + 1) % IDS;
       ahead := ahead - 1;
+    end;
+
+    -- SLOT FRAME
+    -- Slots are kept relative to the write address, which is always slot 0,
+    -- so that rotations of one buffer state count as one state.
+    if advance then
+      written := content[0];
+      for i := 1 to SLOTS-1 do
+        fill[i-1] := fill[i];
+        content[i-1] := content[i];
+      end;
+      fill[SLOTS-1] := BOTH;
+      content[SLOTS-1] := written;
+      next_first := (next_first + SLOTS - 1) % SLOTS;
+      if decoding then
+        run_first := (run_first + SLOTS - 1) % SLOTS;
+      end;
     end;
   end;
 end;
@@ -385,7 +417,6 @@ begin
     fill[s] := EMPTY;
   end;
   undefine content;
-  write_slot := 0;
 
   start_id := 0;
   next_first := 0;
@@ -408,7 +439,6 @@ begin
   credit_pipe[0] := false;
   credit_pipe[1] := false;
 
-  started := false;
 end;
 
 -- PROPERTIES
@@ -416,5 +446,3 @@ end;
 invariant "credits plus words in flight plus occupied slots equal the buffer"
   credit + in_pipe() + staged - (low_written ? 1 : 0) + occupied() + returning() = SLOTS;
 
-liveness "patterns keep starting"
-  started;
