@@ -7,6 +7,7 @@ all: signoff
 
 include model/model.mk
 include tb/bench.mk
+include model/murphi/murphi.mk
 include flow/flow.mk
 
 # SIGN-OFF WHILE WORKING

@@ -366,7 +366,8 @@ Engine credits
 An engine buffers 256 link words in its 512x64 SRAM. It returns exactly one
 credit for each link word that it receives. A slot of the running pattern
 is credited once both of its SRAM words have been read into the prefetch,
-or at the switch away from the pattern if it was never read. The slot held
+or at the switch away from the pattern if it has not been credited yet
+(never read, or read only in its low half). The slot held
 in the head buffer (the next pattern's first link word) is credited at the
 start that loads it into the window, because the router writes slots in
 address order and an earlier credit would let it overwrite an unread slot

@@ -14,7 +14,7 @@ const
 
   -- rule variants, each kept to show the counterexample it gives
   CORRECT: 0;
-  HEAD_BEFORE_WRITE: 1;
+  READS_ALWAYS_FIRST: 1;
   HEAD_AFTER_WRITE: 2;
   HEAD_CREDIT_AT_READ: 3;
   VARIANT: CORRECT;
@@ -71,7 +71,7 @@ var
   run_count: Count;
   elapsed: 0..MIN_LENGTH;                    -- tokens decoded
   since: 0..4;                               -- tokens since the window last moved
-  short_gap: boolean;                        -- last move came after 3 tokens
+  short_gap: boolean;                        -- last move came 3 tokens after the one before
   window: 0..2*MAX_COUNT;                    -- pattern SRAM word in the low half
   drained: boolean;                          -- window holds the last words
   fetched: 0..2*MAX_COUNT;                   -- next pattern SRAM word to read
@@ -127,7 +127,7 @@ begin
   pending := pending + 1;
 end;
 
--- SRAM word `word` of the pattern whose first slot is `first`.
+-- SRAM word of a pattern, by the pattern's first slot
 function sram_ready(first: Slot; word: SramIndex): boolean;
 var s: Slot;
 begin
@@ -156,7 +156,7 @@ end;
 ruleset send: boolean; move: boolean; finish: boolean; new_count: Count do
   rule "cycle"
     (send -> routing & route_index < count[route_id] & credit > 0 & wait = 0)
-    & (move -> decoding & !drained & (since >= 4 | (since = 3 & !short_gap)) & !finish)
+    & (move -> decoding & !drained & (since >= 3 | (since = 2 & !short_gap)) & !finish)
     & (finish -> decoding & elapsed + 1 >= MIN_LENGTH)
   ==>
   var
@@ -164,7 +164,7 @@ ruleset send: boolean; move: boolean; finish: boolean; new_count: Count do
     head_wanted: boolean;
     write_wanted: boolean;
     head_ready: boolean;
-    head_yields: boolean;
+    write_first: boolean;
     arrive: boolean;
     word: LinkWord;
     s: Slot;
@@ -175,17 +175,15 @@ ruleset send: boolean; move: boolean; finish: boolean; new_count: Count do
     -- Taken from the registers at the start of the cycle. No read is issued
     -- for a pattern in its last token cycle.
     read_wanted := decoding & !finish & fetched < 2 * run_count & prefetched < PREFETCH;
-    head_wanted := head < 2 & ahead > 0 & sram_ready(next_first, head);
+    head_wanted := head < 2 & ahead > 0 & sram_ready(next_first, 1);
     write_wanted := staged > 0;
     head_ready := head = 2;
 
-    -- The head buffer load goes before a write unless the staging is full.
-    if VARIANT = HEAD_BEFORE_WRITE then
-      head_yields := false;
-    elsif VARIANT = HEAD_AFTER_WRITE then
-      head_yields := true;
-    else
-      head_yields := staged = STAGING;
+    -- A write goes before the reads while staging holds more than one link
+    -- word (three or four SRAM words).
+    write_first := 2 * staged - (low_written ? 1 : 0) > 2 & VARIANT != READS_ALWAYS_FIRST;
+    if VARIANT = HEAD_AFTER_WRITE & write_wanted then
+      head_wanted := false;
     end;
     advance := false;
 
@@ -258,16 +256,22 @@ ruleset send: boolean; move: boolean; finish: boolean; new_count: Count do
     -- PORT
     -- Read data is registered, so it reaches the window no earlier than
     -- the next cycle.
-    if read_wanted then
+    if write_first then
+      write_wanted := true;
+    elsif read_wanted then
+      write_wanted := false;
       sram_read(run_first, run_id, fetched, true);
       prefetch[prefetched].id := run_id;
       prefetch[prefetched].word := fetched;
       prefetched := prefetched + 1;
       fetched := fetched + 1;
-    elsif head_wanted & !(write_wanted & head_yields) then
+    elsif head_wanted then
+      write_wanted := false;
       sram_read(next_first, start_id, head, VARIANT = HEAD_CREDIT_AT_READ);
       head := head + 1;
-    elsif write_wanted then
+    end;
+
+    if write_wanted then
       if !low_written then
         assert fill[0] = EMPTY "slot overwritten before it was read or skipped";
         fill[0] := LOW;

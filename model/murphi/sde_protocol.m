@@ -69,7 +69,6 @@ type
     in_flight: 0..SLOTS;
     slot: array [Slot] of BufferWord;
     full: array [Slot] of boolean;
-    write: Slot;
     next_first: Slot;
     decoder: Decoder;
     returning: 0..SLOTS+1;       -- credits on their way to the router
@@ -118,7 +117,7 @@ begin
   return sum;
 end;
 
--- Even interleave: engine and per-engine index of link word `word`.
+-- Engine and engine word index of link word `word` in the even interleave
 function interleave(count: Counts; word: LinkIndex): LinkWord;
 var
   deficit: array [Engine] of -MAX_WORDS*MAX_WORDS..MAX_WORDS*MAX_WORDS;
@@ -340,16 +339,23 @@ end;
 -- ENGINES
 
 ruleset e: Engine do
+  -- Slots are kept relative to the write address, which is always slot 0,
+  -- so that rotations of one buffer state count as one state.
   rule "engine writes word"
     engine[e].in_flight > 0
   ==>
-  var s: Slot;
   begin
-    s := engine[e].write;
-    assert !engine[e].full[s] "slot overwritten before it was read or skipped";
-    engine[e].slot[s] := engine[e].flight[0];
-    engine[e].full[s] := true;
-    engine[e].write := (s + 1) % SLOTS;
+    assert !engine[e].full[0] "slot overwritten before it was read or skipped";
+    for i := 1 to SLOTS-1 do
+      engine[e].slot[i-1] := engine[e].slot[i];
+      engine[e].full[i-1] := engine[e].full[i];
+    end;
+    engine[e].slot[SLOTS-1] := engine[e].flight[0];
+    engine[e].full[SLOTS-1] := true;
+    engine[e].next_first := (engine[e].next_first + SLOTS - 1) % SLOTS;
+    if engine[e].decoder.busy then
+      engine[e].decoder.first := (engine[e].decoder.first + SLOTS - 1) % SLOTS;
+    end;
 
     for i := 1 to SLOTS-1 do
       engine[e].flight[i-1] := engine[e].flight[i];
@@ -374,7 +380,8 @@ ruleset e: Engine do
   end;
 
   -- The L-th token can end in the low half of a slot, whose high half is
-  -- then never read.
+  -- then never read. That slot returns its credit at the switch like an
+  -- unread one.
   ruleset half: boolean do
     rule "decoder ends pattern"
       engine[e].decoder.busy
@@ -405,7 +412,7 @@ ruleset e: Engine do
     end;
   end;
 
-  -- Underrun: tokens remain after the last word of the count.
+  -- Tokens left after the last word of the count
   rule "decoder underruns"
     engine[e].decoder.busy & engine[e].decoder.read = engine[e].decoder.count
   ==>
@@ -420,6 +427,8 @@ end;
 
 -- SEQUENCER
 
+-- A pattern whose words are all written stands for the rule that its last
+-- word was routed D cycles before the start.
 rule "sequencer starts pattern"
   routed > 0
   & forall e: Engine do !engine[e].decoder.busy end
@@ -491,7 +500,6 @@ begin
     for s: Slot do
       engine[e].full[s] := false;
     end;
-    engine[e].write := 0;
     engine[e].next_first := 0;
     engine[e].decoder.busy := false;
     engine[e].returning := 0;
