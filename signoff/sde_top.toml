@@ -4,9 +4,9 @@ patience = 6
 related_clocks = [["clk", "clk_axi"]]
 
 [files]
-synth = "build/flowtop/results/ihp-sg13g2/sde_top/base/1_2_yosys.v"
-odb = "build/flowtop/results/ihp-sg13g2/sde_top/base/6_final.odb"
-gds = "build/flowtop/results/ihp-sg13g2/sde_top/base/6_final.gds"
+synth = "build/flowtop/work/results/ihp-sg13g2/sde_top/base/1_2_yosys.v"
+odb = "build/flowtop/work/results/ihp-sg13g2/sde_top/base/6_final.odb"
+gds = "build/flowtop/work/results/ihp-sg13g2/sde_top/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -16,9 +16,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "sde_group"
-lef = "build/flow/group/abstract/sde_group.lef"
+lef = "build/flowtop/views/sde_group.lef"
 gds = "build/flow/group/results/ihp-sg13g2/sde_group/base/6_final.gds"
-lib = { slow = "build/flow/group/abstract/sde_group_slow.lib", typical = "build/flow/group/abstract/sde_group_typ.lib", fast = "build/flow/group/abstract/sde_group_fast.lib" }
+lib = { slow = "build/flowtop/views/sde_group_slow.lib", typical = "build/flowtop/views/sde_group_typ.lib", fast = "build/flowtop/views/sde_group_fast.lib" }
 report = "build/signoff/sde_group/report.json"
 
 [[mode]]

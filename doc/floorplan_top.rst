@@ -1,0 +1,279 @@
+sde_top floorplan
+=================
+
+The top places four copies of the hardened group around a central hub. Each
+copy is turned so that its notch faces the middle of the die, and the four
+notches with the channels between them form the hub, which holds the top's
+logic and the two header SRAMs. The link and AXI4-Lite enter on the west
+edge through the spine between the two west groups. The channel outputs
+leave the north pair across the north edge and the south pair across the
+south edge. Coordinates below are die coordinates in um, with the origin at
+the SW corner.
+
+The flow is ORFS with the hooks in ``flow/top/``. The group enters as its
+abstract, written by ``flow/abstract/`` from the group's own database (see
+`Group abstract`_).
+
+Die and groups
+--------------
+
+The group's bounding box is W x H with a notch of w x h at its SE corner,
+all read from the abstract. With the current group these are
+W = 1,687.68, H = 1,640.52, w = 763.20 and h = 819.42.
+
+The channels are whole track pitches, so that a mirrored copy keeps its pins
+on the top's tracks. A copy mirrored in x maps a pin at x to W - x, and one
+mirrored in y maps y to H - y, so W, H and every origin are multiples of the
+pitches (0.48 in x on Metal2 and Metal4, 0.42 in y on Metal3 and Metal5).
+W is 3,516 pitches and H 3,906.
+
+====================  =======  ==================  ========================
+channel               symbol   width               pitches
+====================  =======  ==================  ========================
+north and south       c        30.24               63 x 0.48
+west spine            s        99.96               238 x 0.42
+east pair moved in    e        30.24               72 x 0.42
+====================  =======  ==================  ========================
+
+The die is (2W + c) x (2H + s) = 3,405.60 x 3,381.00. The groups are
+placed as follows, each by its lower left corner after the turn.
+
+==============  ======  ===========================  ======================
+instance        turn    lower left corner            value
+==============  ======  ===========================  ======================
+``u_group_nw``  R0      (0, H + s)                   (0, 1,740.48)
+``u_group_ne``  MY      (W + c, H + s - e)           (1,717.92, 1,710.24)
+``u_group_sw``  MX      (0, 0)                       (0, 0)
+``u_group_se``  R180    (W + c, e)                   (1,717.92, 30.24)
+==============  ======  ===========================  ======================
+
+The west pair stands flush with the north, south and west edges. The
+channel between NE and SE is s - 2e = 39.48, within the 40 um that a plain
+channel may take, and the strips between NE and the north edge and between
+SE and the south edge are e = 30.24 wide.
+
+The hub runs from W - w = 924.48 to W + c + w = 2,481.12 in x and from
+H - h = 821.10 to H + s + h = 2,559.90 in y, 1,556.64 x 1,738.80 or
+2.71 mm2 with the channels that cross it. We record this as the cost of the
+quarter-notch outline, since the hub's content (0.50 mm2 of cells and
+0.19 mm2 of SRAM) takes about a quarter of it.
+
+Header SRAMs
+------------
+
+Both RM_IHPSG13_1P_256x64_c2_bm_bist (784.48 x 118.78) are stacked across
+the middle of the hub, on the spine's centre line y = H + s / 2 = 1,690.50.
+The upper SRAM is R0 and the lower one MX, so that their bottom-edge pins
+face a shared band of 60.48 um (16 rows) for the header store and the
+router's order logic.
+
+==========================================  ======  ======================
+instance                                    turn    lower left corner
+==========================================  ======  ======================
+``u_header_store.u_bank_0.u_macro``         R0      (1,310.40, 1,720.74)
+``u_header_store.u_bank_1.u_macro``         MX      (1,310.40, 1,541.48)
+==========================================  ======  ======================
+
+The x position centres the pair on the die, rounded to the site width.
+
+Rows
+----
+
+The core keeps one row from the bottom and top edges (rows from 3.78 to
+3,379.32), so that no Metal1 rail reaches past the die. Rows are cut around
+each group's L outline with a halo of 3.78 (one row) and around each SRAM's
+box with 7.56 (two rows). That leaves 966 row segments with 1,452,276 sites
+(2.64 mm2) in the hub and the channels.
+
+Pins
+----
+
+Every top port that meets a group pin on the group's outer edge is placed
+on the die edge across from that pin, on the same layer (Metal4) and with
+the same width. These are 296 ports, 64 ``ch_out``, ``ch_shift``,
+``ch_first`` and 8 scan pins for each group.
+
+* NW and SW have their outer edges on the die edges, so the port sits on the
+  group pin itself. The group's own output buffer drives the port, and the
+  net is marked dont-touch, because a port buffer would find no row within
+  the group's width.
+* NE and SE drive their ports across the 30.24 um strip. The port buffers
+  are placed in the strip's rows.
+
+The other 250 ports (link, AXI4-Lite, ``clk``, both resets, ``axi_phase``,
+``test_mode``, ``scan_en`` and the top's own ``scan_in[3:0]`` and
+``scan_out[3:0]``) are held to the spine, from H + 1 to H + s - 1
+(1,641.52 to 1,739.48), on Metal3 and Metal5 one track apart. That gives
+233 tracks a layer. ``place_pins`` orders them after the first global
+placement, so that each lands near its logic.
+
+Power grid
+----------
+
+=====================  =========  ======  ======  =====================================
+grid                   layer      width   pitch   where
+=====================  =========  ======  ======  =====================================
+rails                  Metal1     0.44    3.78    every row
+core straps            TopMetal1  2.2     37.8    hub and channels, cut back where a
+                                                  group obstructs TopMetal1
+core straps            TopMetal2  8.0     50.4    whole die, pins on the die edges
+group                  vias only                  TopMetal1 pins to TopMetal2 straps
+header SRAMs           Metal5     2.4     15.12   over each SRAM, crossing its Metal4
+                                                  supply pins, via to TopMetal1
+=====================  =========  ======  ======  =====================================
+
+The TopMetal1 offset puts a strap down the middle of each 30.24 um channel
+between the north and the south pairs, whose rails would otherwise have no
+strap to reach.
+
+Where a TopMetal2 strap crosses the edge of the north strip, it overlaps the
+end of a TopMetal1 strap by less than a via, and pdngen reports
+``PDN-0110 No via inserted`` there (90 places). Those strap ends are joined
+by the next crossing.
+
+Placement
+---------
+
+OpenROAD's global placer and the padding rule of ``check_placement`` take
+each group as its bounding box (``runs/probe_l_outline.rst``). The hooks
+work around both without changing the design:
+
+* ``cut_rows.tcl`` cuts the rows by the groups' OVERLAP shapes, so the rows
+  cover the notches but not the L.
+* ``global_place_pre.tcl``, ``detail_place_pre.tcl`` and the matching post
+  hooks type the group master COVER while the global placer runs and while
+  the detailed placement step legalizes and checks, and BLOCK again before
+  each database is written. The row-less L then blocks the placers like any
+  other area without rows.
+* ``detail_place_post.tcl`` ends with ``scripts/check_l_overlap.tcl``, which
+  fails the step when a cell overlaps a group's L outline.
+
+Global placement is wirelength and routability driven (density 0.55),
+because timing-driven placement removes buffers and resizes scan cells.
+Before the stock repair, the reset, scan enable and test nets are buffered
+by gain. Setup is repaired after detailed placement, with the groups
+visible, since the detailed placer honours the L outline itself.
+
+Scan
+----
+
+``floorplan.tcl`` swaps every flop for its scan twin before the power grid
+is built, because ``scan_replace`` fails on this kit once the grid is in.
+After global placement, ``scan_stitch.tcl`` orders the top's scan flops in a
+serpentine over 50 um bands and cuts the order into four chains,
+``scan_in[k]`` to ``scan_out[k]``. A chain never ends on a reset
+synchronizer's first stage. The tie that the RTL puts on ``scan_out[k]``
+is removed, and a new port buffer beside the last flop drives the port.
+
+Constraints
+-----------
+
+``constraints/sde_top.sdc`` is the flow's SDC, with ``test_mode`` and
+``scan_en`` free. The sign-off modes ``sde_top.func.sdc`` and
+``sde_top.shift.sdc`` hold both low or both high and source it.
+
+``clk_axi`` is declared on the output of the divider's clock gate, found as
+the one ``sg13g2_slgcp_1`` in the divider. In mode func it rises at every
+second ``clk`` edge with a high time of half a ``clk`` period (edges 1, 2
+and 5). In mode shift the gate is held open and ``clk_axi`` is ``clk``. The
+clock is declared combinational, so that its latency is traced through the
+gate's clock arc and never through the enable register.
+
+Port budgets count from the mean clock arrival. All minimum delays are 0.
+
+===============================================  ======  ========  =========  ==========
+ports                                            dir     clock     func (ns)  shift (ns)
+===============================================  ======  ========  =========  ==========
+``link_valid``, ``link_data``                    in      clk       4.2        16.0
+``link_ready``                                   out     clk       4.2        16.0
+``s_axi_*`` inputs                               in      clk_axi   7.5        16.0
+``s_axi_*`` outputs                              out     clk_axi   7.5        16.0
+``axi_phase``                                    out     clk       4.2        16.0
+``ch_out``, ``ch_shift``, ``ch_first``           out     clk       3.3        16.0
+``scan_in``                                      in      clk       4.0        16.0
+``scan_out``                                     out     clk       4.0        16.0
+``test_mode``, ``scan_en``                       in      clk       1.0        16.0
+``rst_n``, ``axi_rst_n``                         in      clk       2.0        16.0
+===============================================  ======  ========  =========  ==========
+
+* ``axi_phase`` has no budget in the limits. It is a ``clk`` register that
+  the AXI master samples at the next ``clk`` edge, so it gets the link's
+  budget.
+* ``test_mode`` and ``scan_en`` are held by case analysis in both sign-off
+  modes, so their func budget binds in the flow only. It is small because
+  the groups' views take up to 3.7 ns from ``scan_en`` to their scan cells.
+* The resets enter their synchronizers' first stages in mode func. With
+  ``test_mode`` free, and in mode shift, the bypass carries them to every
+  flop that they clear, and 2.0 ns leaves the reset tree its recovery time.
+
+There are no false paths or multicycle paths. The crossings between
+``clk`` and ``clk_axi`` are timed as they are.
+
+First placement
+---------------
+
+The first placement used views written from the group's placed database,
+so its figures are estimates: neither level has a clock tree, and wires
+are estimated from placement.
+
+===============================================  ============================
+figure                                           value
+===============================================  ============================
+top standard cells                               31,568
+of which scan flops and buffers                  3,655 and 5,974
+standard cell area                               495,790 um2 (19% of the rows)
+cells in the groups' notches                     26,951
+cells on a group's L outline                     0
+setup WNS and TNS, slow corner                   -0.326 ns, -2.5 ns
+worst setup slack on ``clk_axi``                 2.420 ns
+hold WNS, ideal clocks                           -0.054 ns
+===============================================  ============================
+
+Every path that misses is in the select loop of the router's word order,
+from ``u_router.u_order.value`` to ``u_router.u_order.pending``: 29 cells,
+arriving at 8.03 ns against 7.70 ns. The loop compares the sixteen 16-bit
+keys in pairs, takes the AND of fifteen results and updates the deficits in
+one cycle, so what is left is logic depth rather than wire. Setup repair
+after placement took the worst slack from -5.24 ns, on the header FIFO's
+count registers behind long wires, to -0.326 ns, and the failing endpoints
+from 1,698 to 14, all in that loop.
+
+The picture shows the hub registers along the four vertical notch edges and
+at the horizontal ones, the link registers along the spine, and the router
+and header logic between the header SRAMs and the north notches. Two runs
+from the same inputs at 6 threads gave the same placed database.
+
+Group abstract
+--------------
+
+``flow/abstract/write_views.sh`` writes the group's views from a database
+of the group flow, for now its placed database (``3_place``):
+
+* ``write_lef.tcl`` finds the notch as the largest hard placement blockage
+  on a corner of the die and fails when there is none or when a row reaches
+  into it. It writes the stock abstract and cuts every obstruction back to
+  the two rectangles of the L, on the same layers (Metal1 to TopMetal1), and
+  puts the same rectangles on OVERLAP. The pins are the stock ones.
+* ``write_lib.tcl`` writes one Liberty view per corner (slow, fast, typ),
+  each in an OpenROAD session of its own, from the group's stage SDC
+  without its driving cells. Placement parasitics are estimated when the
+  database is placed, and clocks are propagated once it has a tree.
+
+Flow targets
+------------
+
+``flow/top.mk`` gives ``group-abstract``, ``top-synth``, ``top-floorplan``
+and ``top-place``. Each runs its stage through ``flow/top/stage.sh``, which
+hashes the content of the stage's inputs (the result of the stage before,
+the hooks, the configuration and the SDC) with its command, and skips the
+stage when the hash matches its last successful run and its outputs are
+still there. Results go to ``build/flowtop/work``, the stamps to
+``build/flowtop/stamps``, and the placed report and picture to
+``build/flowtop/reports``. ORFS runs with 6 threads. ``GROUP_RESULTS`` and
+``GROUP_ABSTRACT_SOURCE`` name the group database that the views come
+from.
+
+``scripts/check_l_overlap.tcl`` also runs on its own::
+
+    CHECK_DB=build/flowtop/work/results/ihp-sg13g2/sde_top/base/3_place.odb \
+      openroad -no_init -exit scripts/check_l_overlap.tcl

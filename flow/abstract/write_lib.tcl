@@ -1,0 +1,54 @@
+foreach liberty $::env(ABSTRACT_LIBS) {
+  read_liberty $liberty
+}
+read_db $::env(ABSTRACT_DB)
+set block [ord::get_db_block]
+set corner $::env(ABSTRACT_CORNER)
+
+# CONSTRAINTS
+# The view is written without the partition's input driving cells, because
+# write_timing_model counts that cell into every arc and the top drives the
+# pins with its own cells.
+set stream [open $::env(ABSTRACT_SDC) r]
+set constraints {}
+foreach line [split [read $stream] "\n"] {
+  if {![regexp {^\s*set_driving_cell\s} $line]} {
+    lappend constraints $line
+  }
+}
+close $stream
+set filtered_sdc $::env(ABSTRACT_DIR)/[$block getName]_$corner.sdc
+set stream [open $filtered_sdc w]
+puts $stream [join $constraints "\n"]
+close $stream
+read_sdc $filtered_sdc
+
+# PARASITICS
+set placed 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst isPlaced]} {
+    set placed 1
+    break
+  }
+}
+if {$placed} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
+set clock_tree_built 0
+foreach inst [$block getInsts] {
+  if {[string match "clkbuf*" [$inst getName]] || [string match "clkload*" [$inst getName]]} {
+    set clock_tree_built 1
+    break
+  }
+}
+if {$clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# VIEW
+# The source latency of the partition's clock is left to the top.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name [$block getName]_$corner -cell_name [$block getName] \
+  $::env(ABSTRACT_DIR)/[$block getName]_$corner.lib
+puts "wrote [$block getName]_$corner.lib (placed $placed, clock tree $clock_tree_built)"

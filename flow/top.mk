@@ -1,0 +1,93 @@
+# TOP FLOW
+# Each target runs its stage when the content of the stage's inputs has
+# changed since its last successful run, whatever the files' dates.
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME ?= /opt/orfs/flow
+TOP_BUILD ?= $(TOP_ROOT)/build/flowtop
+TOP_CORES ?= 6
+TOP_WORK = $(TOP_BUILD)/work
+TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/sde_top/base
+TOP_STAMPS = $(TOP_BUILD)/stamps
+TOP_HOOKS = $(TOP_ROOT)/flow/top
+TOP_STAGE = $(TOP_HOOKS)/stage.sh
+TOP_CONFIG = $(TOP_HOOKS)/config.mk $(TOP_ROOT)/flow/common/platform.mk
+TOP_RTL = $(sort $(wildcard $(TOP_ROOT)/rtl/*.v))
+
+# PARTITION VIEWS
+# The group's views are written from its placed database for now, and from
+# later stages once they exist.
+GROUP_RESULTS ?= $(TOP_ROOT)/build/flow/group/results/ihp-sg13g2/sde_group/base
+GROUP_ABSTRACT_SOURCE ?= 3_place
+GROUP_VIEWS ?= $(TOP_BUILD)/views
+TOP_GROUP_DB = $(GROUP_RESULTS)/$(GROUP_ABSTRACT_SOURCE).odb
+TOP_GROUP_SDC = $(GROUP_RESULTS)/$(GROUP_ABSTRACT_SOURCE).sdc
+GROUP_VIEW_FILES = $(GROUP_VIEWS)/sde_group.lef \
+  $(foreach corner,slow fast typ,$(GROUP_VIEWS)/sde_group_$(corner).lib)
+
+# HEADER SRAM VIEWS
+# The kit gives the SRAM data outputs a max_capacitance of 6.4e-14 in a
+# library whose unit is 1 pF, and the resizer stops on it (RSZ-0169). The
+# flow reads copies with the limit as 0.064 pF.
+SRAM_VIEWS = $(TOP_BUILD)/lib
+HEADER_SRAM_VIEWS = $(addprefix $(SRAM_VIEWS)/RM_IHPSG13_1P_256x64_c2_bm_bist_, \
+  slow_1p08V_125C.lib fast_1p32V_m55C.lib typ_1p20V_25C.lib)
+
+$(SRAM_VIEWS)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+	mkdir -p $(@D)
+	sed -e 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@.tmp
+	! grep -q '6.4e-14' $@.tmp
+	mv $@.tmp $@
+
+# ORFS
+# The parent make's flags and variables are kept out of the ORFS run.
+TOP_ORFS = env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES TMPDIR=/tmp \
+  make --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_HOOKS)/config.mk FLOW_HOME=$(FLOW_HOME) \
+  WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) GROUP_VIEWS=$(GROUP_VIEWS) \
+  SRAM_VIEWS=$(SRAM_VIEWS)
+
+.PHONY: group-abstract top-synth top-floorplan top-place
+
+group-abstract:
+	$(TOP_STAGE) $(TOP_STAMPS)/group-abstract \
+	  $(TOP_GROUP_DB) $(TOP_GROUP_SDC) $(wildcard $(TOP_ROOT)/flow/abstract/*) -- \
+	  $(GROUP_VIEW_FILES) -- \
+	  $(TOP_ROOT)/flow/abstract/write_views.sh $(TOP_GROUP_DB) $(TOP_GROUP_SDC) $(GROUP_VIEWS)
+
+top-synth: group-abstract $(HEADER_SRAM_VIEWS)
+	$(TOP_STAGE) $(TOP_STAMPS)/top-synth \
+	  $(TOP_RTL) $(TOP_ROOT)/constraints/sde_top.sdc $(TOP_CONFIG) $(GROUP_VIEW_FILES) \
+	  $(HEADER_SRAM_VIEWS) -- \
+	  $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc -- \
+	  $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+top-floorplan: top-synth
+	$(TOP_STAGE) $(TOP_STAMPS)/top-floorplan \
+	  $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(TOP_CONFIG) \
+	  $(TOP_ROOT)/flow/common/make_tracks.tcl $(TOP_ROOT)/flow/common/fastroute.tcl \
+	  $(addprefix $(TOP_HOOKS)/,floorplan.tcl macro_place.tcl macro_place_pre.tcl macro_place_post.tcl \
+	    pins.tcl outline.tcl cut_rows.tcl pdn.tcl) -- \
+	  $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc -- \
+	  $(TOP_ORFS) do-floorplan
+
+top-place: top-floorplan
+	$(TOP_STAGE) $(TOP_STAMPS)/top-place \
+	  $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_CONFIG) \
+	  $(addprefix $(TOP_HOOKS)/,io_constraints.tcl outline.tcl scan_stitch.tcl resize_pre.tcl) \
+	  $(wildcard $(TOP_HOOKS)/*_place_*.tcl) $(TOP_ROOT)/scripts/check_l_overlap.tcl -- \
+	  $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc -- \
+	  $(TOP_ORFS) do-place
+	$(TOP_STAGE) $(TOP_STAMPS)/top-place-report \
+	  $(TOP_RESULTS)/3_place.odb $(TOP_ROOT)/constraints/sde_top.sdc \
+	  $(TOP_HOOKS)/report_place.tcl $(GROUP_VIEWS)/sde_group_slow.lib -- \
+	  $(TOP_BUILD)/reports/place_slow.rpt -- \
+	  env TOP_DB=$(TOP_RESULTS)/3_place.odb TOP_SDC=$(TOP_ROOT)/constraints/sde_top.sdc \
+	  TOP_REPORTS=$(TOP_BUILD)/reports GROUP_VIEWS=$(GROUP_VIEWS) SRAM_VIEWS=$(SRAM_VIEWS) \
+	  openroad -no_init -no_splash -threads $(TOP_CORES) -exit $(TOP_HOOKS)/report_place.tcl
+	$(TOP_STAGE) $(TOP_STAMPS)/top-place-image \
+	  $(TOP_RESULTS)/3_place.odb $(addprefix $(TOP_HOOKS)/,image.tcl image.py outline.tcl) -- \
+	  $(TOP_BUILD)/reports/place.png -- \
+	  sh -c 'IMAGE_DB=$(TOP_RESULTS)/3_place.odb IMAGE_BOXES=$(TOP_BUILD)/reports/place_boxes.txt \
+	    openroad -no_init -no_splash -exit $(TOP_HOOKS)/image.tcl && \
+	    klayout -zz -r $(TOP_HOOKS)/image.py -rd boxes=$(TOP_BUILD)/reports/place_boxes.txt \
+	      -rd png=$(TOP_BUILD)/reports/place.png'

@@ -1,0 +1,96 @@
+SDE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+SDE_ROOT := $(abspath $(SDE_FLOW)/..)
+TOP_HOOKS := $(SDE_FLOW)/top
+include $(SDE_FLOW)/common/platform.mk
+
+# DESIGN
+export DESIGN_NAME = sde_top
+export DESIGN_NICKNAME = sde_top
+export VERILOG_FILES = $(sort $(wildcard $(SDE_ROOT)/rtl/*.v))
+export SDC_FILE = $(SDE_ROOT)/constraints/sde_top.sdc
+export TOP_SDC = $(SDC_FILE)
+
+# MACRO VIEWS
+# The group comes from its abstract, one Liberty view per corner, each
+# written in a session of its own. The header SRAMs' Liberty is read from
+# run-time copies with the data outputs' max_capacitance in pF (top.mk).
+GROUP_VIEWS ?= $(SDE_ROOT)/build/flowtop/views
+SRAM_VIEWS ?= $(SDE_ROOT)/build/flowtop/lib
+export HEADER_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+export GROUP_MASTER = sde_group
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(HEADER_SRAM).lef $(GROUP_VIEWS)/sde_group.lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(HEADER_SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_VIEWS)/$(HEADER_SRAM)_slow_1p08V_125C.lib $(GROUP_VIEWS)/sde_group_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/$(HEADER_SRAM)_fast_1p32V_m55C.lib $(GROUP_VIEWS)/sde_group_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_VIEWS)/$(HEADER_SRAM)_typ_1p20V_25C.lib $(GROUP_VIEWS)/sde_group_typ.lib
+
+# SYNTHESIS
+# The group is a hardened macro here, so its RTL is left as a black box and
+# the Liberty view stands in. ABC's area script maps faster logic on this
+# kit than its speed script (signoff help closing, ihp-sg13g2 at size).
+export LIB_FILES = $(SLOW_LIB_FILES)
+export SYNTH_BLACKBOXES = sde_group
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+
+# FLOORPLAN
+# The die is two group boxes wide and two high, with the channels between
+# them, all taken from the group's LEF size. Channel widths are whole track
+# pitches (0.48 in x, 0.42 in y) so that partition pins stay on the top's
+# tracks in every orientation.
+GROUP_SIZE = $(shell awk '/^MACRO sde_group/ {found = 1} found && $$1 == "SIZE" {print $$2, $$4; exit}' $(GROUP_VIEWS)/sde_group.lef 2>/dev/null)
+export GROUP_WIDTH = $(word 1,$(GROUP_SIZE))
+export GROUP_HEIGHT = $(word 2,$(GROUP_SIZE))
+export NORTH_CHANNEL = 30.24
+export WEST_SPINE = 99.96
+export EAST_SHIFT = 30.24
+DIE_WIDTH = $(shell awk "BEGIN {printf \"%.2f\", 2 * $(GROUP_WIDTH) + $(NORTH_CHANNEL)}")
+DIE_HEIGHT = $(shell awk "BEGIN {printf \"%.2f\", 2 * $(GROUP_HEIGHT) + $(WEST_SPINE)}")
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = 0 0.84 $(DIE_WIDTH) $(shell awk "BEGIN {printf \"%.2f\", $(DIE_HEIGHT) - 0.84}")
+export POST_FLOORPLAN_TCL = $(TOP_HOOKS)/floorplan.tcl
+
+# MACROS
+# floorplan.tcl places the groups and the header SRAMs, which face a shared
+# band across the middle of the hub.
+export HEADER_BAND = 60.48
+export PRE_MACRO_PLACE_TCL = $(TOP_HOOKS)/macro_place_pre.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_HOOKS)/macro_place_post.tcl
+
+# ROWS
+export GROUP_ROW_HALO = 3.78
+export SRAM_ROW_HALO = 7.56
+export TAPCELL_TCL = $(TOP_HOOKS)/cut_rows.tcl
+
+# POWER
+export PDN_TCL = $(TOP_HOOKS)/pdn.tcl
+
+# PINS
+# The west pins share the spine. Both horizontal layers are used, one track
+# apart, since 250 pins meet 233 tracks a layer.
+export IO_PLACER_H = Metal3 Metal5
+export IO_PLACER_V = Metal2 Metal4
+export PLACE_PINS_ARGS = -min_distance 0.42
+export PRE_IO_PLACEMENT_TCL = $(TOP_HOOKS)/io_constraints.tcl
+
+# PLACEMENT
+# The placers take each group as its bounding box. The hooks hide the group
+# master from global placement and from the legality check, and the rows,
+# which are cut to the L outlines, keep cells off the groups.
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_HOOKS)/global_place_pre.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_HOOKS)/global_place_skip_io_post.tcl
+export PRE_GLOBAL_PLACE_TCL = $(TOP_HOOKS)/global_place_pre.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_HOOKS)/global_place_post.tcl
+export PRE_RESIZE_TCL = $(TOP_HOOKS)/resize_pre.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_HOOKS)/detail_place_pre.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_HOOKS)/detail_place_post.tcl
+
+# ROUTING
+# Top signals may use TopMetal1 in the hub and channels, where the grid
+# leaves room.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1

@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] outline.tcl]
+hide_outlines

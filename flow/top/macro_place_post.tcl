@@ -1,0 +1,3 @@
+foreach master $::hidden_masters {
+  $master setType BLOCK
+}

@@ -1,0 +1,57 @@
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_middle [expr {([$die yMin] + [$die yMax]) / 2}]
+
+# OUTER EDGE PORTS
+# Every top port that meets a group pin on the group's outer edge (channels
+# and the group's scan pins) is put on the die edge right across from that
+# pin, on the same layer and with the same width. The west groups' outer
+# edges are the die edges, so their ports sit on the group pins themselves,
+# and those nets are kept free of port buffers, which would find no row
+# nearby. The east groups' ports get their buffers in the strip between the
+# group and the die edge.
+set placed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(GROUP_MASTER)} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set bterms [$net getBTerms]
+    if {[llength $bterms] != 1} {
+      continue
+    }
+    set name [[$iterm getMTerm] getName]
+    if {![regexp {^(ch_out|ch_shift|ch_first|scan_in|scan_out)} $name]} {
+      continue
+    }
+
+    set box [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+    set layer [[$box getTechLayer] getName]
+    set bounds [$iterm getBBox]
+    set x [ord::dbu_to_microns [expr {([$bounds xMin] + [$bounds xMax]) / 2}]]
+    set pin_width [ord::dbu_to_microns [expr {[$bounds xMax] - [$bounds xMin]}]]
+    set pin_depth [ord::dbu_to_microns [expr {[$bounds yMax] - [$bounds yMin]}]]
+    if {[$bounds yMin] > $die_middle} {
+      set y [expr {[ord::dbu_to_microns [$die yMax]] - $pin_depth / 2}]
+      set on_edge [expr {[$bounds yMax] == [$die yMax]}]
+    } else {
+      set y [expr {[ord::dbu_to_microns [$die yMin]] + $pin_depth / 2}]
+      set on_edge [expr {[$bounds yMin] == [$die yMin]}]
+    }
+    set port [lindex $bterms 0]
+    place_pin -pin_name [$port getName] -layer $layer -location [list $x $y] \
+      -pin_size [list $pin_width $pin_depth]
+    if {$on_edge} {
+      $net setDoNotTouch 1
+    }
+    incr placed
+  }
+}
+utl::info FLW 920 "$placed outer edge ports placed across from their group pins"
+if {$placed != 4 * (64 + 2 + 8)} {
+  error "pins: expected [expr {4 * (64 + 2 + 8)}] outer edge ports, placed $placed"
+}

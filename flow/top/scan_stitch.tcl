@@ -1,0 +1,109 @@
+set block [ord::get_db_block]
+
+# SCAN CELLS BY LOCATION
+# The top's own flops form four chains, scan_in[k] to scan_out[k]. Cells are
+# taken in a serpentine over horizontal bands, so that each chain covers one
+# part of the hub and its links stay short.
+set band [ord::microns_to_dbu 50.0]
+set flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set row [expr {$y / $band}]
+  set key [expr {$row % 2 ? -$x : $x}]
+  lappend flops [list $row $key $inst]
+}
+set flops [lsort -integer -index 1 $flops]
+set flops [lsort -integer -index 0 $flops]
+set flops [lmap entry $flops {lindex $entry 2}]
+set chains 4
+if {[llength $flops] < $chains} {
+  error "scan_stitch: only [llength $flops] scan cells"
+}
+
+# Net that a port reaches through the buffers that buffer_ports put in.
+proc port_net {block name} {
+  set net [[$block findBTerm $name] getNet]
+  while {[llength [$net getITerms]] == 1} {
+    set load [lindex [$net getITerms] 0]
+    set inst [$load getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || ![$load isInputSignal]} {
+      break
+    }
+    set net [[$inst findITerm X] getNet]
+  }
+  return $net
+}
+
+set scan_enable [port_net $block scan_en]
+
+# A reset synchronizer's first stage takes its D straight from a port. A
+# chain that ended on it would hand a metastable bit to scan_out.
+proc first_stage {inst} {
+  set net [[$inst findITerm D] getNet]
+  return [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
+}
+
+# A driver that is left with nothing to drive goes, and so does the cone
+# behind it (the tie cell behind a buffer).
+proc remove_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set inputs {}
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend inputs [$input getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      if {[llength [$input getBTerms]] == 0 && [llength [$input getITerms]] == 1} {
+        remove_driver $input
+        odb::dbNet_destroy $input
+      }
+    }
+  }
+}
+
+# STITCH
+set db [ord::get_db]
+set port_buffer sg13g2_buf_2
+set per_chain [expr {([llength $flops] + $chains - 1) / $chains}]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set members [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+  if {[first_stage [lindex $members end]]} {
+    set members [concat [lrange $members 0 end-2] [lindex $members end] [lindex $members end-1]]
+  }
+
+  set previous [port_net $block "scan_in\[$chain\]"]
+  foreach inst $members {
+    set scan_data [$inst findITerm SCD]
+    $scan_data disconnect
+    $scan_data connect $previous
+    set enable [$inst findITerm SCE]
+    $enable disconnect
+    $enable connect $scan_enable
+    set output [$inst findITerm Q]
+    if {[$output getNet] eq "NULL"} {
+      $output connect [odb::dbNet_create $block "[$inst getName]_scan_q"]
+    }
+    set previous [$output getNet]
+  }
+
+  # The RTL ties scan_out[k] low. The tie and its buffers go, and a new
+  # port buffer beside the last flop drives the port.
+  set output_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  remove_driver $output_net
+  set last [lindex $members end]
+  set buffer [odb::dbInst_create $block [$db findMaster $port_buffer] "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm X] connect $output_net
+  $buffer setLocation {*}[$last getLocation]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 930 "chain $chain: [llength $members] cells, [[lindex $members 0] getName] to [[lindex $members end] getName]"
+}
