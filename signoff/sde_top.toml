@@ -40,3 +40,27 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
+
+# PORT BUDGETS BEYOND THE SPECIFICATION'S
+# The resets come from the chip's reset controller beside the block, the
+# scan pins from the tester's pads, and axi_phase goes to the AXI master,
+# which has the link's budget.
+[[timing.port]]
+name = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["axi_phase"]
+modes = ["func"]
+output_ns = [0.0, 4.2]
