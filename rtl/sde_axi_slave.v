@@ -3,19 +3,20 @@ module sde_axi_slave (
     input  wire        clk_axi,
     input  wire        reset_n,
     input  wire        core_reset_n,
+    input  wire        core_reset_axi_n,   // core reset at clk_axi edges
 
     input  wire        s_axi_awvalid,
-    output reg         s_axi_awready,
+    output wire        s_axi_awready,
     input  wire [11:0] s_axi_awaddr,
     input  wire        s_axi_wvalid,
-    output reg         s_axi_wready,
+    output wire        s_axi_wready,
     input  wire [31:0] s_axi_wdata,
     input  wire [3:0]  s_axi_wstrb,
     output reg         s_axi_bvalid,
     input  wire        s_axi_bready,
     output reg  [1:0]  s_axi_bresp,
     input  wire        s_axi_arvalid,
-    output reg         s_axi_arready,
+    output wire        s_axi_arready,
     input  wire [11:0] s_axi_araddr,
     output reg         s_axi_rvalid,
     input  wire        s_axi_rready,
@@ -51,6 +52,17 @@ module sde_axi_slave (
     reg        busy;
     reg        waiting;
     reg        hbank;
+
+    // READYS
+    // The gate closes the readys at the clk_axi edge where the core enters
+    // reset, one edge before their own registers see it.
+    reg        write_address_ready;
+    reg        write_data_ready;
+    reg        read_address_ready;
+
+    assign s_axi_awready = write_address_ready && core_reset_axi_n;
+    assign s_axi_wready = write_data_ready && core_reset_axi_n;
+    assign s_axi_arready = read_address_ready && core_reset_axi_n;
 
     wire aw_take = s_axi_awvalid && s_axi_awready;
     wire w_take = s_axi_wvalid && s_axi_wready;
@@ -92,8 +104,8 @@ module sde_axi_slave (
     wire read_address_held_next = ar_have && !read_go;
 
     // HANDSHAKE AND STATE
-    // Readys fall while the core is in reset. An access taken at the edge
-    // where the core reset is first seen is answered SLVERR below.
+    // An access taken at the edge where the core enters reset is answered
+    // SLVERR once the reset is seen.
     always @(posedge clk_axi) begin
         if (!reset_n) begin
             write_address_held <= 1'b0;
@@ -102,9 +114,9 @@ module sde_axi_slave (
             busy <= 1'b0;
             waiting <= 1'b0;
             hbank <= 1'b0;
-            s_axi_awready <= 1'b0;
-            s_axi_wready <= 1'b0;
-            s_axi_arready <= 1'b0;
+            write_address_ready <= 1'b0;
+            write_data_ready <= 1'b0;
+            read_address_ready <= 1'b0;
             s_axi_bvalid <= 1'b0;
             s_axi_rvalid <= 1'b0;
         end else begin
@@ -113,9 +125,9 @@ module sde_axi_slave (
             read_address_held <= read_address_held_next;
             busy <= busy_next;
 
-            s_axi_awready <= core_reset_n && !busy_next && !write_address_held_next;
-            s_axi_wready <= core_reset_n && !busy_next && !write_data_held_next;
-            s_axi_arready <= core_reset_n && !busy_next && !read_address_held_next;
+            write_address_ready <= core_reset_n && !busy_next && !write_address_held_next;
+            write_data_ready <= core_reset_n && !busy_next && !write_data_held_next;
+            read_address_ready <= core_reset_n && !busy_next && !read_address_held_next;
 
             if (go && go_core) begin
                 waiting <= 1'b1;

@@ -149,8 +149,8 @@ module sde_core_regs (
     endgenerate
 
     // ACCESS TIMING
-    // Answers leave at the clk edge between two clk_axi edges: registers two
-    // cycles after the take, the header window four, the CFG window six.
+    // Answers leave at a clk edge between two clk_axi edges, two cycles after
+    // the take for registers, four for the header window and six for CFG.
     localparam [2:0] SOURCE_ZERO     = 3'd0;
     localparam [2:0] SOURCE_STATUS   = 3'd1;
     localparam [2:0] SOURCE_ERROR    = 3'd2;

@@ -19,36 +19,62 @@ module sde_word_order (
     reg [11:0] words_left;
 
     // LOOP STATE
-    // value holds a[e] + c[e], the deficit that the next word is chosen by.
-    reg [13:0] value     [0:15];
+    // The select and the deficit update are split by the winner register.
+    // While winner_1 holds the winner of word w-1, value holds a[e] + c[e]
+    // as it will be at word w for every engine that did not win word w-1.
+    // That engine is excluded from word w, so its penalty of T can wait for
+    // the end of the cycle and stays out of the select path.
+    reg [14:0] value     [0:15];
     reg [7:0]  remaining [0:15];
     reg [15:0] pending;
-    reg [15:0] recent_1;
-    reg [15:0] recent_2;
-    reg [15:0] recent_3;
+    reg [15:0] single;      // one word left
+    reg [15:0] winner_1;    // winner of the previous word, also the output
+    reg [15:0] winner_2;
+    reg [15:0] winner_3;
+    reg        fresh;       // winner_1 belongs to the previous pattern
+    reg        held;        // winner_1 has been counted in a stall cycle
+
+    // EXCLUSION AND WORDS LEFT
+    wire [15:0] own_winner = fresh ? 16'd0 : winner_1;
+    wire [15:0] count_winner = (fresh || held) ? 16'd0 : winner_1;
+    wire [15:0] excluded = own_winner | winner_2 | winner_3;
+    wire [15:0] left = pending & ~(count_winner & single);
+
+    // FALLBACK STALL
+    // When every engine with words left won one of the last three words, the
+    // rule lets the last winner compete again, at a value T lower than the
+    // one that the select sees. If it still has words and is not alone, the
+    // cycle only applies its penalty and the next cycle selects. The link
+    // then waits for one cycle.
+    wire fallback = ~|(left & ~excluded);
+    wire winner_left = |(left & count_winner);
+    wire others_left = |(left & ~count_winner);
 
     wire step = active && room;
+    wire stall = step && fallback && winner_left && others_left;
+    wire choose = step && !stall;
     wire step_last = (words_left == 12'd1);
+
+    // The last word of a pattern never stalls, since a stall needs two words
+    // left, so the take waits for no stall decision.
     assign header_take = header_available && (!active || (step && step_last));
 
     // SELECT KEYS
     // The key orders engines by words left, then by not being among the last
     // three winners, then by deficit. The sign bit is inverted so that an
     // unsigned compare orders signed deficits.
-    wire [15:0] excluded = recent_1 | recent_2 | recent_3;
-    wire [15:0] key [0:15];
+    wire [16:0] key [0:15];
 
     genvar e;
     generate
         for (e = 0; e < 16; e = e + 1) begin : g_key
-            assign key[e] = {pending[e], !excluded[e], !value[e][13], value[e][12:0]};
+            assign key[e] = {left[e], !excluded[e], !value[e][14], value[e][13:0]};
         end
     endgenerate
 
     // SELECT
     // Every pair of engines is compared at once and the winner is the engine
-    // ahead of all fifteen others, so the loop holds a single comparator
-    // level. A tree of 16-bit compares misses the cycle at the slow corner.
+    // ahead of all fifteen others. A tree would put four compares in series.
     // Lower index wins a tie.
     wire [255:0] ahead;   // bit 16e+f: engine e is ahead of engine f
     wire [15:0]  chosen;
@@ -69,92 +95,93 @@ module sde_word_order (
         end
     endgenerate
 
-    // OUTPUT REGISTER
-    // The winner is encoded from a register, so the encoder stays out of the loop.
-    reg [15:0] word_chosen;
+    // OUTPUT
+    assign word_engine[3] = |winner_1[15:8];
+    assign word_engine[2] = |(winner_1 & 16'hF0F0);
+    assign word_engine[1] = |(winner_1 & 16'hCCCC);
+    assign word_engine[0] = |(winner_1 & 16'hAAAA);
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             word_valid <= 1'b0;
         end else begin
-            word_valid <= step;
+            word_valid <= choose;
         end
     end
 
     always @(posedge clk) begin
-        word_chosen <= chosen;
         word_last <= step_last;
     end
 
-    assign word_engine[3] = |word_chosen[15:8];
-    assign word_engine[2] = |(word_chosen & 16'hF0F0);
-    assign word_engine[1] = |(word_chosen & 16'hCCCC);
-    assign word_engine[0] = |(word_chosen & 16'hAAAA);
-
     // UPDATE
-    // Both deficit sums are formed beside the tree, so the loop closes
-    // through the select tree and one multiplexer.
+    // A selecting cycle adds c to every engine and takes T from the previous
+    // winner. A stall cycle takes T only, so that the next cycle selects by
+    // the deficits of the word itself. The previous winner comes from a
+    // register, so one shared adder serves it.
     wire        load = header_take;
-    wire [13:0] value_kept  [0:15];
-    wire [13:0] value_taken [0:15];
+    wire [14:0] value_kept [0:15];
+    reg  [14:0] winner_value;
+    reg  [7:0]  winner_count;
+    reg  [7:0]  winner_remaining;
+    integer     i;
+
+    always @(*) begin
+        winner_value = 15'd0;
+        winner_count = 8'd0;
+        winner_remaining = 8'd0;
+        for (i = 0; i < 16; i = i + 1) begin
+            winner_value = winner_value | (value[i] & {15{count_winner[i]}});
+            winner_count = winner_count | (count[i] & {8{count_winner[i]}});
+            winner_remaining = winner_remaining | (remaining[i] & {8{count_winner[i]}});
+        end
+    end
+
+    wire [7:0]  winner_add = stall ? 8'd0 : winner_count;
+    wire [14:0] winner_next = winner_value + {7'd0, winner_add} - {3'd0, total};
 
     generate
         for (e = 0; e < 16; e = e + 1) begin : g_sum
-            assign value_kept[e] = value[e] + {6'd0, count[e]};
-            assign value_taken[e] = value_kept[e] - {2'd0, total};
+            assign value_kept[e] = value[e] + {7'd0, count[e]};
         end
     endgenerate
-
-    // Words left per engine are decremented a cycle late from the output
-    // register, which keeps the decrement out of the loop. last_word allows
-    // for a decrement still in flight.
-    reg         lag_valid;
-    wire [15:0] last_word;
-
-    generate
-        for (e = 0; e < 16; e = e + 1) begin : g_last
-            assign last_word[e] = (lag_valid && word_chosen[e]) ? (remaining[e] == 8'd2) : (remaining[e] == 8'd1);
-        end
-    endgenerate
-
-    integer i;
-
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            lag_valid <= 1'b0;
-        end else begin
-            lag_valid <= step && !load;
-        end
-    end
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             active <= 1'b0;
             pending <= 16'd0;
-            recent_1 <= 16'd0;
-            recent_2 <= 16'd0;
-            recent_3 <= 16'd0;
+            winner_1 <= 16'd0;
+            winner_2 <= 16'd0;
+            winner_3 <= 16'd0;
+            fresh <= 1'b1;
+            held <= 1'b0;
             words_left <= 12'd0;
-        end else if (load) begin
-            active <= 1'b1;
-            pending <= 16'hFFFF;
-            recent_1 <= 16'd0;
-            recent_2 <= 16'd0;
-            recent_3 <= 16'd0;
-            words_left <= header_total;
-        end else if (step) begin
-            if (step_last) begin
-                active <= 1'b0;
+        end else begin
+            if (choose) begin
+                winner_1 <= chosen;
             end
-            for (i = 0; i < 16; i = i + 1) begin
-                if (chosen[i] && last_word[i]) begin
-                    pending[i] <= 1'b0;
+
+            if (load) begin
+                active <= 1'b1;
+                pending <= 16'hFFFF;
+                winner_2 <= 16'd0;
+                winner_3 <= 16'd0;
+                fresh <= 1'b1;
+                held <= 1'b0;
+                words_left <= header_total;
+            end else if (choose) begin
+                if (step_last) begin
+                    active <= 1'b0;
                 end
+                pending <= left;
+                winner_2 <= own_winner;
+                winner_3 <= winner_2;
+                fresh <= 1'b0;
+                held <= 1'b0;
+                words_left <= words_left - 12'd1;
+            end else if (stall) begin
+                pending <= left;
+                held <= 1'b1;
             end
-            recent_1 <= chosen;
-            recent_2 <= recent_1;
-            recent_3 <= recent_2;
-            words_left <= words_left - 12'd1;
         end
     end
 
@@ -164,37 +191,41 @@ module sde_word_order (
             for (i = 0; i < 16; i = i + 1) begin
                 count[i] <= header_counts[8*i +: 8];
                 remaining[i] <= header_counts[8*i +: 8];
-                value[i] <= {6'd0, header_counts[8*i +: 8]};
+                single[i] <= (header_counts[8*i +: 8] == 8'd1);
+                value[i] <= {7'd0, header_counts[8*i +: 8]};
             end
-        end else begin
+        end else if (step) begin
             for (i = 0; i < 16; i = i + 1) begin
-                if (step) begin
-                    value[i] <= chosen[i] ? value_taken[i] : value_kept[i];
-                end
-                if (lag_valid && word_chosen[i]) begin
-                    remaining[i] <= remaining[i] - 8'd1;
+                if (count_winner[i]) begin
+                    value[i] <= winner_next;
+                    remaining[i] <= winner_remaining - 8'd1;
+                    single[i] <= (winner_remaining == 8'd2);
+                end else if (!stall) begin
+                    value[i] <= value_kept[i];
                 end
             end
         end
     end
 
     // DEFICIT RANGE
-    // A deficit stays within a few times T (at most 2048), so 14 bits hold
-    // it. The check flags a sum that wraps.
-    reg     deficit_wrap;
-    integer k;
+    // Over legal headers the stored value stays between about -10,500 and
+    // 12,600 (one engine of 128 with T near 320 lags furthest), so fifteen
+    // bits hold it. The check repeats each update two bits wider and flags a
+    // result outside that range.
+    wire [15:0] deficit_wrap;
 
-    always @(*) begin
-        deficit_wrap = 1'b0;
-        for (k = 0; k < 16; k = k + 1) begin
-            deficit_wrap = deficit_wrap || (!value[k][13] && value_kept[k][13]) ||
-                           (chosen[k] && value_kept[k][13] && !value_taken[k][13]);
+    generate
+        for (e = 0; e < 16; e = e + 1) begin : g_range
+            wire [16:0] exact = {{2{value[e][14]}}, value[e]} +
+                                (stall ? 17'd0 : {9'd0, count[e]}) -
+                                (count_winner[e] ? {5'd0, total} : 17'd0);
+            assign deficit_wrap[e] = (exact[16:14] != 3'b000) && (exact[16:14] != 3'b111);
         end
-    end
+    endgenerate
 
     always @(posedge clk) begin
         if (reset_n && step && !load) begin
-            assert (!deficit_wrap);
+            assert (deficit_wrap == 16'd0);
         end
     end
 
