@@ -124,6 +124,10 @@ module sde_core_regs (
     // CONFIGURATION HUB REGISTERS
     reg [127:0] cfg_rdata_hub;
 
+    // Only the lane indices are taken. The group drives the other bits of
+    // each byte as constant zero, so its timing view has no arc for them.
+    localparam [31:0] CFG_LANE_BITS = 32'h3F3F_3F3F;
+
     genvar g;
     generate
         for (g = 0; g < 4; g = g + 1) begin : g_cfg
@@ -143,7 +147,7 @@ module sde_core_regs (
                     cfg_addr[6*g +: 6] <= take_address[5:0];
                     cfg_wdata[32*g +: 32] <= take_wdata;
                 end
-                cfg_rdata_hub[32*g +: 32] <= cfg_rdata[32*g +: 32];
+                cfg_rdata_hub[32*g +: 32] <= cfg_rdata[32*g +: 32] & CFG_LANE_BITS;
             end
         end
     endgenerate
