@@ -1,0 +1,75 @@
+Runs
+====
+
+One row for each run that decided something. Placement figures are at the
+slow corner with placement parasitics and ideal clocks; the top's rest on
+views of the partition's placed database, so they are estimates. Area is
+standard-cell area without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level, commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - group-place-1
+     - sde_group, two maps
+     - placement
+     - -6.55
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - not kept
+   * - group-place-2
+     - sde_group, two maps, 14ed575
+     - placement
+     - +0.070
+     - 0
+     - -0.469
+     - not run
+     - not run
+     - 482,100 (with scan)
+   * - group-cts-1
+     - sde_group, three maps
+     - clock tree
+     - -0.54
+     - -3.27
+     - see record
+     - not run
+     - not run
+     - see record
+   * - top-place-1
+     - sde_top, first run
+     - placement
+     - -5.24
+     - -5,177
+     - not kept
+     - not run
+     - not run
+     - not kept
+   * - top-place-2
+     - sde_top, eeda184
+     - placement
+     - -0.326
+     - -2.5
+     - -0.054
+     - not run
+     - not run
+     - 495,790
+
+* group-place-1 to 2: the stock repair had strung 23 buffers on the start
+  broadcast. Removing the synthesis buffers, buffering high-fanout nets by
+  gain and repairing timing after detailed placement took the slack from
+  -6.55 to +0.070 ns (doc/floorplan.rst, placement).
+* top-place-1 to 2: repair took the word-order loop from -5.24 to -0.326 ns;
+  the remaining 14 endpoints were all in that loop, which was then cut in
+  the RTL (commit eaf1b79; a quick placement of the top alone went from
+  -1.30 to +0.12 ns, not yet repeated in the flow).
+* The L-outline probe is recorded in probe_l_outline.rst.
