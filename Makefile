@@ -18,8 +18,8 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: ci-function ci-early
 ci-function:
-	signoff run signoff/sde_group.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_OUT)/sde_group-function
-	signoff run signoff/sde_top.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_OUT)/sde_top-function
+	signoff run signoff/sde_group.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/sde_group-function
+	signoff run signoff/sde_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/sde_top-function
 
 ci-early: group-place top-synth
 	signoff run signoff/sde_group.toml --early $(GROUP_RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out $(CI_OUT)/sde_group-early
