@@ -103,6 +103,8 @@ That is 12 cycles until the head buffer is full. The start itself needs
 three cycles (sequencer, hub register, partition input register) before the
 window is loaded, so D = 12 - 3 + 1 would suffice; we use D = 16 for
 margin. At 2:1 the router runs a pattern ahead, so D costs no throughput.
+The engine pipeline model (:doc:`protocol_model`) fails at D = 6 and passes
+at D = 7 at its reduced size, so D = 16 leaves nine cycles.
 
 Throughput and latency
 ----------------------
@@ -152,9 +154,25 @@ Sizing
 ------
 
 NUM_MAPS, the number of register-held crossbar maps (1 to 4, planned 2), is
-the parameter that moves the partition's size most. It is set from the first
-synthesis to bring the partition nearest 18,000 cells, at unchanged
-throughput. The counts and the choice are recorded in :doc:`floorplan`.
+the parameter that moves the partition's size most. It was set from the
+first synthesis to bring the partition nearest 18,000 cells, at unchanged
+throughput. Logic cells without buffers and ties (ORFS synthesis, slow
+Liberty):
+
+=========  ===========
+NUM_MAPS   logic cells
+=========  ===========
+1          12,280
+2          14,358
+3          15,004
+4          14,857
+=========  ===========
+
+NUM_MAPS is 3. The partition then stays about 17% under the planned 18,000
+cells, and nothing was added to close the gap. A map select of 3 is a
+malformed header. The top has about 17,000 cells of its own against the
+planned 10,000, most of them in the word-order select (7,840 cells), which
+compares all sixteen deficits in one cycle.
 
 Verification
 ------------
