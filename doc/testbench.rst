@@ -85,6 +85,17 @@ only where the specification leaves bits open (STATUS bits [7:4] and
 (the number of patterns) and ERROR (the engine bits of the expected
 underruns, HDR clear), and checks that every link word was taken.
 
+STATUS.IDLE is also read while the design is busy. When the last pattern
+of a program has L of 100 or more, STATUS is read once that pattern has
+shifted 4 bits, with the header FIFO empty and the router done, and IDLE
+must be clear. The core samples STATUS somewhere between the request and
+the response, and a started pattern reaches the channels 6 cycles later,
+so the read is judged only if ``ch_shift`` stays high from the request to
+8 cycles after the response. A read that cannot be judged fails the run.
+A program whose last pattern is shorter prints a NOTE and skips the read.
+IDLE must also be clear while committed headers wait for START or after a
+STOP (latency and axi runs).
+
 Runs
 ----
 
@@ -98,13 +109,15 @@ workload     case workload      three sets with bank swaps inside the run,
                                 set refill by polling STATUS, the two
                                 throughput figures
 latency      generated, 3       start latency on every channel, STOP after the
-             patterns           running pattern, a second START
+             patterns           running pattern, a second START, IDLE clear
+                                with patterns queued
 tokens       case tokens        every token at every pointer offset
 maps         case maps          map writes with the byte strobes off, read-back
                                 of every map word, words at and above NUM_MAPS
                                 read zero and ignore writes
 short        case short         back-to-back L = 16 patterns, counts that exceed
-                                the tokens
+                                the tokens, headers that reach the fallback of
+                                the word order
 late128      case late128       counts of 128, 30% random gaps on ``link_valid``
 underrun     case underrun      ERROR engine bits as the case gives them, later
                                 patterns exact
@@ -159,7 +172,7 @@ Figures
 Results
 -------
 
-``make bench`` on the RTL as it stands (all runs together take about 10 s):
+``make bench`` on the RTL as it stands (all runs together take about 14 s):
 
 ===========  ======  ================================================
 run          result  figures or first mismatch
@@ -175,16 +188,8 @@ axi          pass
 reset_core   pass
 reset_axi    pass
 reset_both   pass
-malformed    fail    AXI readys high in the third cycle of a core reset
+malformed    pass
 ===========  ======  ================================================
-
-The malformed run applies ``rst_n`` at a quiet time between its variants,
-with the fall one ``clk`` cycle later against clk_axi than in reset_core.
-``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are then still high
-in the cycle before the clk_axi edge that follows the core's entry into
-reset, so a transfer could be taken while the core is in reset. The row
-stands in ``tb/pending`` until the design lowers the readys from the first
-cycle of the reset.
 
 Readings of the specification
 -----------------------------
@@ -214,3 +219,6 @@ Not covered
   are covered by the scan shift simulation.
 * A link word accepted in the same cycle as a malformed header is found is
   not aimed at a particular cycle.
+* ``link_ready`` is checked low only where the specification requires it.
+  A design that lowers it for a cycle too early after a malformed header,
+  while earlier patterns are still being ordered, passes.

@@ -332,6 +332,14 @@ def maps_case(rng):
     return Case("maps", patterns, [4, 4], maps)
 
 
+FALLBACK_HEADERS = [
+    (100, {7: 128, 13: 128, 15: 128, 14: 58}),
+    (100, {9: 128}),
+    (100, {0: 128, 10: 128, 3: 6}),
+    (120, {2: 16, 5: 16, 11: 16, 3: 8}),
+]
+
+
 def short_case(rng):
     patterns = []
     for index in range(26):
@@ -349,7 +357,25 @@ def short_case(rng):
                                     counts=counts,
                                     map_select=select,
                                     continuation=rng.below(4) == 0))
-    return Case("short", patterns, [12, 14], simple_maps())
+
+    # FALLBACK HEADERS
+    # Near the end of these patterns only engines chosen for the previous
+    # three words have words left. The last pattern reads its first words
+    # right behind them, so a word sent to the wrong engine shows there too.
+    for length, big in FALLBACK_HEADERS:
+        counts = [big.get(engine, 1) for engine in range(model.ENGINES)]
+        slices = []
+        for engine in range(model.ENGINES):
+            bits = max(length, min(model.LINK_BITS * counts[engine], 18 * length) - rng.below(16))
+            slices.append(random_slices(rng, length, bits, fill_share=5, arrangement="late"))
+        patterns.append(PatternPlan(rng, length, slices,
+                                    counts=counts,
+                                    map_select=[rng.below(NUM_MAPS) for _ in range(model.GROUPS)]))
+    length = 160
+    slices = [random_slices(rng, length, rng.between(length, 8 * length)) for _ in range(model.ENGINES)]
+    patterns.append(PatternPlan(rng, length, slices,
+                                map_select=[rng.below(NUM_MAPS) for _ in range(model.GROUPS)]))
+    return Case("short", patterns, [12, 14, 5], simple_maps())
 
 
 def late128_case(rng):

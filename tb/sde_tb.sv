@@ -159,6 +159,7 @@ module sde_tb;
   int          check_pattern;
   int          first_shift_cycle;
   int          last_shift_cycle;
+  int          shift_run_start;       // first cycle of the current shift run, -1 if none
   int          stray_shifts;
   bit          latency_armed;
   bit          latency_seen [0:255];
@@ -636,6 +637,10 @@ module sde_tb;
     int           bit_index;
     if (ch_shift != 4'b0000 && ch_shift != 4'b1111)
       report_error($sformatf("ch_shift %b: groups out of lockstep (shift %0d)", ch_shift, expect_next));
+    if (ch_shift != 4'b1111)
+      shift_run_start = -1;
+    else if (shift_run_start < 0)
+      shift_run_start = cycle;
     if (ch_shift == 4'b0000) begin
       if (ch_out != 256'd0 || ch_first != 4'd0)
         report_error($sformatf("filler cycle: ch_out %h ch_first %b, expected zero", ch_out, ch_first));
@@ -716,6 +721,8 @@ module sde_tb;
 
     if (!core_reset)
       check_channels();
+    else
+      shift_run_start = -1;
 
     if (latency_armed) begin
       for (int j = 0; j < 256; j++)
@@ -1174,6 +1181,40 @@ module sde_tb;
     write_register(ADDR_CTRL, CTRL_START, OKAY, "START");
   endtask
 
+  // The core samples STATUS somewhere between the read request and the
+  // response, and a started pattern reaches the channels up to 6 cycles
+  // later. A read is judged only if the groups shift from its request to 8
+  // cycles after its response, so a pattern is running at the sample.
+  task automatic expect_busy(input string what);
+    int          issued;
+    logic [31:0] status;
+    issued = cycle;
+    read_register(ADDR_STATUS, status, OKAY, what);
+    step_cycles(8);
+    if (shift_run_start < 0 || shift_run_start > issued)
+      report_error($sformatf("%s: the groups did not shift throughout the read, IDLE not judged", what));
+    else if (status[3])
+      report_error($sformatf("%s: STATUS %h has IDLE set while a pattern shifts", what, status));
+  endtask
+
+  // The last pattern runs with the header FIFO empty and the router idle,
+  // so only the shifting pattern keeps IDLE clear.
+  task automatic busy_in_last_pattern(input int budget);
+    int last;
+    last = pattern_total - 1;
+    if (pattern_shift[last + 1] - pattern_shift[last] < 100) begin
+      $display("NOTE last pattern L = %0d, too short for the STATUS read while it shifts",
+               pattern_shift[last + 1] - pattern_shift[last]);
+      return;
+    end
+    wait_shifts(pattern_shift[last] + 4, budget);
+    if (pattern_shift[last + 1] - expect_next < 60)
+      report_error($sformatf("last pattern at bit %0d before the STATUS read, IDLE not judged",
+                             expect_next - pattern_shift[last]));
+    else
+      expect_busy("STATUS while the last pattern shifts");
+  endtask
+
   task automatic wait_shifts(input int limit, input int budget);
     int deadline;
     deadline = cycle + budget;
@@ -1196,6 +1237,7 @@ module sde_tb;
   task automatic run_program(input int gap_pct);
     start_program(gap_pct, 1'b1);
     refill_sets(2);
+    busy_in_last_pattern(8 * shift_count + 20000);
     wait_shifts(shift_count, 8 * shift_count + 20000);
     final_checks(pattern_total, error_mask);
   endtask
@@ -1241,6 +1283,7 @@ module sde_tb;
 
     start_program(0, 1'b0);
     refill_sets(2);
+    busy_in_last_pattern(8 * shift_count + 20000);
     wait_shifts(shift_count, 8 * shift_count + 20000);
     final_checks(pattern_total, error_mask);
   endtask
@@ -1264,6 +1307,8 @@ module sde_tb;
     do begin
       step_cycles(4);
       read_register(ADDR_STATUS, status, OKAY, "STATUS before START");
+      if (status[3])
+        report_error($sformatf("STATUS %h before START: IDLE set with three headers committed", status));
     end while (status[15:8] == 8'd0 && cycle < 20000);
     if (status[15:8] == 8'd0)
       abort_run("the first pattern was never routed before START");
@@ -1306,6 +1351,8 @@ module sde_tb;
         read_register(ADDR_STATUS, status, OKAY, "STATUS after STOP");
         if (status[15:8] == 8'd0)
           report_error("pattern 1 not routed before the second START");
+        if (status[3])
+          report_error($sformatf("STATUS %h after STOP: IDLE set with pattern 1 queued", status));
       end
     end
 
@@ -1385,7 +1432,8 @@ module sde_tb;
     gen_set(2);
     fill_and_commit(0);
     step_cycles(40);
-    expect_register(ADDR_STATUS, STATUS_OWN0, STATUS_OWN0 | STATUS_OWN1 | STATUS_RUN, "bank 0 held by the header fetch");
+    expect_register(ADDR_STATUS, STATUS_OWN0, STATUS_OWN0 | STATUS_OWN1 | STATUS_RUN | STATUS_IDLE,
+                    "bank 0 held by the header fetch");
 
     // bank that the hardware owns
     write_register(ADDR_HBANK, 32'd0, OKAY, "HBANK 0");
@@ -1656,6 +1704,7 @@ module sde_tb;
     pattern_total = 0;
     first_shift_cycle = 0;
     last_shift_cycle = 0;
+    shift_run_start = -1;
     latency_armed = 1'b0;
     write_open = 1'b0;
     write_waiting = 1'b0;
