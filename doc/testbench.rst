@@ -113,11 +113,14 @@ latency      generated, 3       start latency on every channel, STOP after the
                                 with patterns queued
 tokens       case tokens        every token at every pointer offset
 maps         case maps          map writes with the byte strobes off, read-back
-                                of every map word, words at and above NUM_MAPS
-                                read zero and ignore writes
+                                of every map word, then every word from
+                                16 x NUM_MAPS to 63 of every group written
+                                with all select bits set, read as zero, and
+                                every map word read back again
 short        case short         back-to-back L = 16 patterns, counts that exceed
                                 the tokens, headers that reach the fallback of
-                                the word order
+                                the word order, an engine whose buffer stays
+                                full and waits on credits
 late128      case late128       counts of 128, 30% random gaps on ``link_valid``
 underrun     case underrun      ERROR engine bits as the case gives them, later
                                 patterns exact
@@ -172,7 +175,7 @@ Figures
 Results
 -------
 
-``make bench`` on the RTL as it stands (all runs together take about 14 s):
+``make bench`` on the RTL as it stands (all runs together take about 16 s):
 
 ===========  ======  ================================================
 run          result  figures or first mismatch
@@ -215,6 +218,12 @@ Not covered
   ``cfg_valid``), which the ports do not show.
 * Credits, staging overruns and the four-cycle spacing are seen only
   through the channel bits and the ERROR engine bits.
+* A fault that only costs buffer room or speed is not seen. An engine that
+  keeps some credits back for good leaves the router fewer than 256 slots,
+  which only delays the link, and the bench sets no throughput bound.
+* Reset values of registers that are always loaded before they are read,
+  and clock gate enables whose extra loads are overwritten before use, do
+  not reach the ports.
 * Mode ``shift``, the scan chains and ``test_mode`` are held low here and
   are covered by the scan shift simulation.
 * A link word accepted in the same cycle as a malformed header is found is

@@ -375,7 +375,24 @@ def short_case(rng):
     slices = [random_slices(rng, length, rng.between(length, 8 * length)) for _ in range(model.ENGINES)]
     patterns.append(PatternPlan(rng, length, slices,
                                 map_select=[rng.below(NUM_MAPS) for _ in range(model.GROUPS)]))
-    return Case("short", patterns, [12, 14, 5], simple_maps())
+
+    # CREDIT-BOUND PATTERNS
+    # Engine 6 alone at a count of 128, almost all literals, back to back.
+    # Its words arrive much faster than it decodes them, so the router fills
+    # its buffer and then waits on every credit.
+    length = 960
+    for _ in range(4):
+        slices = [random_slices(rng, length, rng.between(length, 1200))
+                  for _ in range(model.ENGINES)]
+        limit = model.LINK_BITS * model.MAX_COUNT
+        slices[6] = random_slices(rng, length, limit - rng.below(100), fill_share=0)
+        counts = [None] * model.ENGINES
+        for engine in range(model.ENGINES):
+            _, bits, _ = model.encode(slices[engine])
+            counts[engine] = (bits + model.LINK_BITS - 1) // model.LINK_BITS
+        counts[6] = model.MAX_COUNT
+        patterns.append(PatternPlan(rng, length, slices, counts=counts))
+    return Case("short", patterns, [12, 14, 9], simple_maps())
 
 
 def late128_case(rng):
@@ -390,6 +407,38 @@ def late128_case(rng):
     return Case("late128", patterns, [2, 1], simple_maps())
 
 
+STRADDLING_TOKENS = {
+    0: (1, 17, model.LITERAL),
+    1: (2, 9, model.LITERAL),
+    2: (3, 3, model.LITERAL),
+    4: (4, 2, model.FILL),
+    6: (3, 16, model.LITERAL),
+    7: (2, 1, model.FILL),
+    8: (4, 12, model.LITERAL),
+}
+
+
+def straddling_slices(rng, length, first_bit, kind):
+    # Tokens that take exactly first_bit bits, then one of the given kind.
+    # A literal keeps a 1 in a data bit inside the stream, so it decodes to
+    # a nonzero slice whatever the design holds beyond the stream.
+    literals = first_bit // 18 - 1
+    rest = first_bit - 18 * literals
+    kinds = rng.shuffle([model.LITERAL] * literals + [model.FILL] * (rest // 3)
+                        + [model.REPEAT] * (rest % 3))
+    slices = slices_for_kinds(rng, kinds)
+    previous = slices[-1]
+    if kind == model.FILL:
+        slices.append(fill_value(rng, previous))
+    else:
+        inside = min(16, model.LINK_BITS - (first_bit + 2) % model.LINK_BITS)
+        value = literal_value(rng, previous)
+        while value & ((1 << inside) - 1) == 0 or value in (0xFFFF, previous):
+            value = literal_value(rng, previous) | 1
+        slices.append(value)
+    return extend_slices(rng, slices, length)
+
+
 def underrun_case(rng):
     patterns = []
 
@@ -400,11 +449,22 @@ def underrun_case(rng):
     patterns.append(PatternPlan(rng, 16, slices, counts=counts))
 
     # Engine 3 ends its last literal on the last stream bit, which is legal.
+    # The engines of STRADDLING_TOKENS run out in a token that begins in the
+    # last SRAM word of the stream.
     length = 40
     slices = [random_slices(rng, length, rng.between(length, 400)) for _ in range(model.ENGINES)]
     kinds = [model.REPEAT] * 22 + [model.FILL] * 6 + [model.LITERAL] * 11
     slices[3] = slices_for_kinds(rng, rng.shuffle(kinds) + [model.LITERAL])
-    patterns.append(PatternPlan(rng, length, slices))
+    for engine, (count, back, kind) in STRADDLING_TOKENS.items():
+        slices[engine] = straddling_slices(rng, length, model.LINK_BITS * count - back, kind)
+    counts = [None] * model.ENGINES
+    for engine in range(model.ENGINES):
+        if engine in STRADDLING_TOKENS:
+            counts[engine] = STRADDLING_TOKENS[engine][0]
+        else:
+            _, bits, _ = model.encode(slices[engine])
+            counts[engine] = (bits + model.LINK_BITS - 1) // model.LINK_BITS
+    patterns.append(PatternPlan(rng, length, slices, counts=counts))
 
     # Engine 10 runs out inside a fill, engine 12 with its pointer exactly at
     # the end of the stream, engine 13 with only a token's first bit inside.

@@ -1266,20 +1266,26 @@ module sde_tb;
     load_case("maps");
     watchdog_limit = 8 * shift_count + 40000;
 
-    // words beyond NUM_MAPS
-    for (int g = 0; g < 4; g++) begin
-      for (int w = 16 * num_maps; w < 64; w = w + 5) begin
-        address = ADDR_CFG + 12'(256 * g + 4 * w);
-        write_register(address, 32'h3F3F_3F3F, OKAY, "write beyond NUM_MAPS");
-        expect_register(address, 32'd0, ALL_BITS, "read beyond NUM_MAPS");
-      end
-    end
-
     // maps with the byte strobes off, which the CFG window ignores
     for (int i = 0; i < cfg_count; i++)
       write_strobed(cfg_mem[i][43:32], cfg_mem[i][31:0], (i % 2 == 0) ? 4'h0 : 4'hF, "map write");
     for (int i = 0; i < cfg_count; i++)
       expect_register(cfg_mem[i][43:32], cfg_mem[i][31:0] & MAP_BITS, ALL_BITS, "map read-back");
+
+    // words beyond NUM_MAPS
+    // Every such word of every group is written after the maps, so a write
+    // that lands in a map word is seen in the read-back below and in the
+    // channel bits of the program.
+    for (int g = 0; g < 4; g++) begin
+      for (int w = 16 * num_maps; w < 64; w++) begin
+        address = ADDR_CFG + 12'(256 * g + 4 * w);
+        write_register(address, 32'h3F3F_3F3F, OKAY, "write beyond NUM_MAPS");
+        expect_register(address, 32'd0, ALL_BITS, "read beyond NUM_MAPS");
+      end
+    end
+    for (int i = 0; i < cfg_count; i++)
+      expect_register(cfg_mem[i][43:32], cfg_mem[i][31:0] & MAP_BITS, ALL_BITS,
+                      "map read-back after the writes beyond NUM_MAPS");
 
     start_program(0, 1'b0);
     refill_sets(2);
