@@ -63,6 +63,15 @@ standard-cell area without the SRAMs.
      - not run
      - not run
      - 495,790
+   * - top-place-3
+     - sde_top, bf06ec6
+     - placement
+     - -1.302 (clk)
+     - -302.2
+     - +0.013
+     - not run
+     - not run
+     - see record
 
 * group-place-1 to 2: the stock repair had strung 23 buffers on the start
   broadcast. Removing the synthesis buffers, buffering high-fanout nets by
@@ -73,3 +82,11 @@ standard-cell area without the SRAMs.
   the RTL (commit eaf1b79; a quick placement of the top alone went from
   -1.30 to +0.12 ns, not yet repeated in the flow).
 * The L-outline probe is recorded in probe_l_outline.rst.
+* top-place-3 (sde_top_place3.rst): with the word-order loop cut and the
+  deficits widened to 15 bits, the worst clk paths are the router's credit
+  update (-1.302 ns) and the new stall control into the deficit registers
+  (-1.244 ns), so the top misses the -0.42 ns placement target. The worst
+  clk_axi figure (-2.264 ns) is a path from rst_n through the reset
+  synchronizer's test bypass to the AXI readys, which exists only because
+  the flow SDC leaves test_mode free; in mode func it is cut by case
+  analysis.

@@ -12,26 +12,28 @@ placed four times in L outlines around the hub.
 
 ![sde_top placed: four L-shaped groups (outlines) around the hub logic and the two header SRAMs](runs/sde_top_place.png)
 
-The design is **not signed off**. It is placed at both levels, and the
-partition is being taken through the clock tree and routing. Each open item
+The design is **not signed off**. It is placed at both levels; the top
+misses its placement timing target in the router, and the partition has a
+clock tree but no routed layout yet. Each open item
 stands in `signoff/pending` or `tb/pending`.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner with OCV | 8.333 ns, WNS >= 0 | partition placed +0.070 ns (two maps), after the clock tree -0.54 ns (three maps); top placed -0.326 ns (estimate: partition views from its placed database) | `make group-place`, `group-cts`, `top-place`, see runs/runs.rst |
+| core clock, slow corner with OCV | 8.333 ns, WNS >= 0 | partition placed +0.057 ns; top placed -1.302 ns (estimate: partition views from its placed database) | `make group-timing`, `make top-place`, runs/runs.rst |
 | hold, fast corner | >= 0 | not yet timed at sign-off | |
-| AXI4-Lite clock | 16.666 ns, divided from `clk` | top placed, `clk_axi` worst setup +2.42 ns (estimate) | `make top-place` |
+| AXI4-Lite clock | 16.666 ns, divided from `clk` | top placed, `clk_axi` -2.264 ns, on a path from `rst_n` through the test bypass that exists only in the flow SDC (runs/sde_top_place3.rst) | `make top-place` |
 | link input, channel output, AXI delays | 4.2, 3.3, 7.5 ns | in the SDC; checked by `signoff --early` | `make ci-early` |
-| shift_pct (sustained workload) | >= 99 | 99.54 | bench `workload`, commit a4e05ec |
-| compression_ratio | <= 2.0 | 1.996 | bench `workload`, commit a4e05ec |
-| start to first bit | <= 12 cycles, spread 0 | 8 cycles on all 256 channels | bench `latency`, commit a4e05ec |
-| partition utilization | 52% over the L | 51.9% at the floorplan (two maps); box re-derived for three maps | `make group-floorplan`, doc/floorplan.rst |
+| shift_pct (sustained workload) | >= 99 | 99.54 | bench `workload`, commit bf06ec6 |
+| compression_ratio | <= 2.0 | 1.996 | bench `workload`, commit bf06ec6 |
+| start to first bit | <= 12 cycles, spread 0 | 8 cycles on all 256 channels | bench `latency`, commit bf06ec6 |
+| mutants | 26 of 30 | top 28, partition 25 (listed in tb/pending) | `make ci-function` |
+| partition utilization | 52% over the L | 52% at the floorplan, 55.1% after placement (three maps, box 1742.40 x 1640.52) | `make ci-group-place`, runs/sde_group_place.rst |
 | plain channels | <= 40 um | 30.24 um north and south, 39.48 um east | doc/floorplan_top.rst |
 | static IR drop | 1.5% per level, 3% in all | not yet run | |
 | partition size | about 18,000 cells | 15,004 logic cells at first synthesis with three maps | `make group-synth`, doc/floorplan.rst |
-| top size | about 10,000 cells | about 17,400 cells (word order 7,840 of them) | yosys, typical Liberty |
+| top size | about 10,000 cells | about 17,000 cells (word order 7,840 of them) | yosys, typical Liberty |
 
 Figures from placement rest on estimated wires and ideal clocks, and the
 top's rest on abstract views of the partition, so they are estimates.
