@@ -1,57 +1,92 @@
 sde_group floorplan
 ===================
 
-The group is an L: its bounding box with the SE quarter notched out. The
+The group is an L: its bounding box with the SE corner notched out. The
 notch faces the hub in every context. We build the group on its bounding
 box and empty the notch, which gets no rows, no power grid, a hard
 placement blockage and an obstruction on Metal1 to TopMetal1. The four SRAMs
 stand in a west column as two facing pairs, the crossbar and the output
 registers fill the region over the notch, and the data pins sit on the two
-notch edges and on the north edge. All coordinates below are in the NW
-(unmirrored) frame, x east and y north, in um.
+notch edges and on the north edge. Between the SRAMs' east ends and the
+notch runs a corridor that carries every vertical wire between the two
+halves of the L. All coordinates below are in the NW (unmirrored) frame,
+x east and y north, in um.
 
 Size from the first synthesis
 -----------------------------
 
-We synthesized the group with ``NUM_MAPS`` = 2 on the slow-corner Liberty.
+``NUM_MAPS`` sets the number of register-held crossbar maps. We synthesized
+the group once for each value on the slow-corner Liberty and counted the
+logic cells without buffers and ties, the four SRAMs included:
 
-========================================  ============  ==========
-item                                      cells         area (um2)
-========================================  ============  ==========
-logic cells, without buffers and ties     14,354
-buffers and ties                          2,620
-flops (``sg13g2_dfrbpq_1``)               4,570         223,900
-clock gates (``sg13g2_slgcp_1``)          65            2,000
-standard cells in all                     16,974        415,786
-SRAMs (512x64)                            4             600,415
-========================================  ============  ==========
+==========  ===========
+NUM_MAPS    logic cells
+==========  ===========
+1           12,280
+2           14,358
+3           15,004
+4           14,857
+==========  ===========
 
-Scan replacement turns every flop into ``sg13g2_sdfrbpq_1``, which adds
-14.5 um2 a flop, 66,300 um2 in all. The standard cells then take 482,100
-um2, and with the SRAMs 1,082,500 um2. At the planned 52% the L needs
-2,081,800 um2. With the notch a quarter of the box, the box needs
-2,775,700 um2. We keep the planned proportion of 1,700 to 1,600 and round to
-the site width (0.48) and the row height (3.78).
+Four maps come out smaller than three because a 2-bit select of four maps
+maps onto plain 4:1 multiplexers. Three maps bring the group nearest the
+estimate of 18,000 cells, so ``NUM_MAPS`` is 3. The group then stays about
+17% under the estimate. We neither pad nor cut logic to close that gap.
+
+The first synthesis with three maps gives:
+
+==========================================  ========  ==========
+item                                        cells     area (um2)
+==========================================  ========  ==========
+logic cells, without buffers and ties       9,965     174,308
+buffers and ties                            2,741     22,776
+flops (``sg13g2_dfrbpq_1``)                 4,954     242,691
+clock gates (``sg13g2_slgcp_1``)            81        2,498
+standard cells in all                       17,741    442,273
+SRAMs (512x64)                              4         600,410
+==========================================  ========  ==========
+
+Against two maps this is about 26,500 um2 and 384 flops more. Scan
+replacement turns every flop into ``sg13g2_sdfrbpq_1``, which adds 14.5 um2
+a flop, 71,900 um2 in all. The standard cells then take 514,200 um2, and
+with the SRAMs 1,114,600 um2. At the planned 52% the L needs 2,143,400 um2.
+
+The eight copies of the crossbar's map select (see Placement) later added
+14 flops and changed the crossbar's logic, which gives 15,159 logic cells
+and 440,615 um2 of standard cells before scan. The L was not derived again
+for that, since it moves the fill by 0.1 point.
+
+Bounding box and notch
+----------------------
+
+A first box kept the plan's proportion of 1,700 to 1,600 with the notch a
+quarter of it: 1742.40 x 1640.52 with a notch of 871.20 x 819.42. Its
+corridor was 86.72 um wide, and global routing failed there. The notch is
+now narrower, so that the corridor is 140 um wide (see Corridor), and the
+box is narrower by the same L area. Widths are whole sites (0.48) and
+heights whole rows (3.78).
 
 ==========================  =====================================  =============
 item                        size                                   area (um2)
 ==========================  =====================================  =============
-bounding box                1717.44 x 1617.84 (3578 sites, 428     2,778,541
+bounding box                1687.68 x 1640.52 (3516 sites, 434     2,768,675
                             rows)
-notch (SE corner)           858.72 x 808.08                        693,912
-L                                                                  2,084,629
-core rows                   y 3.78 to 1614.06 (426 rows)
+notch (SE corner)           763.20 x 819.42                        625,381
+L                                                                  2,143,294
+core rows                   y 3.78 to 1636.74 (432 rows)
 ==========================  =====================================  =============
 
-Standard cells and SRAMs take 51.9% of the L after scan replacement. The
+Standard cells and SRAMs take 52.0% of the L after scan replacement. The
 core keeps one row height from the bottom and top edges, and the notch's
 top edge lies 0.84 um below a row boundary, so that no Metal1 rail reaches
 past the outline. The row above the notch runs the full width, with its
 rail clear of the notch by 0.62 um.
 
-The top grows with the box. Two boxes side by side with the 30 um channel
-make 3,464.9 um, and two boxes above each other with the 100 um west spine
-make 3,335.7 um, so the die is about 3,465 x 3,336 um.
+The notch is 45% of the box's width and half its height, against the
+plan's 850 x 800 um. The top grows or shrinks with the box. Two boxes side
+by side with the 30 um channel make 3,405.6 um, and two boxes above each
+other with the 100 um west spine make 3,381.0 um, so the die is about
+3,406 x 3,381 um. The hub, formed by the four notches, is 1,556.6 um wide.
 
 SRAMs
 -----
@@ -66,21 +101,40 @@ instance path.
 engine   orientation  x         y
 =======  ===========  ========  ====================
 0        MX           0         3.78 to 195.12
-1        R0           0         614.85 to 806.19
-2        MX           0         809.97 to 1001.31
-3        R0           0         1422.72 to 1614.06
+1        R0           0         626.19 to 817.53
+2        MX           0         821.31 to 1012.65
+3        R0           0         1445.40 to 1636.74
 =======  ===========  ========  ====================
 
-* The lower band (y 195.12 to 614.85) holds engines 0 and 1 beside the
+* The lower band (y 195.12 to 626.19) holds engines 0 and 1 beside the
   vertical notch edge, which brings the write bus.
-* The upper band (y 1001.31 to 1422.72) holds engines 2 and 3.
+* The upper band (y 1012.65 to 1445.40) holds engines 2 and 3.
 * Engines 1 and 2 meet at the notch's height with a 3.78 um gap between
   their blank edges.
-* The corridor between the SRAMs' east ends (x 784.48) and the notch's west
-  edge (x 858.72) is 74.24 um wide. It carries the write bus up to the upper
-  band and the lower band's lanes up to the crossbar.
 * No row lies within 7.56 um (two rows) of an SRAM, which keeps the pin
   edge clear for access.
+
+Corridor
+--------
+
+The SRAMs block Metal1 to Metal4 over the whole width of the column, and
+Metal3 and Metal5 run horizontally. Every vertical wire between the lower
+and the upper half of the L therefore passes through the corridor between
+the SRAMs' east ends (x 784.48) and the notch's west edge (x 924.48).
+
+* Demand. After global placement 230 nets have pins in both halves: the
+  write bus to engines 2 and 3 (128), the lanes of engines 0 and 1 to the
+  crossbar (32), and the start, counts, reset, scan enable and scan chains.
+  Timing repair then built buffer trees that crossed the corridor several
+  times, 491 nets in all after the clock tree.
+* Capacity. A global-routing cell of 7.2 um holds 15 vertical tracks on
+  Metal2 and on Metal4. With the routing reserves below and the TopMetal1
+  via stacks, the router saw 14 to 22 tracks a cell, about 220 across the
+  first 86.72 um corridor.
+* Fix. A net with loads in both halves gets one buffer among its loads in
+  the far half before any other buffering (``resize.tcl``), so that it
+  crosses once, and the corridor is 140 um wide, about 19 routing cells and
+  360 tracks for about 250 crossing nets.
 
 Pins
 ----
@@ -95,21 +149,21 @@ patterns, in bit order, on the routing tracks.
      - ports
      - layer
      - place
-   * - vertical notch edge, x = 858.72
+   * - vertical notch edge, x = 924.48
      - ``wr_valid``, ``wr_engine``, ``wr_data``, ``cr_return``,
        ``st_error`` (139)
      - Metal3
-     - every 2.52 um, y 229 to 577, centred on the lower band
-   * - horizontal notch edge, y = 808.08
+     - every 2.52 um, y 234.36 to 582.12, centred on the lower band
+   * - horizontal notch edge, y = 819.42
      - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``seq_*``,
        ``cfg_*`` (124)
      - Metal4
-     - every 2.88 um, x 878.9 to 1233, from the inner corner
-   * - north edge, y = 1617.84
+     - every 2.88 um, x 944.64 to 1298.88, from the inner corner
+   * - north edge, y = 1640.52
      - ``scan_in``, ``ch_first``, ``ch_shift``, ``ch_out``,
        ``scan_out`` (74)
      - Metal4
-     - every 10.56 um, centred over the notch
+     - every 9.6 um, x 955.68 to 1656.48, centred over the notch
 
 ``clk``, ``rst_n`` and the test pins sit at the inner corner, the middle of
 the L, so that the clock and reset trees start close to every register.
@@ -136,23 +190,62 @@ Placement
   because ABC leaves chains of buffers on the broadcast nets.
 * Flops are swapped for scan flops before the power grid, and chained after
   global placement by location: a serpentine over rows of 37.8 um, cut into
-  four chains of 1,142 or 1,143 flops.
-* Global placement runs at a density of 0.55, routability driven, without
-  timing-driven mode.
-* Before the stock repair, high-fanout nets are buffered by gain
-  (``repair_design -buffer_gain 4.0``). The stock fanout repair alone put 23
-  buffers on the ``start`` broadcast and left the slack at -6.55 ns.
+  four chains of 1,242 flops each. The group holds no synchronizer, so
+  no chain ends on one.
+* Global placement runs at a density of 0.45, routability driven, without
+  timing-driven mode. At 0.55 the crossbar and its buffer trees were packed
+  into bins of 87 to 98% beside the inner corner.
+* Nets with loads in both halves get their far-half buffer, then
+  high-fanout nets are buffered by gain (``repair_design -buffer_gain
+  4.0``) and the stock repair fixes what remains.
 * After detailed placement, ``repair_timing`` repairs setup at both
   corners, and new cells are joined to the supply nets.
+* The crossbar's map select drove the selects of all 64 channels through
+  seven levels of buffers, which cost 2.2 ns once global routing detoured
+  them. The register is now eight equal copies, each for eight channels.
 
-==========================================  ===================
-placed result (ideal clocks)                value
-==========================================  ===================
-standard cells and SRAMs over the L          55.0%
-setup WNS, TNS (slow corner)                +0.070 ns, 0 ns
-hold WNS (SRAM data inputs, before CTS)      -0.47 ns
-scan chains                                  4 x 1,142 or 1,143
-==========================================  ===================
+Clock tree
+----------
+
+The tree is built for the kit's fanout limit of 8: clusters of at most 8
+sinks, and buffers every 150 um on the upper levels. The builder treats the
+81 clock gates like macros and builds a tree behind each gate, so gated
+branches keep the same limit. It then adds delay buffers at the root of the
+register tree to balance it against the gated branches and the SRAMs.
+
+* At 100 um between buffers the register tree was 14 levels deep, and the
+  arrivals at the slow corner spread over 0.50 ns (2.01 to 2.43 ns at the
+  flops). At 150 um it is 10 levels, with 1.82 to 2.24 ns. At 200 um the
+  builder left gated roots with a fanout of 16.
+* The builder's double spacing on upper clock nets is removed after the
+  tree, because global routing dropped it in the crossbar anyway and its
+  incremental repair then stopped (GRT-0183).
+* After the tree the flow SDC is read again with the tree flag set, so the
+  port delays count from the mean arrival, and timing is repaired at both
+  corners with a margin of 0.05 ns for setup and hold.
+* Hold at the SRAM inputs (0.97 to 1.05 ns of Liberty hold) takes about
+  1,000 delay buffers, most of them in the bands beside the SRAM pins.
+
+Routing
+-------
+
+* Signals use Metal2 to Metal5, supplies TopMetal1.
+* Global routing keeps a reserve of 0.3 on Metal2 and Metal3 for pin access
+  and 0.15 on Metal4 and Metal5, which hold no cell pins. With 0.3 on every
+  layer the corridor's upper mouth, beside engine 2's SRAM pins, still
+  overflowed by 67 edges after 30 rounds.
+* Antennas are repaired after global routing with a ratio margin of 20%,
+  and again after detailed routing by the stock loop.
+* Fill uses filler cells only. Decap cells placed as fill break the Metal1
+  rules.
+
+Results
+-------
+
+Figures at the slow corner for setup and the fast corner for hold, from the
+flow's own timing. The runs that led here are in ``runs/``.
+
+.. RESULTS TABLE
 
 Checks
 ------
@@ -181,6 +274,3 @@ name in the SDC that matches nothing, an unconstrained port or endpoint, an
 illegal placement or macro, and a supply pin off its net.
 ``make group-place-bad`` shows that check failing on bad constraints
 (``tests/cases/place_bad``).
-
-Not yet checked: global routing and congestion at the inner notch corner,
-static IR drop, and the abstract with its L-shaped outline.

@@ -28,8 +28,8 @@ GROUP_SYNTH_INPUTS = $(foreach module,$(GROUP_MODULES),$(SDE_TOP_DIR)/rtl/$(modu
   $(addprefix $(SDE_FLOW_DIR)/common/,platform.mk views.mk) \
   $(addprefix $(SDE_FLOW_DIR)/group/,config.mk modules.mk synth.mk)
 GROUP_FLOORPLAN_INPUTS = $(GROUP_RESULTS)/1_2_yosys.v $(GROUP_RESULTS)/1_synth.sdc \
-  $(addprefix $(SDE_FLOW_DIR)/common/,platform.mk views.mk make_tracks.tcl fastroute.tcl) \
-  $(addprefix $(SDE_FLOW_DIR)/group/,config.mk floorplan.mk floorplan.tcl pins.tcl \
+  $(addprefix $(SDE_FLOW_DIR)/common/,platform.mk views.mk make_tracks.tcl) \
+  $(addprefix $(SDE_FLOW_DIR)/group/,config.mk floorplan.mk floorplan.tcl pins.tcl fastroute.tcl \
     scan_replace.tcl macro_place.tcl tapcell.tcl pdn.tcl supply_pins.tcl)
 GROUP_PLACE_INPUTS = $(GROUP_STAMPS)/floorplan \
   $(addprefix $(SDE_FLOW_DIR)/group/,place.mk scan_stitch.tcl resize.tcl repair_place.tcl)
@@ -94,17 +94,38 @@ group-timing-cts: group-cts
 	  > /dev/null 2>&1 || { echo "group-timing-cts: report failed, see $(GROUP_LOGS)/timing_cts.log"; exit 1; }
 	@sed -n '/^worst slack/p;/^tns/p;/latency$$/p;/skew$$/p;/^slack_ns/,/^Startpoint/p' $(GROUP_LOGS)/timing_cts.log | grep -v '^Startpoint'
 
-# PICTURE
-# A small PNG of the placed group, drawn by KLayout from a DEF in build/.
+# SLACK AT THE PORTS
+# Worst slack of each port group on the final layout, with the parasitics
+# that the final report extracted.
+.PHONY: group-ports
+group-ports: group-final
+	@$(GROUP_ORFS) -s run RUN_SCRIPT=$(SDE_FLOW_DIR)/group/report_ports.tcl \
+	  RUN_LOG_NAME_STEM=ports_final REPORT_ODB=$(GROUP_RESULTS)/6_final.odb \
+	  REPORT_SDC=$(GROUP_RESULTS)/6_final.sdc REPORT_SPEF=$(GROUP_RESULTS)/6_final.spef \
+	  > /dev/null 2>&1 || { echo "group-ports: report failed, see $(GROUP_LOGS)/ports_final.log"; exit 1; }
+	@sed -n '/^port_group/,$$p' $(GROUP_LOGS)/ports_final.log
+
+# PICTURES
+# Small PNGs of the placed and the routed group, drawn by KLayout from a
+# DEF in build/.
 GROUP_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
-.PHONY: group-image
-group-image: group-place
-	@IMAGE_ODB=$(GROUP_RESULTS)/3_place.odb IMAGE_DEF=$(GROUP_WORK)/image.def \
+
+# $(1) database, $(2) picture
+define group_image
+	@IMAGE_ODB=$(1) IMAGE_DEF=$(GROUP_WORK)/image.def \
 	  openroad -no_init -no_splash -exit $(SDE_FLOW_DIR)/group/image.tcl > $(GROUP_WORK)/image.log 2>&1
 	klayout -zz -r $(SDE_FLOW_DIR)/group/image.py -rd def_file=$(GROUP_WORK)/image.def \
 	  -rd lef_files="$(addprefix $(GROUP_PLATFORM)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef)" \
 	  -rd map_file=$(GROUP_PLATFORM)/sg13g2.map -rd layer_props=$(GROUP_PLATFORM)/sg13g2.lyp \
-	  -rd png_file=$(SDE_TOP_DIR)/build/flow/sde_group_place.png >> $(GROUP_WORK)/image.log 2>&1
+	  -rd png_file=$(2) >> $(GROUP_WORK)/image.log 2>&1
+endef
+
+.PHONY: group-image group-image-route
+group-image: group-place
+	$(call group_image,$(GROUP_RESULTS)/3_place.odb,$(SDE_TOP_DIR)/build/flow/sde_group_place.png)
+
+group-image-route: group-final
+	$(call group_image,$(GROUP_RESULTS)/6_final.odb,$(SDE_TOP_DIR)/build/flow/sde_group_route.png)
 
 # CHECKS
 # The floorplan check takes the flow's own settings from ORFS.

@@ -25,21 +25,44 @@ module sde_xbar #(
   reg [63:0] lane;
   reg        lane_shift;
   reg        lane_first;
-  reg [1:0]  lane_map;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane <= 64'd0;
       lane_shift <= 1'b0;
       lane_first <= 1'b0;
-      lane_map <= 2'd0;
     end else begin
       lane <= slices;
       lane_shift <= slice_shift;
       lane_first <= slice_first;
-      lane_map <= slice_map;
     end
   end
+
+  // MAP SELECT COPIES
+  // The map select of the lane register drives the selects of all 64
+  // channels. Eight equal copies, each for eight channels, keep its buffer
+  // tree short. The keep attribute on the process stops synthesis from
+  // merging the copies, which a keep on the register alone does not.
+  wire [15:0] lane_map;             // copy k in bits 2k+1 and 2k
+
+  genvar copy_index;
+
+  generate
+    for (copy_index = 0; copy_index < 8; copy_index = copy_index + 1) begin : map_copies
+      reg [1:0] select;
+
+      (* keep *)
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          select <= 2'd0;
+        end else begin
+          select <= slice_map;
+        end
+      end
+
+      assign lane_map[copy_index*2 +: 2] = select;
+    end
+  endgenerate
 
   // MAP REGISTERS
   // Each configuration word has its own clock gate, so a map register is
@@ -80,20 +103,20 @@ module sde_xbar #(
   endgenerate
 
   // CHANNEL MULTIPLEXER
-  reg [MAP_BITS-1:0] active_map;
-  reg [63:0]         channel_next;
-  integer            map_number;
-  integer            channel;
+  reg [5:0]  channel_select;
+  reg [63:0] channel_next;
+  integer    map_number;
+  integer    channel;
 
   always @* begin
-    active_map = map_bits[MAP_BITS-1:0];
-    for (map_number = 1; map_number < NUM_MAPS; map_number = map_number + 1) begin
-      if (lane_map == map_number[1:0]) begin
-        active_map = map_bits[map_number*MAP_BITS +: MAP_BITS];
-      end
-    end
     for (channel = 0; channel < 64; channel = channel + 1) begin
-      channel_next[channel] = lane_shift && lane[active_map[channel*6 +: 6]];
+      channel_select = map_bits[channel*6 +: 6];
+      for (map_number = 1; map_number < NUM_MAPS; map_number = map_number + 1) begin
+        if (lane_map[(channel/8)*2 +: 2] == map_number[1:0]) begin
+          channel_select = map_bits[map_number*MAP_BITS+channel*6 +: 6];
+        end
+      end
+      channel_next[channel] = lane_shift && lane[channel_select];
     end
   end
 

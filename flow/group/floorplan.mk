@@ -3,9 +3,9 @@
 # the row grid (3.78). Rows keep one row height from the bottom and top
 # edges, and the notch's top edge lies 0.84 um below a row boundary, so that
 # no Metal1 rail reaches past the outline.
-export GROUP_WIDTH = 1742.40
+export GROUP_WIDTH = 1687.68
 export GROUP_HEIGHT = 1640.52
-export NOTCH_WIDTH = 871.20
+export NOTCH_WIDTH = 763.20
 export NOTCH_HEIGHT = 819.42
 export DIE_AREA = 0 0 $(GROUP_WIDTH) $(GROUP_HEIGHT)
 export CORE_AREA = 0 3.78 $(GROUP_WIDTH) 1636.74
@@ -17,8 +17,11 @@ export POST_FLOORPLAN_TCL = $(SDE_FLOW)/group/floorplan.tcl
 export REMOVE_ABC_BUFFERS = 1
 
 # ROUTING LAYERS
+# The group reads its own capacity settings, which the placer and the
+# global router share.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL = $(SDE_FLOW)/group/fastroute.tcl
 
 # MACROS
 export SRAM_HALO = 7.56

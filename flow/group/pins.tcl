@@ -67,9 +67,10 @@ place_pin_row $names Metal4 [list south_facing $notch_top] $start 2.88
 
 # NORTH EDGE
 # Channels and scan pins spread over the region above the notch, where the
-# crossbar and the output registers are placed.
+# crossbar and the output registers are placed. The pitch of 20 Metal4
+# tracks keeps the 74 pins inside the 763 um over the notch.
 set names [group_ports $block {scan_in* ch_first ch_shift ch_out* scan_out*}]
-set pitch 10.56
+set pitch 9.6
 set start [expr {round(($notch_left + $width - ([llength $names] - 1) * $pitch) / 2 / 0.48) * 0.48}]
 place_pin_row $names Metal4 [list north_facing $height] $start $pitch
 

@@ -1,7 +1,11 @@
 # GLOBAL PLACEMENT
 # Timing-driven placement stays off with scan cells in (signoff help
 # closing, section Scan). Timing is repaired after placement.
-export PLACE_DENSITY = 0.55
+# At 0.55 the placer packed the crossbar and its buffer trees into bins of
+# 87 to 98% beside the notch corner, and global routing detoured its nets
+# by up to 3 ns. The standard cells take about 40% of the free rows, so
+# 0.45 still leaves the placer room to cluster.
+export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(SDE_FLOW)/group/scan_stitch.tcl
