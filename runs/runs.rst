@@ -36,6 +36,24 @@ standard-cell area without the SRAMs.
      - not run
      - not run
      - 482,100 (with scan)
+   * - group-place-3
+     - sde_group, three maps, first box
+     - global route (failed)
+     - +0.057
+     - 0
+     - -0.474
+     - 18,923
+     - not run
+     - 582,253
+   * - group-place-4
+     - sde_group, three maps, e1c5641
+     - global route
+     - +0.457
+     - 0
+     - -0.471
+     - see sde_group_grt.rst
+     - not run
+     - 582,105
    * - group-cts-1
      - sde_group, three maps
      - clock tree
@@ -81,6 +99,10 @@ standard-cell area without the SRAMs.
   the remaining 14 endpoints were all in that loop, which was then cut in
   the RTL (commit eaf1b79; a quick placement of the top alone went from
   -1.30 to +0.12 ns, not yet repeated in the flow).
+* group-place-3 to 4 (sde_group_place.rst, sde_group_grt.rst): the first
+  three-map box overflowed in the corridor east of the SRAMs; a narrower
+  notch, far-half buffering and copies of the map select let global
+  routing pass.
 * The L-outline probe is recorded in probe_l_outline.rst.
 * top-place-3 (sde_top_place3.rst): with the word-order loop cut and the
   deficits widened to 15 bits, the worst clk paths are the router's credit

@@ -21,7 +21,7 @@ stands in `signoff/pending` or `tb/pending`.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner with OCV | 8.333 ns, WNS >= 0 | partition placed +0.057 ns; top placed -1.302 ns (estimate: partition views from its placed database) | `make group-timing`, `make top-place`, runs/runs.rst |
+| core clock, slow corner with OCV | 8.333 ns, WNS >= 0 | partition placed +0.457 ns; top placed -1.302 ns (estimate: partition views from its placed database) | `make group-timing`, `make top-place`, runs/runs.rst |
 | hold, fast corner | >= 0 | not yet timed at sign-off | |
 | AXI4-Lite clock | 16.666 ns, divided from `clk` | top placed, `clk_axi` -2.264 ns, on a path from `rst_n` through the test bypass that exists only in the flow SDC (runs/sde_top_place3.rst) | `make top-place` |
 | link input, channel output, AXI delays | 4.2, 3.3, 7.5 ns | in the SDC; checked by `signoff --early` | `make ci-early` |
@@ -29,7 +29,7 @@ stands in `signoff/pending` or `tb/pending`.
 | compression_ratio | <= 2.0 | 1.996 | bench `workload`, commit bf06ec6 |
 | start to first bit | <= 12 cycles, spread 0 | 8 cycles on all 256 channels | bench `latency`, commit bf06ec6 |
 | mutants | 26 of 30 | top 28, partition 25 (listed in tb/pending) | `make ci-function` |
-| partition utilization | 52% over the L | 52% at the floorplan, 55.1% after placement (three maps, box 1742.40 x 1640.52) | `make ci-group-place`, runs/sde_group_place.rst |
+| partition utilization | 52% over the L | 55.2% of the L after placement (three maps, box 1687.68 x 1640.52 with a 763.20 x 819.42 notch) | `make ci-group-place`, runs/sde_group_place.rst |
 | plain channels | <= 40 um | 30.24 um north and south, 39.48 um east | doc/floorplan_top.rst |
 | static IR drop | 1.5% per level, 3% in all | not yet run | |
 | partition size | about 18,000 cells | 15,004 logic cells at first synthesis with three maps | `make group-synth`, doc/floorplan.rst |
