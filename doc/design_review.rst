@@ -51,7 +51,7 @@ models (``make model``).
      - Bank ownership follows the header fetch. Software commits a bank,
        the fetch reads only a committed bank and releases it after its last
        header, a write to a hardware-owned bank gets SLVERR, and a 4-entry
-       header FIFO bounds the lead.
+       header FIFO bounds how far the router runs ahead.
      - bench ``workload`` (set boundaries inside the run); bench ``axi``
        (SLVERR, no change); Murphi model 1 (ownership).
    * - R4
