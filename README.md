@@ -15,7 +15,7 @@ placed four times in L outlines around the hub.
 The design is **not signed off**. It is placed at both levels; the top
 misses its placement timing target in the router, and the partition has a
 clock tree but no routed layout yet. Each open item
-stands in `signoff/pending` or `tb/pending`.
+stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -28,7 +28,7 @@ stands in `signoff/pending` or `tb/pending`.
 | shift_pct (sustained workload) | >= 99 | 99.54 | bench `workload`, commit bf06ec6 |
 | compression_ratio | <= 2.0 | 1.996 | bench `workload`, commit bf06ec6 |
 | start to first bit | <= 12 cycles, spread 0 | 8 cycles on all 256 channels | bench `latency`, commit bf06ec6 |
-| mutants | 26 of 30 | top 28, partition 25 (listed in tb/pending) | `make ci-function` |
+| mutants | 26 of 30 | top 28, partition 25 (listed in signoff/pending) | `make ci-function` |
 | partition utilization | 52% over the L | 55.2% of the L after placement (three maps, box 1687.68 x 1640.52 with a 763.20 x 819.42 notch) | `make ci-group-place`, runs/sde_group_place.rst |
 | plain channels | <= 40 um | 30.24 um north and south, 39.48 um east | doc/floorplan_top.rst |
 | static IR drop | 1.5% per level, 3% in all | not yet run | |
@@ -65,7 +65,7 @@ its bad case, which must fail), and `signoff run --early` on both levels.
 ## Layout of the repository
 
 - `rtl/`: Verilog, one module per file
-- `tb/`: the top-level bench; `tb/pending` lists its open runs
+- `tb/`: the top-level bench
 - `model/`: reference model, case generator, Murphi models
 - `tests/cases/`: generated cases and the flow's bad inputs
 - `constraints/`: SDC by level and mode
