@@ -28,7 +28,7 @@ stands in `signoff/pending`.
 | shift_pct (sustained workload) | >= 99 | 99.54 | bench `workload`, commit bf06ec6 |
 | compression_ratio | <= 2.0 | 1.996 | bench `workload`, commit bf06ec6 |
 | start to first bit | <= 12 cycles, spread 0 | 8 cycles on all 256 channels | bench `latency`, commit bf06ec6 |
-| mutants | 26 of 30 | top 28, partition 25 (listed in signoff/pending) | `make ci-function` |
+| mutants | 26 of 30 | top 28, partition 26 | `make ci-function` |
 | partition utilization | 52% over the L | 55.2% of the L after placement (three maps, box 1687.68 x 1640.52 with a 763.20 x 819.42 notch) | `make ci-group-place`, runs/sde_group_place.rst |
 | plain channels | <= 40 um | 30.24 um north and south, 39.48 um east | doc/floorplan_top.rst |
 | static IR drop | 1.5% per level, 3% in all | not yet run | |
