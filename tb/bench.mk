@@ -52,3 +52,31 @@ bench: $(BENCH_BINARY)
 	done; \
 	echo "bench: $$failed of $(words $(BENCH_RUNS)) runs failed"; \
 	test $$failed -eq 0
+
+# RANDOM START VALUES
+# The same runs from random two-state start values. Nothing may be judged
+# before the resets have acted, and every assertion must hold from the
+# first edge.
+BENCH_RANDOM_RUNS ?= short reset_both
+BENCH_RANDOM_SEEDS ?= 1 2 3
+.PHONY: bench-random-start
+bench-random-start: $(BENCH_BINARY)
+	@failed=0; \
+	for run in $(BENCH_RANDOM_RUNS); do \
+	  for seed in $(BENCH_RANDOM_SEEDS); do \
+	    log=$(BENCH_DIR)/random-$$run-$$seed.log; \
+	    $(BENCH_BINARY) +verilator+rand+reset+2 +verilator+seed+$$seed +test=$$run \
+	      +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	    status=$$?; \
+	    last=$$(grep -v '^- ' $$log | tail -n 1); \
+	    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] \
+	       && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log; then \
+	      printf '%-12s seed %s  pass\n' $$run $$seed; \
+	    else \
+	      printf '%-12s seed %s  FAIL  %s\n' $$run $$seed "$$(grep -m 1 -e '%Error' -e 'BENCH FAIL' $$log || echo "$$last")"; \
+	      failed=$$((failed + 1)); \
+	    fi; \
+	  done; \
+	done; \
+	echo "bench-random-start: $$failed of $(words $(BENCH_RANDOM_RUNS)) runs x $(words $(BENCH_RANDOM_SEEDS)) seeds failed"; \
+	test $$failed -eq 0
