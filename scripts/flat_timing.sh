@@ -8,8 +8,6 @@ declare -A sdc=([func]=$6 [shift]=$7)
 threads=${FLAT_THREADS:-2}
 limit=${FLAT_TIMEOUT:-3600}
 kit=$FLOW_HOME/platforms/ihp-sg13g2/lib
-declare -A stdcell=([slow]=slow_1p08V_125C [fast]=fast_1p32V_m40C)
-declare -A sram=([slow]=slow_1p08V_125C [fast]=fast_1p32V_m55C)
 status=0
 
 fail() {
@@ -30,20 +28,11 @@ done
 command -v sta > /dev/null || { fail input "sta is not installed"; missing=1; }
 [ -d "$kit" ] || { fail input "$kit is missing"; missing=1; }
 [ $missing -eq 0 ] || exit 1
-mkdir -p "$out/lib"
 
 # LIBERTY
-# The kit's SRAM views give max_capacitance as 6.4e-14 in a pF library.
-# Copies with 0.064 pF are read, as in the flow.
+source "$(dirname "$0")/flat_liberty.sh"
 for corner in slow fast; do
-  libs=$kit/sg13g2_stdcell_${stdcell[$corner]}.lib
-  for macro in RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist; do
-    copy=$out/lib/${macro}_${sram[$corner]}.lib
-    sed -e 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' "$kit/${macro}_${sram[$corner]}.lib" > "$copy" \
-      && ! grep -q '6.4e-14' "$copy" || { fail "$corner liberty" "no usable copy of ${macro}_${sram[$corner]}.lib"; exit 1; }
-    libs="$libs $copy"
-  done
-  [ -f "${libs%% *}" ] || { fail "$corner liberty" "${libs%% *} is missing"; exit 1; }
+  libs=$(flat_liberty $corner "$out/lib") || { fail "$corner liberty" "$libs"; exit 1; }
   declare "libs_$corner=$libs"
 done
 

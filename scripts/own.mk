@@ -135,3 +135,14 @@ own-targets-bad:
 	} > $(OWN_DIR)/bad/targets/check.log 2>&1; \
 	grep -E '^FAIL ' $(OWN_DIR)/bad/targets/check.log; \
 	$(call own_expect_failures,$(OWN_DIR)/bad/targets/check.log,$(OWN_TARGETS_BAD),$@)
+
+# REBUDGET
+# The partition's port budgets from the flat run against the partition
+# alone. OWN_REBUDGET_TRIAL=1 runs without the top's SPEF, marks every line
+# of the table TRIAL and exits non-zero.
+OWN_REBUDGET_TRIAL ?= 0
+
+.PHONY: rebudget
+rebudget:
+	@scripts/rebudget.sh $(if $(filter 1,$(OWN_REBUDGET_TRIAL)),--trial) $(OWN_DIR)/rebudget \
+	  $(OWN_TOP_NETLIST) $(OWN_TOP_SPEF) $(OWN_GROUP_NETLIST) $(OWN_GROUP_SPEF) "$(OWN_GROUPS)"
