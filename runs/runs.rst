@@ -144,6 +144,15 @@ standard-cell area without the SRAMs.
      - 0
      - not run
      - not kept
+   * - top-grt-7
+     - sde_top, b9875dd with reserves 0.65, 0.5, 0.15 (not kept)
+     - global route
+     - -1.034
+     - -100.6
+     - -0.110
+     - 0
+     - not run
+     - not kept
 
 * group-place-1 to 2: the stock repair had strung 23 buffers on the start
   broadcast. Removing the synthesis buffers, buffering high-fanout nets by
@@ -189,3 +198,7 @@ standard-cell area without the SRAMs.
   placer split the hub's logic round the header SRAM stack. With the tree
   builder's obstruction handling off, the groups 1.26 um higher and a soft
   blockage under the stack, global routing has no overflow.
+* top-grt-7 (sde_top_route.rst): reserves of 0.65 on Metal2 and 0.5 on
+  Metal3 at global route, on the same placement and tree as top-grt-6,
+  gave no overflow but a longer route (4,636,332 um against 4,382,316) and
+  setup at -1.034 ns against -0.597. The flow keeps 0.15 on every layer.

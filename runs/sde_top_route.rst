@@ -137,3 +137,27 @@ shapes) and writes the routed database before that check. The detailed
 route has to be run again, so the top has no GDS and no sign-off figures.
 A smaller Metal2 share at global route (a larger reserve on Metal2 and
 Metal3) should shorten the first rounds; it was not tried.
+
+Run top-grt-7: a larger reserve on Metal2 and Metal3
+----------------------------------------------------
+
+Most of the first detailed route's violations were on Metal2, so one run
+tried reserves of 0.65 on Metal2, 0.5 on Metal3 and 0.15 above at global
+route, from synthesis on four threads, with everything else as in
+top-grt-6. Placement and the tree came out the same (placement -0.256 ns).
+Global routing had no overflow, with Metal2 and Metal3 at 34% of their
+derated capacity, but the wires grew and setup fell:
+
+=================================  ============  ============
+figure                             top-grt-6     top-grt-7
+=================================  ============  ============
+global route wirelength (um)       4,382,316     4,636,332
+global route setup WNS (ns)        -0.597        -1.034
+global route setup TNS (ns)        -12.4         -100.6
+global route hold WNS (ns)         -0.104        -0.110
+=================================  ============  ============
+
+Repair at global route ended on ``u_header_store.fifo_total[2][6]``
+(-0.927 ns before the final estimate). The run was not
+taken to detailed routing, so its effect on the router's time is unknown.
+The flow keeps a reserve of 0.15 on every layer.
