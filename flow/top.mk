@@ -129,7 +129,8 @@ top-grt: top-cts
 top-route: top-grt
 	$(TOP_STAGE) $(TOP_STAMPS)/top-route \
 	  $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_CONFIG) \
-	  $(addprefix $(TOP_HOOKS)/,route.mk detail_route_post.tcl outline.tcl) -- \
+	  $(addprefix $(TOP_HOOKS)/,route.mk detail_route_post.tcl fillcell_pre.tcl fillcell_post.tcl outline.tcl) \
+	  $(TOP_ROOT)/scripts/check_l_overlap.tcl -- \
 	  $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc -- \
 	  $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 

@@ -13,3 +13,7 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/global_route_post.tcl
 # its database.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export POST_DETAIL_ROUTE_TCL = $(TOP_HOOKS)/detail_route_post.tcl
+
+# FILL
+export PRE_FILLCELL_TCL = $(TOP_HOOKS)/fillcell_pre.tcl
+export POST_FILLCELL_TCL = $(TOP_HOOKS)/fillcell_post.tcl
