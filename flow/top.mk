@@ -140,7 +140,8 @@ top-final: top-route
 	@test "$(GROUP_ABSTRACT_SOURCE)" = 6_final || \
 	  { echo "top-final: the group views come from $(GROUP_ABSTRACT_SOURCE), not 6_final"; exit 1; }
 	$(TOP_STAGE) $(TOP_STAMPS)/top-final \
-	  $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_CONFIG) $(GROUP_GDS) -- \
+	  $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_CONFIG) $(GROUP_GDS) \
+	  $(TOP_HOOKS)/final_pre.tcl $(TOP_HOOKS)/outline.tcl -- \
 	  $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.gds -- \
 	  $(TOP_ORFS) do-finish do-gds
 

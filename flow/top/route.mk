@@ -17,3 +17,6 @@ export POST_DETAIL_ROUTE_TCL = $(TOP_HOOKS)/detail_route_post.tcl
 # FILL
 export PRE_FILLCELL_TCL = $(TOP_HOOKS)/fillcell_pre.tcl
 export POST_FILLCELL_TCL = $(TOP_HOOKS)/fillcell_post.tcl
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(TOP_HOOKS)/final_pre.tcl
