@@ -34,3 +34,19 @@ if {$extended != 64 + 2 + 8} {
   error "final_pre: expected [expr {64 + 2 + 8}] ports on the north die edge, extended $extended"
 }
 utl::info FLW 954 "$extended north edge ports reach [ord::dbu_to_microns $step] um past their group pins"
+
+# NET NAMES
+# The clock branch buffers and their output nets share names, and a
+# Verilog netlist cannot hold both, so each such net takes a suffix.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} {
+    continue
+  }
+  if {[$block findNet ${name}_net] ne "NULL" || ![$net rename ${name}_net]} {
+    error "final_pre: net $name shares its name with an instance and cannot be renamed"
+  }
+  incr renamed
+}
+utl::info FLW 955 "$renamed nets renamed apart from instances of the same name"
