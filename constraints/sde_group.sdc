@@ -22,16 +22,18 @@ set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
 
 # PORT BUDGETS
+# Rebudgeted once from the first flat run with extracted parasitics of both
+# levels, and frozen.
 set budget [dict create \
-  write 4.0 \
-  credit 4.0 \
-  sequencer 4.0 \
-  config_in 4.0 \
-  config_out 4.0 \
-  status 4.0 \
-  channel 3.7 \
-  scan 4.0 \
-  control 4.0]
+  write 3.75 \
+  credit 4.25 \
+  sequencer 4.5 \
+  config_in 3.95 \
+  config_out 4.85 \
+  status 4.1 \
+  channel 5.7 \
+  scan 5.5 \
+  control 3.8]
 if {[info exists group_shift_delay]} {
   foreach group [dict keys $budget] {
     dict set budget $group $group_shift_delay

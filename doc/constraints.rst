@@ -5,7 +5,8 @@ The group has one clock, ``clk``, and every data port is registered on both
 sides of the boundary: inside the group next to its pin, and in the top by a
 hub register next to the notch edge. Each boundary path therefore holds one
 register-to-register path of one clock cycle, split between the two levels.
-We give the top 4.0 ns and the group the rest. ``clk``, ``rst_n``,
+The first split gave the top 4.0 ns and the group the rest, and one
+rebudget from the first flat run set the budgets below. ``clk``, ``rst_n``,
 ``test_mode`` and ``scan_en`` are only buffered.
 
 The flow reads ``constraints/sde_group.sdc`` with ``test_mode`` and
@@ -61,19 +62,22 @@ at its pins.
 =========  ====================================================  =====  ========  ========
 group      ports                                                 dir    max (ns)  min (ns)
 =========  ====================================================  =====  ========  ========
-``wr_``    ``wr_valid``, ``wr_engine``, ``wr_data``              in     4.0       0.0
-``cr_``    ``cr_return``                                         out    4.0       0.0
-``seq_``   ``seq_start``, ``seq_length``, ``seq_map``,           in     4.0       0.0
+``wr_``    ``wr_valid``, ``wr_engine``, ``wr_data``              in     3.75      0.0
+``cr_``    ``cr_return``                                         out    4.25      0.0
+``seq_``   ``seq_start``, ``seq_length``, ``seq_map``,           in     4.5       0.0
            ``seq_first``, ``seq_count``
-``cfg_``   ``cfg_valid``, ``cfg_write``, ``cfg_addr``,           in     4.0       0.0
+``cfg_``   ``cfg_valid``, ``cfg_write``, ``cfg_addr``,           in     3.95      0.0
            ``cfg_wdata``
-``cfg_``   ``cfg_rdata``                                         out    4.0       0.0
-``st_``    ``st_error``                                          out    4.0       0.0
-``ch_``    ``ch_out``, ``ch_shift``, ``ch_first``                out    3.7       0.0
-``scan_``  ``scan_in``                                           in     4.0       0.0
-``scan_``  ``scan_out``                                          out    4.0       0.0
-control    ``rst_n``, ``test_mode``, ``scan_en``                 in     4.0       0.0
+``cfg_``   ``cfg_rdata``                                         out    4.85      0.0
+``st_``    ``st_error``                                          out    4.1       0.0
+``ch_``    ``ch_out``, ``ch_shift``, ``ch_first``                out    5.7       0.0
+``scan_``  ``scan_in``                                           in     5.5       0.0
+``scan_``  ``scan_out``                                          out    5.5       0.0
+control    ``rst_n``, ``test_mode``, ``scan_en``                 in     3.8       0.0
 =========  ====================================================  =====  ========  ========
+
+These are the budgets after the one rebudget from the first flat run (see
+below). The set is frozen.
 
 ``rst_n`` comes from the top's reset synchronizer in the hub and is timed
 for recovery and removal. Its outside part is the synchronizer's
@@ -104,27 +108,46 @@ Each entry gives the direction that the edge faces on the die and the
 order of the bits along it. "30 um in" is the strip between the group's
 outer edge and the die edge.
 
-The outside part of each port group, estimated at the slow corner with the
-derate, against its budget, is:
+Rebudget
+--------
 
-========================================  =======  =======  =======  =======  ======
-outside part (ns)                         NW       NE       SW       SE       budget
-========================================  =======  =======  =======  =======  ======
-``wr_``, ``seq_``, ``cfg_`` in            0.55     0.55     0.55     0.55     4.0
-``cr_``, ``st_``, ``cfg_rdata``           0.50     0.50     0.50     0.50     4.0
-``ch_``                                   3.30     3.47     3.30     3.47     3.7
-``rst_n``                                 2.0      2.0      2.0      2.0      4.0
-========================================  =======  =======  =======  =======  ======
+The first budgets were estimates: 4.0 ns for the top on every hub path,
+3.7 ns on the channels. Once both levels were routed, the first flat run
+with extracted parasitics measured each group's outside part in all four
+contexts, as the budget plus the partition's own slack minus the flat
+slack. Each max budget became the largest outside part plus half of the
+smallest flat slack, so that the top and the partition keep the same
+margin in the worst context. Every flat hold passed, so the min budgets
+stay at 0.0. The table gives the worst context at the slow corner
+(runs/sde_group_rebudget.rst, all four contexts and both corners).
 
-For inputs the outside part runs from the hub register's clock to the pin,
-for outputs from the pin through the hub register's setup time, and for the
-channels from the pin to the top's port plus the 3.3 ns beyond it.
+==============  ======  ======  =======  =====  ========  ===========  ===========
+port group      before  after   outside  flat   top       partition    partition
+                (ns)    (ns)    (ns)     (ns)   after     before       after
+==============  ======  ======  =======  =====  ========  ===========  ===========
+``wr_``         4.00    3.75    1.776    3.994  1.974     1.770        2.020
+``cr_``         4.00    4.25    1.493    5.499  2.757     2.992        2.742
+``seq_``        4.00    4.50    2.959    3.121  1.541     2.080        1.580
+``cfg_`` in     4.00    3.95    1.793    4.354  2.157     2.147        2.197
+``cfg_rdata``   4.00    4.85    2.385    4.938  2.465     3.323        2.473
+``st_``         4.00    4.10    1.394    5.397  2.706     2.791        2.691
+``ch_``         3.70    5.70    3.963    3.459  1.737     3.722        1.722
+``scan_in``     4.00    5.50    4.382    2.252  1.118     2.634        1.134
+``scan_out``    4.00    5.50    4.054    2.791  1.446     2.845        1.345
+``rst_n``       4.00    3.80    2.231    3.134  1.569     1.365        1.565
+==============  ======  ======  =======  =====  ========  ===========  ===========
 
-NE and SE drive their channels across the 30 um strip through a top port
-buffer (0.17 ns). NW and SW drive the die edge ports from the group's own
-output buffers. The figures are estimates until the first flat run with
-extracted parasitics of both levels, which rebudgets every group once and
-then freezes the set.
+The sequencer's broadcast is buffered across the hub, so its outside part
+is 2.7 to 3.0 ns, far above the 0.55 ns estimate. The channels reach the
+die edge through the top's port buffers in NE and SE (3.94 and 3.96 ns),
+and the scan pins come straight from the top's scan ports, which carry
+4.0 ns of their own. ``scan_in`` and ``scan_out`` share one entry of the
+SDC's budget table, so both take 5.5 ns.
+
+The flat hold margins are thinnest on ``scan_in`` (0.011 ns at SW, fast
+corner), where the top's share is -0.102 ns and the partition holds
+0.113 ns. The partition must keep at least that on its scan inputs when
+it is implemented again.
 
 Placed slack at the ports
 -------------------------

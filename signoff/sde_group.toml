@@ -49,23 +49,56 @@ names = ["test_mode", "cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[14]", "cfg_wdat
 reason = "the top two bits of each byte of a map word have no select bit to write, and the group holds no reset synchronizer or clock mux for test_mode to bypass; the pin is kept so that the partition's test pins match the plan"
 
 # PORT BUDGETS
-# The partition's own share of each hub-registered path; the derivation is in
-# doc/constraints.rst. Channel outputs get the block's 3.3 ns plus 0.4 ns of
-# the top's wiring to the die edge.
+# The partition's share of each boundary path, rebudgeted once from the
+# first flat run and frozen (doc/constraints.rst). The lowest budgets apply
+# to every port and the named groups tighten them.
 [[timing.port]]
-name = ["ch_*"]
+name = ["*"]
 modes = ["func"]
-output_ns = [0.0, 3.7]
+input_ns = [0.0, 3.75]
+output_ns = [0.0, 4.1]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 
 [[timing.port]]
-name = ["*"]
+name = ["seq_*"]
 modes = ["func"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-driver = "sg13g2_buf_4"
-load_ff = 10.0
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*"]
+modes = ["func"]
+input_ns = [0.0, 3.95]
+
+[[timing.port]]
+name = ["rst_n", "test_mode", "scan_en"]
+modes = ["func"]
+input_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["cr_*"]
+modes = ["func"]
+output_ns = [0.0, 4.25]
+
+[[timing.port]]
+name = ["cfg_rdata*"]
+modes = ["func"]
+output_ns = [0.0, 4.85]
+
+[[timing.port]]
+name = ["ch_*"]
+modes = ["func"]
+output_ns = [0.0, 5.7]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 5.5]
 
 [[timing.port]]
 name = ["*"]
