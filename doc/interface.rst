@@ -176,6 +176,8 @@ addresses and 32-bit data. It serves one access at a time: when a write
 (address and data) and a read are both pending, the write is served first.
 Write address and write data may arrive in either order, and the slave
 takes both before it answers. Responses are OKAY (0) or SLVERR (2).
+Every register is a 32-bit word, and the two low address bits are not
+read.
 
 ``axi_phase`` is a ``clk`` register output that is high in exactly the
 ``clk`` cycles that end at a rising edge of ``clk_axi``. An AXI master clocks

@@ -35,6 +35,16 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous pins, each taken through its own two-stage synchronizer on assertion and release"
 
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (0) or SLVERR (2), so bit 0 of each response is always zero"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every register is a 32-bit word and the slave decodes word addresses, so the byte offset within a word is not read"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
