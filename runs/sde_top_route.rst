@@ -1,5 +1,5 @@
-sde_top clock tree, global route and first detailed route
-========================================================
+sde_top clock tree, global route and detailed route
+===================================================
 
 The top was taken from placement through the clock tree to global route on
 the partition's final views, which are written from the ECO layout of the
@@ -161,3 +161,65 @@ Repair at global route ended on ``u_header_store.fifo_total[2][6]``
 (-0.927 ns before the final estimate). The run was not
 taken to detailed routing, so its effect on the router's time is unknown.
 The flow keeps a reserve of 0.15 on every layer.
+
+Run top-route-7: detailed route, fill and GDS of top-grt-6
+----------------------------------------------------------
+
+The detailed route ran again from ``5_1_grt.odb`` of top-grt-6, on ten
+threads at commit fea2aac, with ``detail_route_post.tcl`` in place. The
+router followed the first run round for round (36,096, 23,830, 23,530,
+1,621 violations, then 2), and the stock antenna loop again found 69, 10
+and 13 violations. The step took 2 hours 25 minutes, wired the 148 west
+port nets and wrote its database::
+
+    [INFO FLW-0953] 148 west group port nets wired inside their port and pin shapes
+    [INFO ANT-0002] Found 2 net violations.
+
+The router's last report holds 8 markers, all Metal3 spacing at the west
+die edge between the ``clk`` port and its neighbours ``s_axi_araddr[0]`` and
+``s_axi_awaddr[1]`` (y 1,663.3 to 1,663.9). The ports are 0.22 um apart,
+which the technology rules allow, but the clock net's non-default rule of
+the tree asks for double spacing. The two antenna nets remain
+(``_05311_``, ratio 263.64 on Metal3, and ``net6897``, 380.49 on Metal4,
+against 200).
+
+Three steps after routing stopped on the top's shape, each fixed by a hook
+and run again on the routed database:
+
+* The stock fill step's ``check_placement`` took each group as its bounding
+  box (``DPL-0011 Padding check failed (4)``). ``fillcell_pre.tcl`` and
+  ``fillcell_post.tcl`` hide the groups for the step, restore them, check
+  the 568,801 fill cells against the L outlines and write the database
+  again.
+* Extraction stopped with ``ODB-0420 tmg_conn::detachTilePins: tilepin
+  inside iterm``. The NW group's outer edge lies on the die edge, so its 74
+  ports equalled their group pins. ``final_pre.tcl`` lets each reach 5 nm
+  past the pin's inner end, as the SW group's ports already reach past the
+  pin's outer end. A trial with those nets' wires removed extracted, and
+  one with the SW nets' wires removed did not.
+* Sign-off's Yosys refused the final netlist, since the clock branch
+  buffers and their output nets shared names (``clock_axi_delay_0``).
+  ``final_pre.tcl`` renames such nets (121).
+
+The final report then stopped in the flow's IR analysis with ``PSM-0069
+Check connectivity failed on VDD``, after it had written the database,
+netlist and SPEF, and the GDS was streamed from those. The cause is in the
+floorplan. Where the header SRAMs split a row (x 928 to 1,303 west of the
+SRAM stack and 2,103 to 2,477 east of it, y 1,504 to 1,879, the spine's
+rows included), pdngen drew no Metal1 rail at all, so the cells placed
+there have no supply. A row that is not split gets its rail. A trial with
+the rows cut at the groups only gave rails in those rows, but they ran
+over the SRAMs, so the fix needs the rails cut at the SRAMs as well. The
+flow's own grid check is switched off in the stock script, and the top's
+flow has none yet, so this was first seen after routing.
+
+=================================  ============
+figure                             top-route-7
+=================================  ============
+detailed route time (10 threads)   2 h 25 min
+router markers at the end          8 (NDR spacing at ``clk``)
+antenna nets after repair          2
+fill cells                         568,801
+extracted nets                     36,387
+GDS                                streamed
+=================================  ============
