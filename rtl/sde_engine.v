@@ -354,12 +354,26 @@ module sde_engine (
   end
 
   // CHECKS
-  // The reset holds every term low, and the case equality lets unknown state
-  // before the first reset pass in a four-state simulation.
+  // The reset holds every term low. Start state is random until the
+  // synchronized reset arrives, and two-state random values pass a case
+  // equality, so the checks wait for the reset. The flag feeds no logic
+  // and synthesis drops it.
+  reg checking = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end else begin
+      checking <= checking;
+    end
+  end
+
   always @(posedge clk) begin
-    assert (overrun !== 1'b1);
-    assert ((start && (head_valid != 2'b11)) !== 1'b1);
-    assert ((advance && !start && !next_valid && ((read_pointer != head_pointer) || prefetch_pending)) !== 1'b1);
+    if (checking) begin
+      assert (overrun !== 1'b1);
+      assert ((start && (head_valid != 2'b11)) !== 1'b1);
+      assert ((advance && !start && !next_valid && ((read_pointer != head_pointer) || prefetch_pending)) !== 1'b1);
+    end
   end
 
 endmodule

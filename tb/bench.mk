@@ -57,7 +57,7 @@ bench: $(BENCH_BINARY)
 # The same runs from random two-state start values. Nothing may be judged
 # before the resets have acted, and every assertion must hold from the
 # first edge.
-BENCH_RANDOM_RUNS ?= short reset_both
+BENCH_RANDOM_RUNS ?= $(BENCH_RUNS)
 BENCH_RANDOM_SEEDS ?= 1 2 3
 .PHONY: bench-random-start
 bench-random-start: $(BENCH_BINARY)
