@@ -21,8 +21,8 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: ci-function ci-early
 ci-function:
-	signoff run signoff/sde_group.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/sde_group-function
-	signoff run signoff/sde_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/sde_top-function
+	signoff run signoff/sde_group.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/sde_group-function
+	signoff run signoff/sde_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/sde_top-function
 
 # CI has no routed partition, so the top is synthesized on the placed one's
 # views.
@@ -32,7 +32,7 @@ ci-early: group-place
 	signoff run signoff/sde_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES) --out $(CI_OUT)/sde_top-early
 
 # CONTINUOUS INTEGRATION
-ci: model-test ci-function ci-group-place ci-early
+ci: model-test bench-random-start ci-function ci-group-place ci-early
 
 # SIGN-OFF
 # Both levels from their sources to GDS, the partition with its ECO, one

@@ -188,3 +188,15 @@ Verification
   (:doc:`testbench`).
 * Own scripts cover scan shift through every chain, a four-state run after
   reset, flat timing of both levels, and the floorplan and scan rules.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 545d28b. Its last two changes were asked for
+by reports: the engine's assertions wait for the synchronized reset (a
+failing random-start bench run and the top's gate simulation), and the
+first stages of the core and ready reset synchronizers are kept apart
+(sign-off's crossings check on the routed top). Every later change to
+``rtl/`` needs a reason from a report, a review or a failing test, named in
+its commit. CI runs coverage from the freeze on, at 90% of lines and
+branches, with no exclusions.

@@ -10,41 +10,60 @@ router, the pattern sequencer and an AXI4-Lite slave. The partition
 transpose crossbar with three register-held maps; it is hardened once and
 placed four times in L outlines around the hub.
 
-![sde_top placed: four L-shaped groups (outlines) around the hub logic and the two header SRAMs](runs/sde_top_place.png)
+![sde_top routed: four L-shaped groups around the hub, with the two header SRAMs in the middle](runs/sde_top_route.png)
+
+![sde_group routed: the L outline with its four SRAMs](runs/sde_group_route.png)
 
 The design is **not signed off**. The partition is routed to GDS with an
 ECO on its routed database, and its whole sign-off run gives **SIGNOFF
-PASS sde_group** (28 checks passed, runs/sde_group_eco.rst). The top has a
-clock tree and a global route without overflow, at -0.597 ns of setup on
-global-route wires (runs/sde_top_route.rst). Its first detailed route came
-down to 2 router violations, then stopped on the flow's check for unrouted
-nets (the west groups' port nets, which need no wire and now get one by
-script) without writing its database, so the top has no GDS and no
-sign-off run yet. Each open item stands in `signoff/pending` with its
-figure. The RTL is not frozen.
+PASS sde_group** (28 checks passed, runs/sde_group_eco.rst). The top is
+routed to GDS (top-route-7, runs/sde_top_route.rst) on the partition's
+final views. Its whole sign-off run fails on the supply grid (rows beside
+the header SRAMs have no rails), slew and capacitance on long hub nets,
+two antenna nets, and two items that the routed top predates (the reset
+synchronizer and the engine assertions, both fixed in the RTL since). The
+placement and macro overlap items count the hub in the L notches as
+overlapping the groups; these are listed as faults of the command, and our
+own outline check stands in. The first flat run of both levels misses
+setup inside the hub by 0.556 ns and hold at 11 link inputs by 0.029 ns.
+The partition's port budgets were rebudgeted once from that run and are
+frozen (doc/constraints.rst). The RTL is frozen at commit 545d28b. Each
+open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner with OCV | 8.333 ns, WNS >= 0 | partition: +0.094 ns at sign-off; top: -0.256 ns placed, -0.061 ns after the tree, -0.597 ns at global route (estimates on the partition's routed views) | `signoff run signoff/sde_group.toml` on the eco layout (013e8db), runs/sde_top_route.rst (a58f36d) |
-| hold, fast corner | >= 0 | partition +0.050 ns at sign-off; top -0.104 ns at global route, on the channel outputs' hold budget | same runs |
+| core clock, slow corner with OCV | 8.333 ns, WNS >= 0 | partition: +0.094 ns at sign-off; top: -0.597 ns at global route; flat, both levels extracted: -0.556 ns (326 endpoints, all in the hub) | `signoff run signoff/sde_group.toml` on the eco layout (013e8db), runs/sde_top_route.rst, `make own-flat-timing` on top-route-7 |
+| hold, fast corner | >= 0 | partition +0.050 ns at sign-off; flat: -0.029 ns on 11 `link_data` inputs, channel outputs +0.095 ns | same runs |
 | AXI4-Lite clock | 16.666 ns, divided from `clk` | top placed: clk_axi +2.134 ns | top-grt-6, placement report |
 | link input, channel output, AXI delays | 4.2, 3.3, 7.5 ns | in the SDC; checked by `signoff --early` | `make ci-early` |
 | shift_pct (sustained workload) | >= 99 | 99.54 | bench `workload`, commit 5553bb6 |
 | compression_ratio | <= 2.0 | 1.996 | bench `workload`, commit 5553bb6 |
 | start to first bit | <= 12 cycles, spread 0 | 8 cycles on all 256 channels | bench `latency`, commit 5553bb6 |
-| mutants | 26 of 30, 14 of 20 in control | top 27 and 19, partition 27 and 18 | `make ci-function`, clean checkout of 4770e66 |
-| coverage | 90% lines and branches | partition run: 100% lines (259), 100% branches (99); top: 100% lines, 99.7% branches (before the router change) | whole partition run on the eco layout, `signoff --only coverage` on the top |
+| mutants | 26 of 30, 14 of 20 in control | top 27 and 19, partition 27 and 18 | `signoff run --only lock,design,bench,coverage,mutants` on the frozen RTL (545d28b) |
+| coverage | 90% lines and branches | partition 100% lines, 100% branches; top 100% lines, 99.72% branches | same runs, on the frozen RTL (545d28b) |
 | partition utilization | 52% over the L | 55.4% placed, 60.8% routed (miss) | `make ci-group-place`, runs/sde_group_route.rst |
 | plain channels | <= 40 um | 30.24 um north and south, 39.48 um east (placed) | `make own-targets` on the placed top |
-| static IR drop | 1.5% per level, 3% in all | partition VSS 0.161%, VDD 0.081%; top not measured | sign-off run on the eco layout |
+| static IR drop | 1.5% per level, 3% in all | partition VSS 0.161%, VDD 0.081%; top not computed, its grid is not in one piece | sign-off runs of both levels |
 | partition DRC, LVS, antennas | clean | pass at sign-off | sign-off run on the eco layout |
 | partition size | about 18,000 cells | 15,004 logic cells at first synthesis with three maps | `make group-synth`, doc/floorplan.rst |
 | top size | about 10,000 cells | about 17,000 cells (word order 7,840 of them) | yosys, typical Liberty |
 
 Figures from placement rest on estimated wires and ideal clocks, and the
 top's rest on abstract views of the partition, so they are estimates.
+
+Sign-off's placement check and its macro overlap item take each group as
+its bounding box, so they count the hub's cells and the header SRAMs in the
+L notches as overlapping the groups. They are listed in `signoff/pending`
+as faults of the command, and `scripts/check_l_overlap.tcl`, which the top's
+flow runs after placement, the tree, global routing and fill, stands in
+for them.
+
+`make signoff` stops at the top's route gate, which wants setup and hold
+at 0 or better at global route (top-grt-6: -0.597 and -0.104 ns).
+Top-route-7 was started with the gate lowered on the command line, so
+that this first pass could find every miss.
 
 The project's own checks (`make own-checks`, doc/own_checks.rst) cover scan
 shift, the four-state reset run, flat timing and the targets above that the
@@ -65,20 +84,24 @@ clock slew script.
 
     make model-test          # reference model self-tests and case check
     make bench               # the twelve bench runs on the RTL
+    make bench-random-start  # the same runs from random start values
     make model               # Murphi models (outside CI)
     make group-place         # partition through placement
     make top-place           # top through placement
     make group-final         # partition to GDS
     make group-eco           # partition ECO on its routed database
-    make top-final           # top to GDS (its first detailed route has not finished)
+    make top-final           # top to GDS
     make signoff             # both levels, the command and the own checks
     make handoff             # GDS, LEF, Liberty, netlist, SPEF, SDC
+    make own-checks          # scan shift, four-state reset, flat timing, targets
+    make rebudget            # the partition's port budgets from a flat run
     make ci                  # what CI runs (.ci/run)
 
-The test command that CI runs is `make ci`: model tests, `signoff run
---only lock,design,bench,mutants` on both levels, the partition flow through
-global placement with the floorplan and placement checks (each also run on
-its bad case, which must fail), and `signoff run --early` on both levels.
+The test command that CI runs is `make ci`: model tests, the bench from
+random start values, `signoff run --only lock,design,bench,coverage,mutants`
+on both levels, the partition flow through global placement with the
+floorplan and placement checks (each also run on its bad case, which must
+fail), and `signoff run --early` on both levels.
 
 ## Layout of the repository
 
