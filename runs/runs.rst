@@ -153,6 +153,15 @@ standard-cell area without the SRAMs.
      - 0
      - not run
      - not kept
+   * - top-route-7
+     - sde_top, top-grt-6 routed at fea2aac, finished at 199be93
+     - GDS
+     - -0.556 (flat, extracted)
+     - -28.5
+     - -0.029 (flat, fast)
+     - 0
+     - 8 router markers, 2 antenna nets; deck not finished
+     - not kept
 
 * group-place-1 to 2: the stock repair had strung 23 buffers on the start
   broadcast. Removing the synthesis buffers, buffering high-fanout nets by
@@ -202,3 +211,10 @@ standard-cell area without the SRAMs.
   Metal3 at global route, on the same placement and tree as top-grt-6,
   gave no overflow but a longer route (4,636,332 um against 4,382,316) and
   setup at -1.034 ns against -0.597. The flow keeps 0.15 on every layer.
+* top-route-7 (sde_top_route.rst, sde_group_rebudget.rst): the detailed
+  route of top-grt-6 finished after hooks for the fill check, extraction
+  and netlist names. The whole sign-off run found cells without supply
+  beside the header SRAMs, slew and capacitance misses on long hub nets,
+  two antenna nets, and the merged reset synchronizer and engine
+  assertions, both since fixed in the RTL. The flat run's figures set the
+  partition's port budgets once.
