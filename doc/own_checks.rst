@@ -159,6 +159,29 @@ Clock slew
 No SDC under ``constraints/`` sets ``set_max_transition -clock_path``, so
 there is no clock slew check of our own.
 
+Results
+-------
+
+On the routed top of run top-route-7 and the partition's ECO layout:
+
+===================  =======  ==============================================
+check                result   figures
+===================  =======  ==============================================
+scan shift           pass     partition 4 chains of 1,242 flops; top 20
+                              chains, 23,588 scan flops, none outside a chain
+four-state, RTL      pass     no control output unknown after each reset
+four-state, netlist  fail     22 of 23 items; ``scan_out`` unknown from cycle
+                              10 in mode func, since three of the top's chains
+                              end on registers without reset
+flat timing          fail     setup -0.556 ns at slow (326 endpoints in the
+                              hub), hold -0.029 ns at fast (11 ``link_data``
+                              inputs); every partition port group passes in
+                              all four contexts, in both modes
+===================  =======  ==============================================
+
+The flat run also gave the partition's one rebudget
+(runs/sde_group_rebudget.rst).
+
 Bad inputs
 ----------
 

@@ -20,24 +20,7 @@ proc slack_of {paths} {
   return [sta::time_sta_ui [[lindex $paths 0] slack]]
 }
 
-# DESIGN
-foreach lib $::env(FLAT_LIBS) {
-  read_liberty $lib
-}
-foreach netlist $::env(FLAT_NETLISTS) {
-  read_verilog $netlist
-}
-link_design $::env(FLAT_TOP)
-
-# PARASITICS
-# Each entry is an instance path and a SPEF, the path empty for the top.
-foreach {path spef} $::env(FLAT_SPEFS) {
-  if {$path eq ""} {
-    read_spef $spef
-  } else {
-    read_spef -path $path $spef
-  }
-}
+source [file join [file dirname [info script]] flat_design.tcl]
 
 # A driver without any wire in the SPEF counts only when it has a load, since
 # unused inputs and the tree's dummy loads have no wire. Partial annotation is

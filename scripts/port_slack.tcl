@@ -11,23 +11,7 @@ proc fail {item detail} {
   incr failures
 }
 
-# DESIGN
-foreach lib $::env(FLAT_LIBS) {
-  read_liberty $lib
-}
-foreach netlist $::env(FLAT_NETLISTS) {
-  read_verilog $netlist
-}
-link_design $::env(FLAT_TOP)
-
-# PARASITICS
-foreach {path spef} $::env(FLAT_SPEFS) {
-  if {$path eq ""} {
-    read_spef $spef
-  } else {
-    read_spef -path $path $spef
-  }
-}
+source [file join [file dirname [info script]] flat_design.tcl]
 
 # Drivers without a wire count only when they have a load, as in
 # flat_timing.tcl; an output left open has the net NULL. A trial leaves the
