@@ -223,3 +223,59 @@ fill cells                         568,801
 extracted nets                     36,387
 GDS                                streamed
 =================================  ============
+
+Sign-off run on top-route-7
+---------------------------
+
+``signoff run signoff/sde_top.toml -j 10 --record`` ran on top-route-7 from
+a checkout of commit 199be93. The checks
+that had ended when this was written:
+
+==============  ======  =====================================================
+check           result  first failing item or figure
+==============  ======  =====================================================
+lock            pass
+design          pass
+bench           pass
+coverage        pass    100% lines, 99.71% branches
+mutants         pass
+gatesim         fail    24 of 24 runs stop on ``sde_engine.v:361`` from random
+                        starts, in the groups' RTL (fixed in 8ae549f)
+size            pass
+equiv           pass
+rtl             pass
+structure       fail    ``s_axi_bresp[0]``, ``s_axi_rresp[0]`` constant and
+                        ``s_axi_*addr[1:0]`` unread; listed since, and a run of
+                        the check alone then passed
+crossings       fail    one first stage feeds the core and ready synchronizers'
+                        second stages (fixed in 545d28b)
+placement       fail    padding on the four groups, taken as their bounding
+                        boxes
+macros          fail    520,387 overlaps with the groups' bounding boxes
+grid            fail    cells and fill beside the header SRAMs cut off from
+                        VDD and VSS
+routing         pass
+antenna         fail    2 nets (ratios 263.64 and 380.49 against 200)
+power           pass
+ir              error   VDD and VSS are not in one piece
+lvs             fail    VDD in 62 pieces; shorts, ports and devices pass
+corners         pass
+parasitics      pass
+clocks          pass
+electrical      fail    31 slew pins (3.653 ns against 2.507) and 29 load pins
+                        (421.2 fF against 300) at the slow corner
+sdc             pass
+constrained     pass
+exceptions      pass
+==============  ======  =====================================================
+
+The slack check had not printed its verdict. Its timing reports give, in
+mode func, -1.229 ns of setup at the slow corner with maximum RC, on
+``u_header_store.order_pointer[1]`` to ``u_router.u_order.remaining[11][6]``,
+and -0.0003 ns of hold at the fast corner on ``link_data[90]`` into
+``u_link_fifo.input_data[90]``. The flat run on the flow's nominal SPEF read
+-0.556 ns on the same setup path, so maximum RC costs the hub's long wires
+about 0.67 ns. DRC started half an hour into the run. Its extra rules run
+flat on one thread each, and the partition's longest deck alone took 1 hour
+53 minutes, so DRC, the verdict and the record were still open when this
+was written.

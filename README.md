@@ -34,8 +34,8 @@ open item stands in `signoff/pending` with its figure.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner with OCV | 8.333 ns, WNS >= 0 | partition: +0.094 ns at sign-off; top: -0.597 ns at global route; flat, both levels extracted: -0.556 ns (326 endpoints, all in the hub) | `signoff run signoff/sde_group.toml` on the eco layout (013e8db), runs/sde_top_route.rst, `make own-flat-timing` on top-route-7 |
-| hold, fast corner | >= 0 | partition +0.050 ns at sign-off; flat: -0.029 ns on 11 `link_data` inputs, channel outputs +0.095 ns | same runs |
+| core clock, slow corner with OCV | 8.333 ns, WNS >= 0 | partition: +0.094 ns at sign-off; top: -1.229 ns at sign-off (maximum RC), -0.597 ns at global route; flat on the flow's nominal SPEFs: -0.556 ns (326 endpoints, all in the hub) | `signoff run signoff/sde_group.toml` on the eco layout (013e8db), runs/sde_top_route.rst, `make own-flat-timing` on top-route-7 |
+| hold, fast corner | >= 0 | partition +0.050 ns at sign-off; top -0.0003 ns at sign-off and -0.029 ns flat, on `link_data` inputs; channel outputs +0.095 ns flat | same runs |
 | AXI4-Lite clock | 16.666 ns, divided from `clk` | top placed: clk_axi +2.134 ns | top-grt-6, placement report |
 | link input, channel output, AXI delays | 4.2, 3.3, 7.5 ns | in the SDC; checked by `signoff --early` | `make ci-early` |
 | shift_pct (sustained workload) | >= 99 | 99.54 | bench `workload`, commit 5553bb6 |
@@ -46,7 +46,7 @@ open item stands in `signoff/pending` with its figure.
 | partition utilization | 52% over the L | 55.4% placed, 60.8% routed (miss) | `make ci-group-place`, runs/sde_group_route.rst |
 | plain channels | <= 40 um | 30.24 um north and south, 39.48 um east (placed) | `make own-targets` on the placed top |
 | static IR drop | 1.5% per level, 3% in all | partition VSS 0.161%, VDD 0.081%; top not computed, its grid is not in one piece | sign-off runs of both levels |
-| partition DRC, LVS, antennas | clean | pass at sign-off | sign-off run on the eco layout |
+| DRC, LVS, antennas | clean | partition: pass at sign-off; top: LVS opens (VDD in 62 pieces), 2 antenna nets, DRC not finished | sign-off runs of both levels |
 | partition size | about 18,000 cells | 15,004 logic cells at first synthesis with three maps | `make group-synth`, doc/floorplan.rst |
 | top size | about 10,000 cells | about 17,000 cells (word order 7,840 of them) | yosys, typical Liberty |
 
