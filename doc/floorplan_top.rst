@@ -91,9 +91,14 @@ Rows
 
 The core keeps clear of the bottom and top edges (rows from 3.78 to
 3,379.32), so that no Metal1 rail reaches past the die. Rows are cut around
-each group's L outline with a halo of 3.78 (one row) and around each SRAM's
-box with 7.56 (two rows). That leaves 965 row segments with 1,450,075 sites
-(2.64 mm2) in the hub and the channels.
+each group's L outline with a halo of 3.78 (one row). Rows that come within
+7.56 (two rows) of a header SRAM are left out across the whole die, because
+pdngen draws no rail in a row that a macro splits, and in top-route-7 the
+cells placed beside the SRAMs had no supply. A trial of the floorplan step
+left 821 row segments with 1,337,755 sites (2.43 mm2) in the hub and the
+channels, against 965 and 1,450,075 before. ``flow/top/rail_check.tcl``
+stops the floorplan when a row lacks a Metal1 rail along either edge (144
+of 965 rows on the old floorplan).
 
 Pins
 ----

@@ -7,15 +7,23 @@ set block [ord::get_db_block]
 set group_halo [ord::microns_to_dbu $::env(GROUP_ROW_HALO)]
 set sram_halo [ord::microns_to_dbu $::env(SRAM_ROW_HALO)]
 
+# pdngen draws no followpin rail in a row that a header SRAM splits, so
+# rows beside the SRAMs are left out across the whole die.
 set partitions [::outline_masters]
+set die [$block getDieArea]
 set keepouts {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set halo [expr {[$inst getMaster] in $partitions ? $group_halo : $sram_halo}]
+  set partition [expr {[$inst getMaster] in $partitions}]
+  set halo [expr {$partition ? $group_halo : $sram_halo}]
   foreach shape [::outline_shapes $inst] {
     lassign $shape x1 y1 x2 y2
+    if {!$partition} {
+      set x1 [expr {[$die xMin] + $halo}]
+      set x2 [expr {[$die xMax] - $halo}]
+    }
     lappend keepouts [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]]
   }
 }
