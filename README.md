@@ -18,17 +18,21 @@ The design is **not signed off**. The partition is routed to GDS with an
 ECO on its routed database, and its whole sign-off run gives **SIGNOFF
 PASS sde_group** (28 checks passed, runs/sde_group_eco.rst). The top is
 routed to GDS (top-route-7, runs/sde_top_route.rst) on the partition's
-final views. Its whole sign-off run fails on the supply grid (rows beside
-the header SRAMs have no rails), slew and capacitance on long hub nets,
-two antenna nets, and two items that the routed top predates (the reset
-synchronizer and the engine assertions, both fixed in the RTL since). The
-placement and macro overlap items count the hub in the L notches as
-overlapping the groups; these are listed as faults of the command, and our
-own outline check stands in. The first flat run of both levels misses
+final views. Its whole sign-off run had not finished DRC when this landed.
+The other checks fail on setup inside the hub (-1.229 ns at maximum RC),
+the supply grid (rows beside the header SRAMs had no rails; the floorplan
+now leaves them out), slew and capacitance on long hub nets, two antenna
+nets, and two items that the routed top predates (the reset synchronizer
+and the engine assertions, both fixed in the RTL since). The placement and
+macro overlap items count the hub in the L notches as overlapping the
+groups; these are listed as faults of the command, and our own outline
+check stands in. The first flat run of both levels misses
 setup inside the hub by 0.556 ns and hold at 11 link inputs by 0.029 ns.
 The partition's port budgets were rebudgeted once from that run and are
-frozen (doc/constraints.rst). The RTL is frozen at commit 545d28b. Each
-open item stands in `signoff/pending` with its figure.
+frozen (doc/constraints.rst). The RTL is frozen at commit 545d28b. Both
+layouts predate the new budgets and the last RTL changes, so the next
+`make signoff` implements both levels again. Each open item stands in
+`signoff/pending` with its figure.
 
 ## Targets and results
 
