@@ -278,4 +278,8 @@ and -0.0003 ns of hold at the fast corner on ``link_data[90]`` into
 about 0.67 ns. DRC started half an hour into the run. Its extra rules run
 flat on one thread each, and the partition's longest deck alone took 1 hour
 53 minutes, so DRC, the verdict and the record were still open when this
-was written.
+was written. Of the extra decks that had ended, one found 7 markers of
+M2.d (minimum Metal2 area, 0.2 by 0.57 um against 0.144 um2) at y 819.4
+(x 1,049 to 1,216) and y 849.7 (x 2,373 to 2,448), about 2.4 to 2.9 um
+inside the SW and SE groups from their horizontal notch edges. The
+partition's own run had none there.
