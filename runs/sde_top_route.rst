@@ -282,6 +282,11 @@ was written. Of the extra decks that had ended, one found 7 markers of
 M2.d (minimum Metal2 area, 0.2 by 0.57 um against 0.144 um2) at y 819.4
 (x 1,049 to 1,216) and y 849.7 (x 2,373 to 2,448), about 2.4 to 2.9 um
 inside the SW and SE groups from their horizontal notch edges. The
-partition's own run had none there. The front-end and back-end decks and
-the other extra decks that had ended found nothing; extra decks 0 and 4
-and the well deck were still running.
+partition's own run had none there. The well deck found 516 markers of
+NW.b1 (minimum PWell width between NWell regions of different nets,
+1.8 um), 258 inside each header SRAM. The partition's run, with its
+512x64 SRAMs, had none. The cause is not traced yet. Wells of one SRAM
+seen on different nets would fit the LVS finding of VDD in 62 pieces, and
+that is to be checked first. The front-end and back-end decks and the
+other extra decks that had ended found nothing. Extra decks 0 and 4 were
+still running.

@@ -50,7 +50,7 @@ layouts predate the new budgets and the last RTL changes, so the next
 | partition utilization | 52% over the L | 55.4% placed, 60.8% routed (miss) | `make ci-group-place`, runs/sde_group_route.rst |
 | plain channels | <= 40 um | 30.24 um north and south, 39.48 um east (placed) | `make own-targets` on the placed top |
 | static IR drop | 1.5% per level, 3% in all | partition VSS 0.161%, VDD 0.081%; top not computed, its grid is not in one piece | sign-off runs of both levels |
-| DRC, LVS, antennas | clean | partition: pass at sign-off; top: LVS opens (VDD in 62 pieces), 2 antenna nets, DRC unfinished with 7 Metal2 area markers so far | sign-off runs of both levels |
+| DRC, LVS, antennas | clean | partition: pass at sign-off; top: LVS opens (VDD in 62 pieces), 2 antenna nets, DRC unfinished, so far 7 Metal2 area markers and 516 well spacing markers inside the header SRAMs | sign-off runs of both levels |
 | partition size | about 18,000 cells | 15,004 logic cells at first synthesis with three maps | `make group-synth`, doc/floorplan.rst |
 | top size | about 10,000 cells | about 17,000 cells (word order 7,840 of them) | yosys, typical Liberty |
 
