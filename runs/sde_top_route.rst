@@ -285,7 +285,9 @@ inside the SW and SE groups from their horizontal notch edges. The
 partition's own run had none there. The well deck found 516 markers of
 NW.b1 (minimum PWell width between NWell regions of different nets,
 1.8 um), 258 inside each header SRAM. The partition's run, with its
-512x64 SRAMs, had none. The cause is not traced yet. Wells of one SRAM
+512x64 SRAMs, had none, and the same deck finds nothing in the kit's
+GDS of either SRAM alone, so the markers come from the top's context. The
+cause is not traced yet. Wells of one SRAM
 seen on different nets would fit the LVS finding of VDD in 62 pieces, and
 that is to be checked first. The front-end and back-end decks and the
 other extra decks that had ended found nothing. Extra decks 0 and 4 were
