@@ -35,14 +35,14 @@ ci-early: group-place
 ci: model-test bench-random-start ci-function ci-group-place ci-early
 
 # SIGN-OFF
-# Both levels from their sources to GDS, the partition with its ECO, one
-# after the other since the top reads the partition's final views, then
+# Both levels from their sources to GDS, each with its ECO, one after the
+# other since the top reads the partition's final views, then
 # the command on the partition, whose report the top reads, then on the
 # top, then the project's own checks.
 # Every part runs, and the target fails if any failed.
 signoff:
 	$(MAKE) group-eco
-	$(MAKE) top-final
+	$(MAKE) top-eco
 	@status=0; \
 	signoff run signoff/sde_group.toml -j $(SIGNOFF_CORES) --out build/signoff/sde_group || status=1; \
 	signoff run signoff/sde_top.toml -j $(SIGNOFF_CORES) --out build/signoff/sde_top || status=1; \

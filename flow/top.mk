@@ -4,7 +4,9 @@
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME ?= /opt/orfs/flow
 TOP_BUILD ?= $(TOP_ROOT)/build/flowtop
-TOP_CORES ?= 4
+# Every stage of the recorded runs ran at 12 threads. The router's result
+# depends on the thread count, so a rebuild keeps it.
+TOP_CORES ?= 12
 TOP_WORK = $(TOP_BUILD)/work
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/sde_top/base
 TOP_STAMPS = $(TOP_BUILD)/stamps
@@ -103,11 +105,16 @@ top-place: top-floorplan
 # CLOCK TREE, ROUTING AND GDS
 # Detailed routing starts only from a global route without overflow and
 # with setup and hold at or above the limits below, worst over both
-# corners on global-route parasitics.
+# corners on global-route parasitics. Both limits are below zero: the
+# routed top is timed and repaired again on sign-off's parasitics, which
+# read the hub's long wires differently from global route (top-grt-6
+# read -0.597 ns, the flat run on its routed layout -0.556 and sign-off
+# -1.229), so closing at global route alone would not close the top.
+# top-grt-9, which top-route-10 routed, read -0.373 ns and -0.083 ns.
 TOP_LOGS = $(TOP_WORK)/logs/ihp-sg13g2/sde_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/sde_top/base
-TOP_GRT_SETUP_LIMIT ?= 0.0
-TOP_GRT_HOLD_LIMIT ?= 0.0
+TOP_GRT_SETUP_LIMIT ?= -0.5
+TOP_GRT_HOLD_LIMIT ?= -0.1
 
 top-cts: top-place
 	$(TOP_STAGE) $(TOP_STAMPS)/top-cts \
@@ -148,13 +155,54 @@ top-final: top-route
 	  $(TOP_ORFS) do-finish do-gds
 
 TOP_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
-top-image-route: top-final
+top-image-route: top-eco
 	$(TOP_STAGE) $(TOP_STAMPS)/top-image-route \
-	  $(TOP_RESULTS)/6_final.odb $(TOP_HOOKS)/image_route.py -- \
+	  $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_HOOKS)/image_route.py -- \
 	  $(TOP_BUILD)/reports/route.png -- \
-	  sh -c 'echo "read_db $(TOP_RESULTS)/6_final.odb; write_def $(TOP_BUILD)/reports/route.def" | \
+	  sh -c 'echo "read_db $(TOP_FINAL_RESULTS)/6_final.odb; write_def $(TOP_BUILD)/reports/route.def" | \
 	    openroad -no_init -no_splash -exit && \
 	    klayout -zz -r $(TOP_HOOKS)/image_route.py -rd def_file=$(TOP_BUILD)/reports/route.def \
 	      -rd lef_files="$(addprefix $(TOP_PLATFORM)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef RM_IHPSG13_1P_256x64_c2_bm_bist.lef) $(GROUP_VIEWS)/sde_group.lef" \
 	      -rd map_file=$(TOP_PLATFORM)/sg13g2.map -rd layer_props=$(TOP_PLATFORM)/sg13g2.lyp \
 	      -rd png_file=$(TOP_BUILD)/reports/route.png'
+
+# TOP ECO
+# Timing repair of the routed top on the parasitics that sign-off extracts
+# from it (eco.tcl), in an ORFS variant of its own. Sign-off, the hand-off
+# and the own checks take the ECO's layout.
+TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/sde_top/eco
+TOP_FINAL_RESULTS = $(TOP_ECO_RESULTS)
+TOP_BASE_SIGNOFF = $(TOP_ROOT)/build/eco/top-base-signoff
+TOP_ECO_SPEF_DIR = $(TOP_BASE_SIGNOFF)/parasitics
+TOP_ECO_SPEF_FILES = $(addprefix $(TOP_ECO_SPEF_DIR)/,slow_1p08V_125C.spef fast_1p32V_m40C.spef)
+TOP_ECO_SPEFS = slow $(TOP_ECO_SPEF_DIR)/slow_1p08V_125C.spef fast $(TOP_ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+
+# REPAIR MARGINS
+# As in the partition's ECO: over the extracted wires of the base layout,
+# which the new cells' own wires only lengthen.
+TOP_ECO_SETUP_MARGIN = 0.1
+TOP_ECO_HOLD_MARGIN = 0.05
+
+.PHONY: top-base-parasitics top-eco
+
+# A run of the extraction alone, in a folder of its own. Only its SPEFs
+# are required of it.
+top-base-parasitics: top-final
+	$(TOP_STAGE) $(TOP_STAMPS)/top-base-parasitics \
+	  $(TOP_RESULTS)/6_final.odb $(TOP_ROOT)/signoff/sde_top.toml -- \
+	  $(TOP_ECO_SPEF_FILES) -- \
+	  sh -c 'signoff run signoff/sde_top.toml -D layout=base --only parasitics -j $(SIGNOFF_CORES) \
+	    --out $(TOP_BASE_SIGNOFF) || echo "top-base-parasitics: the check fails on the base layout"'
+
+top-eco: top-base-parasitics
+	$(TOP_STAGE) $(TOP_STAMPS)/top-eco \
+	  $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_SPEF_FILES) \
+	  $(TOP_CONFIG) $(GROUP_GDS) $(GROUP_VIEW_FILES) $(TOP_ROOT)/constraints/sde_top.sdc \
+	  $(addprefix $(TOP_HOOKS)/,eco.tcl outline.tcl final_pre.tcl) \
+	  $(TOP_ROOT)/flow/group/eco_check.tcl $(TOP_ROOT)/scripts/check_l_overlap.tcl -- \
+	  $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_final.gds -- \
+	  $(TOP_ORFS) FLOW_VARIANT=eco \
+	    ECO_BASE_ODB=$(TOP_RESULTS)/6_final.odb ECO_BASE_SDC=$(TOP_RESULTS)/6_final.sdc \
+	    'ECO_SPEFS=$(TOP_ECO_SPEFS)' ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	    RUN_SCRIPT=$(TOP_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run do-6_report do-gds

@@ -3,7 +3,9 @@
 # a missing input included. Every part of a check runs before it fails.
 OWN_DIR ?= build/own
 OWN_GROUP_RESULTS ?= build/flow/group/results/ihp-sg13g2/sde_group/eco
-OWN_TOP_RESULTS ?= build/flowtop/work/results/ihp-sg13g2/sde_top/base
+# The top's final layout is its ECO's; its placed database is the base's.
+OWN_TOP_RESULTS ?= build/flowtop/work/results/ihp-sg13g2/sde_top/eco
+OWN_TOP_BASE_RESULTS ?= build/flowtop/work/results/ihp-sg13g2/sde_top/base
 OWN_GROUP_NETLIST ?= $(OWN_GROUP_RESULTS)/6_final.v
 OWN_GROUP_SPEF ?= $(OWN_GROUP_RESULTS)/6_final.spef
 OWN_GROUP_DB ?= $(OWN_GROUP_RESULTS)/6_final.odb
@@ -81,7 +83,7 @@ own-sram-wells:
 # its routed netlist exists: make own-scan-shift OWN_TOP_NETLIST=build/own/top/3_place.v
 own-top-place-netlist:
 	@mkdir -p $(OWN_DIR)/top
-	echo 'read_db $(OWN_TOP_RESULTS)/3_place.odb; write_verilog $(OWN_DIR)/top/3_place.v' > $(OWN_DIR)/top/write.tcl
+	echo 'read_db $(OWN_TOP_BASE_RESULTS)/3_place.odb; write_verilog $(OWN_DIR)/top/3_place.v' > $(OWN_DIR)/top/write.tcl
 	openroad -no_init -no_splash -exit $(OWN_DIR)/top/write.tcl
 
 # BAD INPUTS
@@ -139,7 +141,7 @@ own-flat-timing-bad:
 OWN_TARGETS_BAD := $(OWN_CASES)/targets_bad
 own-targets-bad:
 	@mkdir -p $(OWN_DIR)/bad/targets
-	@TARGETS_SOURCE=$(OWN_TOP_RESULTS)/3_place.odb TARGETS_MOVED=$(OWN_DIR)/bad/targets/moved.odb \
+	@TARGETS_SOURCE=$(OWN_TOP_BASE_RESULTS)/3_place.odb TARGETS_MOVED=$(OWN_DIR)/bad/targets/moved.odb \
 	  openroad -no_init -no_splash -exit $(OWN_TARGETS_BAD)/move.tcl > $(OWN_DIR)/bad/targets/move.log 2>&1 || \
 	  { tail -5 $(OWN_DIR)/bad/targets/move.log; exit 1; }
 	@status=0; \

@@ -3,10 +3,15 @@ design = "designs/sde_top.json"
 patience = 6
 related_clocks = [["clk", "clk_axi"]]
 
+# The final layout is the ECO's. The ECO reads the parasitics that
+# sign-off extracts from the base layout, with -D layout=base.
+[vars]
+layout = "eco"
+
 [files]
 synth = "build/flowtop/work/results/ihp-sg13g2/sde_top/base/1_2_yosys.v"
-odb = "build/flowtop/work/results/ihp-sg13g2/sde_top/base/6_final.odb"
-gds = "build/flowtop/work/results/ihp-sg13g2/sde_top/base/6_final.gds"
+odb = "build/flowtop/work/results/ihp-sg13g2/sde_top/$layout/6_final.odb"
+gds = "build/flowtop/work/results/ihp-sg13g2/sde_top/$layout/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

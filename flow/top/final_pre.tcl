@@ -21,6 +21,12 @@ foreach iterm [::group_signal_iterms $block] {
   }
   set bpin [lindex [[lindex [$net getBTerms] 0] getBPins] 0]
   set port [lindex [$bpin getBoxes] 0]
+  # A database that has been through this step already, such as the
+  # ECO's, keeps its ports as they are.
+  if {[$port yMin] == [$pin yMin] - $step} {
+    incr extended
+    continue
+  }
   if {[$port yMin] != [$pin yMin]} {
     error "final_pre: port of [$net getName] does not match its group pin"
   }

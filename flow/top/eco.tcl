@@ -1,0 +1,247 @@
+# TOP ECO
+# Timing repair of the routed top on the parasitics that sign-off extracts
+# from it, as a stage of its own on 6_final.odb. Cells are sized, nets over
+# the slew or capacitance limit get a buffer at their driver, hold misses
+# get delay cells, and only the nets whose pins changed are routed again.
+source [file join [file dirname [info script]] outline.tcl]
+source [file join [file dirname [info script]] ../group/eco_check.tcl]
+
+# LIBRARIES AND LAYOUT
+set corners [dict keys $::env(ECO_SPEFS)]
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(ECO_BASE_ODB)
+set block [ord::get_db_block]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# SIGN-OFF PARASITICS
+# A SPEF of another layout stops the stage.
+dict for {corner spef} $::env(ECO_SPEFS) {
+  lassign [eco_spef_mismatch $block $spef] missing unmapped
+  if {[llength $missing] || [llength $unmapped]} {
+    error "top eco: $spef is not of [file tail $::env(ECO_BASE_ODB)]:\
+      [llength $missing] names unknown here, [llength $unmapped] routed nets missing"
+  }
+}
+proc ::eco_read_parasitics {} {
+  dict for {corner spef} $::env(ECO_SPEFS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# CONSTRAINTS
+# The flow SDC with the tree built, as after the clock tree. The SPEF is
+# read after the SDC as well, since timing the design for the mean clock
+# arrival reduces the nets that it has seen by then.
+eco_read_parasitics
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+eco_read_parasitics
+
+proc ::eco_report {tag} {
+  foreach corner [dict keys $::env(ECO_SPEFS)] {
+    set scene [sta::find_scene $corner]
+    puts [format "top eco %s: %s setup %.3f ns, hold %.3f ns" $tag $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e9}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
+  }
+  puts "top eco $tag: [sta::endpoint_violation_count max] setup and\
+    [sta::endpoint_violation_count min] hold endpoints below zero,\
+    [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+}
+eco_report before
+report_checks -path_delay max -group_path_count 3 -format end -digits 3
+report_checks -path_delay max -digits 3 -fields {capacitance slew fanout}
+
+# STATE BEFORE THE EDITS
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getId] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc ::eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getId]:[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+  dict set connections [$net getId] [::eco_net_pins $net]
+}
+
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# SETUP
+# Sizing and pin swaps only, so that every net keeps its extracted wire
+# while the repair times it.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap" \
+  -skip_last_gasp -verbose
+eco_report sized
+
+# SLEW AND LOAD
+# A net still over either limit gets a strong buffer beside its driver.
+# The group pins and the SRAM pins are left to their own cells.
+set heavy [dict create]
+foreach check {max_slew max_capacitance} {
+  sta::redirect_string_begin
+  report_check_types -$check -violators -no_line_splits
+  set text [sta::redirect_string_end]
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+ \(VIOLATED\)} $line -> name]} {
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} {
+        error "top eco: $check names $name, which is not a pin"
+      }
+      set net [$pin net]
+      if {$net ne "NULL" && $net ne ""} {
+        dict set heavy [sta::get_full_name $net] $net
+      }
+    }
+  }
+}
+set index 0
+dict for {name net} $heavy {
+  set driver [lindex [sta::net_driver_pins $net] 0]
+  if {$driver eq "" || [$driver is_top_level_port]} {
+    puts "top eco: $name has no cell driver, left"
+    continue
+  }
+  set driver_inst [sta::sta_to_db_inst [$driver instance]]
+  if {[[$driver_inst getMaster] isBlock] || [[sta::sta_to_db_net $net] isDoNotTouch]} {
+    puts "top eco: $name is driven by a macro or is dont_touch, left"
+    continue
+  }
+  lassign [$driver_inst getLocation] x y
+  set buffer [insert_buffer -net $net -buffer_cell sg13g2_buf_8 \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_load_ -net_name eco_load_]
+  set buffer [sta::sta_to_db_inst $buffer]
+  $buffer rename eco_load_$index
+  [[$buffer findITerm A] getNet] rename eco_load_${index}_in
+  puts "top eco: buffered $name after [sta::get_full_name $driver]"
+  incr index
+}
+
+# HOLD
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+eco_report repaired
+
+# PLACEMENT
+# Only new and resized cells may move. The detailed placer honours the L
+# outlines itself; check_placement takes each group as its box, so it runs
+# with the groups hidden, and the own outline check follows.
+set locked {}
+foreach inst [$block getInsts] {
+  set id [$inst getId]
+  if {[dict exists $before $id] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $before $id] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+hide_outlines
+check_placement -verbose
+restore_outlines
+source [file join [file dirname [info script]] ../../scripts/check_l_overlap.tcl]
+global_connect
+
+# CHANGES
+set added 0
+set resized 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set id [$inst getId]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $before $id]} {
+    incr added
+  } else {
+    lassign [dict get $before $id] old location orient
+    if {$old ne $master} {
+      incr resized
+    } elseif {$location eq [$inst getLocation] && $orient eq [$inst getOrient]} {
+      continue
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getId] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set id [$net getId]
+  if {![dict exists $connections $id] || [dict get $connections $id] ne [::eco_net_pins $net]} {
+    dict set touched $id $net
+  }
+}
+puts "top eco: $added cells added, $resized resized, [dict size $touched] nets to route again"
+
+# ROUTING
+dict for {id net} $touched {
+  if {[$net isDoNotTouch]} {
+    error "top eco: dont_touch net [$net getName] was changed"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
+detailed_route {*}$route_args
+
+# ANTENNAS
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+
+# FILL
+# filler_placement itself honours the outlines; the placement check that
+# follows runs with the groups hidden, as in the flow's fill step.
+filler_placement $::env(FILL_CELLS)
+hide_outlines
+check_placement -verbose
+restore_outlines
+source [file join [file dirname [info script]] ../../scripts/check_l_overlap.tcl]
+global_connect
+
+# RESULT CHECKS
+set open {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    lappend open [$net getName]
+  }
+}
+if {[llength $open]} {
+  error "top eco: [llength $open] nets without wires: [lrange $open 0 9]"
+}
+set violations [check_antennas]
+puts "top eco: $violations antenna violations after $rounds repairs"
+
+# RESULT
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+foreach name {6_1_fill.sdc 6_final.sdc} {
+  file copy -force $::env(ECO_BASE_SDC) $::env(RESULTS_DIR)/$name
+}
