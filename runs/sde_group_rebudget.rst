@@ -226,3 +226,170 @@ test        in   held                       4.00                                
 ==========  ===  ========  ======  =======  ======  =======  ======  =========  =====  ==========  =======  =============
 
 * test: held by case analysis in mode func, no timed path; budget kept
+
+
+After: the final layouts on the frozen budgets
+----------------------------------------------
+
+``make rebudget OWN_DIR=build/own-after`` ran the same measurement on the
+layouts that were implemented with the frozen budgets: the partition's
+group-eco-5 (``runs/sde_group_route5.rst``) and the top's top-eco-1
+(``runs/sde_top_route.rst``), each with its own final netlist and the
+SPEF of its flow's final report, mode func, OpenSTA 3.1.0, one session for
+each corner. The budgets stay as frozen; the script's proposals in its
+"new budget" column are not applied.
+
+Worst over the four contexts (setup and recovery at the slow corner, hold
+and removal at the fast corner):
+
+==========  ===  ===========  =========  =========  ==========  ========  =========  =========
+port group  dir  budget (ns)  top setup  partition  flat setup  top hold  partition  flat hold
+==========  ===  ===========  =========  =========  ==========  ========  =========  =========
+write       in   3.75         2.272      2.243      4.515       0.119     0.135      0.254
+credit      out  4.25         2.765      2.724      5.489       0.005     0.157      0.162
+sequencer   in   4.50         1.540      1.688      3.228       0.217     0.122      0.339
+config_in   in   3.95         2.498      2.225      4.723       0.083     0.220      0.303
+config_out  out  4.85         2.381      2.601      4.982       0.003     0.142      0.145
+status      out  4.10         2.622      2.665      5.287       0.016     0.159      0.175
+channel     out  5.70         1.768      1.679      3.447       0.005     0.093      0.098
+scan_in     in   5.50         1.039      1.046      2.085       -0.117    0.219      0.102
+scan_out    out  5.50         1.409      1.188      2.597       0.004     0.362      0.366
+control     in   3.80         1.455      1.142      2.597       0.402     0.559      0.961
+==========  ===  ===========  =========  =========  ==========  ========  =========  =========
+
+Every boundary path passes flat in every context at both corners; the
+least flat slack is +0.098 ns (``channel`` hold at NE, fast corner). The
+top's own share of hold is negative on ``scan_in`` in all four contexts at
+both corners (down to -0.319 ns at SW, slow, and -0.117 ns at SW, fast)
+and on ``scan_out`` at SE, slow (-0.023 ns). The partition's margin
+covers each of them. The flat run's failures are all inside the top's hub
+(``flat_timing`` in ``signoff/pending``).
+
+Every context, after (ns):
+
+==========  ===  ========  ======  =======  ======  =======  =======  =========  ======
+port group  dir  check     corner  context  budget  outside  top      partition  flat
+==========  ===  ========  ======  =======  ======  =======  =======  =========  ======
+write       in   setup     slow    NW       3.75    0.706    3.044    2.243      5.287
+write       in   setup     slow    NE       3.75    0.788    2.962    2.243      5.205
+write       in   setup     slow    SW       3.75    0.903    2.847    2.243      5.090
+write       in   setup     slow    SE       3.75    1.478    2.272    2.243      4.515
+write       in   hold      slow    NW       0.00    0.212    0.212    0.451      0.663
+write       in   hold      slow    NE       0.00    0.314    0.314    0.451      0.765
+write       in   hold      slow    SW       0.00    0.174    0.174    0.451      0.625
+write       in   hold      slow    SE       0.00    0.387    0.387    0.451      0.838
+write       in   hold      fast    NW       0.00    0.122    0.122    0.135      0.257
+write       in   hold      fast    NE       0.00    0.142    0.142    0.135      0.277
+write       in   hold      fast    SW       0.00    0.119    0.119    0.135      0.254
+write       in   hold      fast    SE       0.00    0.178    0.178    0.135      0.313
+credit      out  setup     slow    NW       4.25    1.241    3.009    2.724      5.733
+credit      out  setup     slow    NE       4.25    1.436    2.814    2.724      5.538
+credit      out  setup     slow    SW       4.25    1.428    2.822    2.724      5.546
+credit      out  setup     slow    SE       4.25    1.485    2.765    2.724      5.489
+credit      out  hold      slow    NW       0.00    0.283    0.283    0.464      0.747
+credit      out  hold      slow    NE       0.00    0.442    0.442    0.464      0.906
+credit      out  hold      slow    SW       0.00    0.454    0.454    0.464      0.918
+credit      out  hold      slow    SE       0.00    0.177    0.177    0.464      0.641
+credit      out  hold      fast    NW       0.00    0.056    0.056    0.157      0.213
+credit      out  hold      fast    NE       0.00    0.157    0.157    0.157      0.314
+credit      out  hold      fast    SW       0.00    0.122    0.122    0.157      0.279
+credit      out  hold      fast    SE       0.00    0.005    0.005    0.157      0.162
+sequencer   in   setup     slow    NW       4.50    2.292    2.208    1.688      3.896
+sequencer   in   setup     slow    NE       4.50    2.618    1.882    1.688      3.570
+sequencer   in   setup     slow    SW       4.50    1.951    2.549    1.688      4.237
+sequencer   in   setup     slow    SE       4.50    2.960    1.540    1.688      3.228
+sequencer   in   hold      slow    NW       0.00    0.459    0.459    0.419      0.878
+sequencer   in   hold      slow    NE       0.00    0.831    0.831    0.419      1.250
+sequencer   in   hold      slow    SW       0.00    0.537    0.537    0.419      0.956
+sequencer   in   hold      slow    SE       0.00    0.845    0.845    0.419      1.264
+sequencer   in   hold      fast    NW       0.00    0.217    0.217    0.122      0.339
+sequencer   in   hold      fast    NE       0.00    0.346    0.346    0.122      0.468
+sequencer   in   hold      fast    SW       0.00    0.225    0.225    0.122      0.347
+sequencer   in   hold      fast    SE       0.00    0.372    0.372    0.122      0.494
+config_in   in   setup     slow    NW       3.95    0.663    3.287    2.225      5.512
+config_in   in   setup     slow    NE       3.95    0.822    3.128    2.225      5.353
+config_in   in   setup     slow    SW       3.95    1.262    2.688    2.225      4.913
+config_in   in   setup     slow    SE       3.95    1.452    2.498    2.225      4.723
+config_in   in   hold      slow    NW       0.00    0.116    0.116    0.630      0.746
+config_in   in   hold      slow    NE       0.00    0.310    0.310    0.630      0.940
+config_in   in   hold      slow    SW       0.00    0.166    0.166    0.630      0.796
+config_in   in   hold      slow    SE       0.00    0.469    0.469    0.630      1.099
+config_in   in   hold      fast    NW       0.00    0.083    0.083    0.220      0.303
+config_in   in   hold      fast    NE       0.00    0.131    0.131    0.220      0.351
+config_in   in   hold      fast    SW       0.00    0.121    0.121    0.220      0.341
+config_in   in   hold      fast    SE       0.00    0.234    0.234    0.220      0.454
+config_out  out  setup     slow    NW       4.85    2.219    2.631    2.601      5.232
+config_out  out  setup     slow    NE       4.85    1.930    2.920    2.601      5.521
+config_out  out  setup     slow    SW       4.85    1.999    2.851    2.601      5.452
+config_out  out  setup     slow    SE       4.85    2.469    2.381    2.601      4.982
+config_out  out  hold      slow    NW       0.00    0.381    0.381    0.419      0.800
+config_out  out  hold      slow    NE       0.00    0.416    0.416    0.419      0.835
+config_out  out  hold      slow    SW       0.00    0.238    0.238    0.419      0.657
+config_out  out  hold      slow    SE       0.00    0.146    0.146    0.419      0.565
+config_out  out  hold      fast    NW       0.00    0.100    0.100    0.142      0.242
+config_out  out  hold      fast    NE       0.00    0.141    0.141    0.142      0.283
+config_out  out  hold      fast    SW       0.00    0.003    0.003    0.142      0.145
+config_out  out  hold      fast    SE       0.00    0.007    0.007    0.142      0.149
+status      out  setup     slow    NW       4.10    1.259    2.841    2.665      5.506
+status      out  setup     slow    NE       4.10    1.267    2.833    2.665      5.498
+status      out  setup     slow    SW       4.10    1.014    3.086    2.665      5.751
+status      out  setup     slow    SE       4.10    1.478    2.622    2.665      5.287
+status      out  hold      slow    NW       0.00    0.380    0.380    0.473      0.853
+status      out  hold      slow    NE       0.00    0.345    0.345    0.473      0.818
+status      out  hold      slow    SW       0.00    0.258    0.258    0.473      0.731
+status      out  hold      slow    SE       0.00    0.520    0.520    0.473      0.993
+status      out  hold      fast    NW       0.00    0.069    0.069    0.159      0.228
+status      out  hold      fast    NE       0.00    0.086    0.086    0.159      0.245
+status      out  hold      fast    SW       0.00    0.016    0.016    0.159      0.175
+status      out  hold      fast    SE       0.00    0.181    0.181    0.159      0.340
+channel     out  setup     slow    NW       5.70    3.370    2.330    1.679      4.009
+channel     out  setup     slow    NE       5.70    3.932    1.768    1.679      3.447
+channel     out  setup     slow    SW       5.70    3.392    2.308    1.679      3.987
+channel     out  setup     slow    SE       5.70    3.886    1.814    1.679      3.493
+channel     out  hold      slow    NW       0.00    0.063    0.063    0.316      0.379
+channel     out  hold      slow    NE       0.00    0.557    0.557    0.316      0.873
+channel     out  hold      slow    SW       0.00    0.083    0.083    0.316      0.399
+channel     out  hold      slow    SE       0.00    0.516    0.516    0.316      0.832
+channel     out  hold      fast    NW       0.00    0.005    0.005    0.093      0.098
+channel     out  hold      fast    NE       0.00    0.253    0.253    0.093      0.346
+channel     out  hold      fast    SW       0.00    0.012    0.012    0.093      0.105
+channel     out  hold      fast    SE       0.00    0.235    0.235    0.093      0.328
+scan_in     in   setup     slow    NW       5.50    4.166    1.334    1.046      2.380
+scan_in     in   setup     slow    NE       5.50    4.401    1.099    1.046      2.145
+scan_in     in   setup     slow    SW       5.50    4.147    1.353    1.046      2.399
+scan_in     in   setup     slow    SE       5.50    4.461    1.039    1.046      2.085
+scan_in     in   hold      slow    NW       0.00    -0.298   -0.298   0.666      0.368
+scan_in     in   hold      slow    NE       0.00    -0.040   -0.040   0.666      0.626
+scan_in     in   hold      slow    SW       0.00    -0.319   -0.319   0.666      0.347
+scan_in     in   hold      slow    SE       0.00    -0.007   -0.007   0.666      0.659
+scan_in     in   hold      fast    NW       0.00    -0.110   -0.110   0.219      0.109
+scan_in     in   hold      fast    NE       0.00    -0.038   -0.038   0.219      0.181
+scan_in     in   hold      fast    SW       0.00    -0.117   -0.117   0.219      0.102
+scan_in     in   hold      fast    SE       0.00    -0.024   -0.024   0.219      0.195
+scan_out    out  setup     slow    NW       5.50    4.069    1.431    1.188      2.619
+scan_out    out  setup     slow    NE       5.50    4.037    1.463    1.188      2.651
+scan_out    out  setup     slow    SW       5.50    4.091    1.409    1.188      2.597
+scan_out    out  setup     slow    SE       5.50    3.993    1.507    1.188      2.695
+scan_out    out  hold      slow    NW       0.00    0.063    0.063    0.858      0.921
+scan_out    out  hold      slow    NE       0.00    0.020    0.020    0.858      0.878
+scan_out    out  hold      slow    SW       0.00    0.082    0.082    0.858      0.940
+scan_out    out  hold      slow    SE       0.00    -0.023   -0.023   0.858      0.835
+scan_out    out  hold      fast    NW       0.00    0.005    0.005    0.362      0.367
+scan_out    out  hold      fast    NE       0.00    0.022    0.022    0.362      0.384
+scan_out    out  hold      fast    SW       0.00    0.012    0.012    0.362      0.374
+scan_out    out  hold      fast    SE       0.00    0.004    0.004    0.362      0.366
+control     in   recovery  slow    NW       3.80    2.035    1.765    1.142      2.907
+control     in   recovery  slow    NE       3.80    2.345    1.455    1.142      2.597
+control     in   recovery  slow    SW       3.80    1.508    2.292    1.142      3.434
+control     in   recovery  slow    SE       3.80    1.995    1.805    1.142      2.947
+control     in   removal   slow    NW       0.00    1.400    1.400    1.430      2.830
+control     in   removal   slow    NE       0.00    1.709    1.709    1.430      3.139
+control     in   removal   slow    SW       0.00    0.919    0.919    1.430      2.349
+control     in   removal   slow    SE       0.00    1.401    1.401    1.430      2.831
+control     in   removal   fast    NW       0.00    0.584    0.584    0.559      1.143
+control     in   removal   fast    NE       0.00    0.769    0.769    0.559      1.328
+control     in   removal   fast    SW       0.00    0.402    0.402    0.559      0.961
+control     in   removal   fast    SE       0.00    0.685    0.685    0.559      1.244
+==========  ===  ========  ======  =======  ======  =======  =======  =========  ======
+
+``test`` is held by case analysis in mode func and has no timed path.

@@ -457,3 +457,67 @@ The crossing is back to where top-route-7 routed clean, and the route is
 than top-grt-8's, on the same header store and order paths. Not yet run:
 detailed routing of this floorplan, and with it every figure after global
 routing.
+
+Run top-route-10: detailed route, fill and GDS of top-grt-9
+-----------------------------------------------------------
+
+``make top-final`` ran the committed flow from the cached top-grt-9 at 12
+threads (commit 30824d3, with the idempotent port step of
+``final_pre.tcl`` that the ECO below needs; it changes nothing on a first
+pass). The router converged as top-route-7 had, without the stall of
+top-route-8. Its first passes left 35,275, 21,902, 20,360, 829 and 52
+violations (top-route-7: 36,096, 23,830, 23,530, 1,621 and 295):
+
+=================================  ============  ============
+figure                             top-route-7   top-route-10
+=================================  ============  ============
+router markers at the end          8             0 (pass 27)
+detailed route step (threads)      2 h 25 (10)   1 h 25 (12)
+antenna nets, loop rounds          69, 10, 13    14, 7, 6, 2, 4
+antenna nets left (flow's check)   2             4
+wire length (um)                   not kept      3,712,905
+fill cells                         568,801       567,226
+VDD and VSS in one piece (PSM)     no            yes
+flow's final setup WNS (ns)        not kept      -0.46 (TNS -16.80)
+=================================  ============  ============
+
+The flow's own analysis found every shape of VDD and VSS connected
+(``PSM-0040``), which top-route-7 did not; the rows beside the header SRAMs
+have their rails.
+
+Run top-eco-1: repair on sign-off's parasitics
+----------------------------------------------
+
+``make top-eco`` (commit f40f3ff, 12 threads) first runs sign-off's
+parasitics check alone on top-route-10 (``-D layout=base``), then
+``flow/top/eco.tcl`` on ``6_final.odb`` with the slow and fast SPEFs of that
+run and the flow SDC (both modes at once, the tree built). The script
+sizes cells and swaps pins for setup with a margin of 0.1 ns, buffers
+each net still over the slew or load limit beside its driver, repairs
+hold with a margin of 0.05 ns, places the new cells with all others
+locked, and routes again only the nets whose pins changed. Its own timer
+read, worst over the endpoints of both modes:
+
+=================================  ==========  ==========  ==========
+figure                             before      sized       repaired
+=================================  ==========  ==========  ==========
+slow setup WNS (ns)                -0.828      -0.189      -0.189
+setup endpoints below zero         715         16          16
+fast hold WNS (ns)                 -0.111      -0.111      +0.049
+hold endpoints below zero          67          67          0
+nets over the load limit           7           7           0
+=================================  ==========  ==========  ==========
+
+130 cells were sized up and 120 had their pins swapped; 7 load buffers
+(``sg13g2_buf_8``, all after input port buffers) and 78 hold buffers were
+added, and 662 nets were routed again. The router ended each of its four
+routes with no violation. The antenna loop found 17, 3, 5 and 5 nets, so 5
+remain. All 604,483 cells, the 566,583 fill cells among them, stand clear
+of the four L outlines (``check_l_overlap.tcl``), and the final report
+again finds VDD and VSS each in one piece. The flow's final report, on its
+own extraction, reads setup -0.22 ns (TNS -2.04 ns) against -0.46 ns
+before the ECO. The 16 endpoints that sizing could not mend are in the
+hub, on the paths of top-route-7 (``u_header_store.fifo_total`` and
+``u_router.u_order``); a fix needs new cells on those paths, which the
+ECO does not add so that every net keeps its extracted wire while it is
+timed.
