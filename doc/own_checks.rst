@@ -4,8 +4,7 @@ Own sign-off checks
 The sign-off command judges each level on its own. These scripts cover what
 it leaves to the project: the scan chains, unknown outputs after reset,
 timing across both levels at once, and the targets that no check of the
-command measures, and one that stands in for a fault of the command's DRC
-layout. ``make own-checks`` runs all five, and ``make signoff``
+command measures, and a second reading of the header SRAMs' wells. ``make own-checks`` runs all five, and ``make signoff``
 runs it after the command. Every script prints one PASS or FAIL line per
 item and fails on any FAIL. A missing input or tool, a line it cannot read,
 a crash or a time-out is a FAIL too.
@@ -152,7 +151,8 @@ Targets
    * - IR drop
      - the worst drop of the top plus that of the partition at most 3% on
        each rail
-     - the ``ir`` items of both levels' sign-off reports
+     - the ``drop/`` items of both levels' sign-off reports; the command's
+       own items on ``signoff/pending`` rows carry no drop and are skipped
 
 The per-level IR limit of 1.5% stays with the command. The sum bounds the
 drop at any cell of a group, since the group's drop adds to the top's at
@@ -172,6 +172,9 @@ kept, and runs the kit's deck on it in deep mode with the well tables
 alone, as the command's well deck does. A window passes with no marker.
 The check covers the header SRAMs only, since the groups' SRAMs lie inside
 a block that the command already takes from the partition's clean run.
+Sign-off's DRC on top-eco-1 no longer reported NW.b1 there, so the check
+now runs beside the command's as a second reading, and passes on
+top-eco-1.
 
 Clock slew
 ----------

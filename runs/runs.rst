@@ -198,6 +198,24 @@ standard-cell area without the SRAMs.
      - 0
      - not run
      - not kept
+   * - top-route-10
+     - sde_top, top-grt-9 routed at 30824d3
+     - GDS
+     - -0.46 (flow's final report)
+     - -16.8
+     - not kept
+     - 0
+     - 0 router markers, 4 antenna nets
+     - not kept
+   * - top-eco-1
+     - sde_top, ECO on top-route-10 at f40f3ff
+     - GDS, whole sign-off
+     - -0.598 (sign-off)
+     - -28.97
+     - +0.012 (sign-off)
+     - 0
+     - DRC and LVS pass, 5 antenna nets
+     - 598,458 (sign-off's cell area)
 
 * group-place-1 to 2: the stock repair had strung 23 buffers on the start
   broadcast. Removing the synthesis buffers, buffering high-fanout nets by
@@ -271,3 +289,9 @@ standard-cell area without the SRAMs.
   two antenna nets, and the merged reset synchronizer and engine
   assertions, both since fixed in the RTL. The flat run's figures set the
   partition's port budgets once.
+* top-route-10 and top-eco-1 (sde_top_route.rst): the floorplan of
+  top-grt-9 routed to no router violation, with VDD and VSS each in one
+  piece. The ECO on sign-off's parasitics mended hold, load and slew. The
+  whole sign-off run passes grid, IR, crossings, LVS and DRC, and leaves
+  setup in the hub (-0.598 ns), 5 antenna nets, the unbuffered ports of
+  the west groups and two gate-level starts on the synthesized netlists.

@@ -521,3 +521,78 @@ hub, on the paths of top-route-7 (``u_header_store.fifo_total`` and
 ``u_router.u_order``); a fix needs new cells on those paths, which the
 ECO does not add so that every net keeps its extracted wire while it is
 timed.
+
+Sign-off run on top-eco-1
+-------------------------
+
+``signoff run signoff/sde_top.toml -j 10 --record`` ran on top-eco-1 from a
+checkout of commit f40f3ff and took 70 minutes without the extra DRC
+rules::
+
+    SIGNOFF FAIL sde_top (not signed off): 19 passed; failed: crossings, grid, ir, drc, lvs;
+    open: gatesim, placement, macros, antenna, slack, electrical
+
+Crossings, grid, IR, DRC and LVS failed only because their pending rows
+no longer had anything under them. Those rows are gone.
+
+==============  ======  =====================================================
+check           result  figure or first failing item
+==============  ======  =====================================================
+grid            pass    all rows railed, VDD and VSS each in one piece
+ir              pass    VDD 0.068%, VSS 0.128% (at most 1.5)
+lvs             pass    sde_group and the header SRAM as black boxes
+drc             pass    NW.b1 in the header SRAMs no longer reported
+crossings       pass    three first stages, one for each synchronizer
+routing         pass
+power           pass    193.59 mW, each group at its own run's 33.99 mW
+mutants         pass
+coverage        pass
+equiv           pass    compared with scan_en and test_mode at 0
+electrical      open    ``port_buffers``: 148 ports of the NW and SW groups'
+                        outer edges meet a group pin with no top buffer
+antenna         open    5 nets on Metal4, ratios 274.02 to 389.17 against 200
+slack           open    setup -0.598 ns, func, slow, ``u_router.u_order``;
+                        hold +0.012 ns
+gatesim         open    maps and short from random start 2 on the
+                        synthesized netlists
+placement       open    tool row, groups taken as their bounding boxes
+macros          open    tool row, 519,284 overlaps with those boxes
+==============  ======  =====================================================
+
+The worst setup path starts at ``u_router.u_order.fresh`` and ends at
+``u_router.u_order.value[14][14]``. Its clock arrives 0.56 ns later at the
+launching register than at the capturing one, and three single-size
+cells on long wires take 1.9 ns of it::
+
+     1    0.064    0.891    0.916   12.203 v _43482_/Y (sg13g2_nand3b_1)
+     1    0.024    0.411    0.481   11.287 ^ _43480_/Y (sg13g2_o21ai_1)
+     1    0.033    0.524    0.495    6.614 ^ _26726_/Y (sg13g2_o21ai_1)
+
+The same path stood at -0.589 ns on the base layout, read in a session
+with the slow corner alone, the flow SDC and the SPEF of the base run.
+The ECO's own timer, with both corners loaded, read -0.189 ns after
+sizing, so it stopped with these cells still at size 1. Read the same way
+on the ECO's result, the path gives -0.598 ns, as sign-off does. Why the
+ECO's session read the path 0.4 ns better is not found yet. The next ECO
+should time one corner a session and report this path before and after
+each step.
+
+Sign-off's DRC no longer reports NW.b1 inside the header SRAMs, so the tool
+row for it is gone. ``make own-sram-wells`` still runs and passes on
+top-eco-1. The project's own checks on top-eco-1 and group-eco-5:
+
+===================  ======  ===============================================
+check                result  figure
+===================  ======  ===============================================
+own-scan-shift       pass    every chain of both levels
+own-four-state       fail    ``scan_out[3:0]`` unknown in mode func
+own-flat-timing      fail    setup -0.219 ns (14 endpoints, hub), hold
+                             -0.038 ns (``link_data[86]``, fast)
+own-targets          fail    utilization 60.9% (partition); IR in all VDD
+                             0.150%, VSS 0.242%; channels, latency and
+                             throughput pass
+own-sram-wells       pass    no marker in either header SRAM window
+===================  ======  ===============================================
+
+The flat run reads the flow's own SPEFs, without sign-off's 1.12 factor
+on capacitance, so its setup figure is better than sign-off's.

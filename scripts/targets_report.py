@@ -75,6 +75,9 @@ def ir_drops(path):
         return None, f"{path} has no ir check with items"
     drops = {}
     for item in check["items"]:
+        # The command's own items on signoff/pending rows carry no drop.
+        if item.get("name", "").startswith("pending/"):
+            continue
         match = re.match(r"drop/(\S+)$", item.get("name", ""))
         value = re.match(r"\s*([0-9.eE+-]+) %", item.get("text", ""))
         if not match or not value:

@@ -17,27 +17,25 @@ placed four times in L outlines around the hub.
 The design is **not signed off**. The partition was implemented again on
 the frozen budgets and RTL, with an ECO on its routed database, and its
 whole sign-off run gives **SIGNOFF PASS sde_group** (28 checks passed,
-setup +0.117 ns, run group-eco-5, runs/sde_group_route5.rst). The top is
-not yet routed on the new partition. With repair margins for slew and
-load, its global route had no overflow and -0.150 ns of setup (top-grt-8),
-but detailed routing stalled at about 530 violations over the upper header
-SRAM (runs/sde_top_route.rst). That floorplan had left out every row beside
-the header SRAMs, where pdngen drew no rails, so the hub's logic above the
-stack reached the band across the SRAM. The rows are back, with rails that
-a script cuts back from the SRAMs. The next global route (top-grt-9) has
-no overflow, -0.373 ns of setup and as few nets across the SRAM as
-top-route-7, but is not yet routed. The routed picture above is still
-top-route-7's, and the top has no sign-off run on the new partition. The
-partition's port budgets were rebudgeted once from the first flat run and
-are frozen (doc/constraints.rst), and the RTL is frozen at commit 545d28b.
+setup +0.117 ns, run group-eco-5, runs/sde_group_route5.rst). The top was
+routed on that partition to no router violation (top-route-10), and an ECO
+on sign-off's parasitics mended its hold, slew and load misses (top-eco-1,
+runs/sde_top_route.rst). Its whole sign-off run gives SIGNOFF FAIL
+sde_top: grid, IR drop, crossings, LVS and DRC pass, and setup in the hub
+(-0.598 ns), five antenna nets, the unbuffered ports of the west groups'
+outer edges and two gate-level starts of the synthesized netlists remain.
+The partition's port budgets were rebudgeted once from the first flat run
+and are frozen (doc/constraints.rst). Measured again on the final layouts,
+every port group passes flat in all four contexts
+(runs/sde_group_rebudget.rst). The RTL is frozen at commit 545d28b.
 Each open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner with OCV | 8.333 ns, WNS >= 0 | partition: +0.117 ns at sign-off; top: -0.373 ns at global route (top-grt-9, current floorplan), -1.229 ns at sign-off on top-route-7 (maximum RC); flat on the flow's nominal SPEFs: -0.556 ns on top-route-7 (326 endpoints, all in the hub) | `signoff run signoff/sde_group.toml` on group-eco-5 (036e614), runs/sde_top_route.rst, `make own-flat-timing` on top-route-7 |
-| hold, fast corner | >= 0 | partition +0.050 ns at sign-off; top -0.083 ns at global route (top-grt-9, `ch_shift[2]` output), -0.0003 ns at sign-off and -0.029 ns flat on top-route-7, on `link_data` inputs | same runs |
+| core clock, slow corner with OCV | 8.333 ns, WNS >= 0 | partition: +0.117 ns at sign-off; top: -0.598 ns at sign-off (maximum RC, 376 endpoints, all in the hub); flat on the flow's nominal SPEFs: -0.219 ns (14 endpoints, all in the hub) | `signoff run` on group-eco-5 (036e614) and top-eco-1 (f40f3ff), `make own-flat-timing` on both |
+| hold, fast corner | >= 0 | partition +0.050 ns, top +0.012 ns at sign-off; flat -0.038 ns on `link_data[86]` into the link FIFO | same runs |
 | AXI4-Lite clock | 16.666 ns, divided from `clk` | top placed: clk_axi +2.134 ns | top-grt-6, placement report |
 | link input, channel output, AXI delays | 4.2, 3.3, 7.5 ns | in the SDC; checked by `signoff --early` | `make ci-early` |
 | shift_pct (sustained workload) | >= 99 | 99.54 | bench `workload`, commit 5553bb6 |
@@ -47,8 +45,8 @@ Each open item stands in `signoff/pending` with its figure.
 | coverage | 90% lines and branches | partition 100% lines, 100% branches; top 100% lines, 99.72% branches | same runs, on the frozen RTL (545d28b) |
 | partition utilization | 52% over the L | 55.4% placed, 60.9% routed (miss) | `make ci-group-place`, `make own-targets` on group-eco-5 |
 | plain channels | <= 40 um | 30.24 um north and south, 39.48 um east (placed) | `make own-targets` on the placed top |
-| static IR drop | 1.5% per level, 3% in all | partition VSS 0.114%, VDD 0.081%; top not computed yet (top-route-7's grid was not in one piece) | sign-off runs of both levels |
-| DRC, LVS, antennas | clean | partition: pass at sign-off (862 rules); top-route-7: LVS opens (VDD in 62 pieces), 2 antenna nets, and DRC markers that come from the command's own layout (7 M2.d, 516 NW.b1; `make own-sram-wells` passes) | sign-off runs of both levels |
+| static IR drop | 1.5% per level, 3% in all | partition VSS 0.114%, VDD 0.081%; top VSS 0.128%, VDD 0.068%; in all VSS 0.242%, VDD 0.150% | sign-off runs of both levels, `make own-targets` |
+| DRC, LVS, antennas | clean | partition: pass at sign-off (862 rules); top: DRC and LVS pass, 5 antenna nets on Metal4 (ratios up to 389 against 200) | sign-off runs of both levels |
 | partition size | about 18,000 cells | 15,004 logic cells at first synthesis with three maps | `make group-synth`, doc/floorplan.rst |
 | top size | about 10,000 cells | about 17,000 cells (word order 7,840 of them) | yosys, typical Liberty |
 
@@ -59,22 +57,19 @@ Sign-off's placement check and its macro overlap item take each group as
 its bounding box, so they count the hub's cells and the header SRAMs in the
 L notches as overlapping the groups. They are listed in `signoff/pending`
 as faults of the command, and `scripts/check_l_overlap.tcl`, which the top's
-flow runs after placement, the tree, global routing and fill, stands in
-for them. The layout that the command's DRC reads keeps the header SRAMs'
-wells without their taps, so its well deck reports NW.b1 inside them.
-`make own-sram-wells`, the kit's well rules on the flow's GDS around each
-header SRAM, stands in for that item. The top's runs leave out the extra
-DRC rules (`signoff/sde_top.toml`), as a release does above 10,000 cells.
+flow runs after placement, the tree, global routing, fill and the ECO,
+stands in for them. The top's runs leave out the extra DRC rules
+(`signoff/sde_top.toml`), as a release does above 10,000 cells.
 
-`make signoff` stops at the top's route gate, which wants setup and hold
-at 0 or better at global route (top-grt-9: -0.373 and -0.083 ns).
-Top-route-7 and top-grt-8 were run with the gate lowered on the command
-line, so that this first pass could find every miss.
+`make signoff` builds both levels with their ECOs. The top's route gate
+takes -0.5 ns of setup and -0.1 ns of hold at global route (top-grt-9:
+-0.373 and -0.083 ns), since the top is repaired again on sign-off's
+parasitics (flow/top.mk).
 
 The project's own checks (`make own-checks`, doc/own_checks.rst) cover scan
 shift, the four-state reset run, flat timing, the targets above that the
-command does not measure, and the header SRAM wells. No SDC limits the clock slew, so there is no
-clock slew script.
+command does not measure, and the header SRAM wells. No SDC limits the
+clock slew, so there is no clock slew script.
 
 ## Required tools
 
