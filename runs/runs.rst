@@ -293,5 +293,6 @@ standard-cell area without the SRAMs.
   top-grt-9 routed to no router violation, with VDD and VSS each in one
   piece. The ECO on sign-off's parasitics mended hold, load and slew. The
   whole sign-off run passes grid, IR, crossings, LVS and DRC, and leaves
-  setup in the hub (-0.598 ns), 5 antenna nets, the unbuffered ports of
-  the west groups and two gate-level starts on the synthesized netlists.
+  setup in the hub (-0.598 ns), 5 antenna nets and the unbuffered ports of
+  the west groups. Its two gate-level failures came from the bench's
+  power-up reset, which is mended.

@@ -554,7 +554,7 @@ antenna         open    5 nets on Metal4, ratios 274.02 to 389.17 against 200
 slack           open    setup -0.598 ns, func, slow, ``u_router.u_order``;
                         hold +0.012 ns
 gatesim         open    maps and short from random start 2 on the
-                        synthesized netlists
+                        synthesized netlists (bench mended since)
 placement       open    tool row, groups taken as their bounding boxes
 macros          open    tool row, 519,284 overlaps with those boxes
 ==============  ======  =====================================================
@@ -596,3 +596,15 @@ own-sram-wells       pass    no marker in either header SRAM window
 
 The flat run reads the flow's own SPEFs, without sign-off's 1.12 factor
 on capacitance, so its setup figure is better than sign-off's.
+
+The two gate-level failures came from the bench. It held both resets low
+from time zero, and a simulated asynchronous clear acts only on its falling
+edge, so in some random starts the crossbar's map 2, which the maps and
+short cases select but never write, kept its start value
+(``doc/verification.rst``). The RTL bench failed the same two runs from
+seed 6. With the resets asserted three cycles after time zero, runs of
+bench, coverage, mutants and gatesim alone on both levels pass
+(``--out build/signoff/top-bench-fix`` and ``group-bench-fix``). Gatesim
+passes all 24 items at the top and at the partition, and the mutant and
+coverage figures are unchanged (top 27 of 30 and 19 of 20, partition 27
+of 30 and 18 of 20).

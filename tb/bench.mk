@@ -58,7 +58,7 @@ bench: $(BENCH_BINARY)
 # before the resets have acted, and every assertion must hold from the
 # first edge.
 BENCH_RANDOM_RUNS ?= $(BENCH_RUNS)
-BENCH_RANDOM_SEEDS ?= 1 2 3
+BENCH_RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8
 .PHONY: bench-random-start
 bench-random-start: $(BENCH_BINARY)
 	@failed=0; \

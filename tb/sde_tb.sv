@@ -1673,8 +1673,8 @@ module sde_tb;
   // MAIN
   initial begin
     int seed;
-    rst_n = 1'b0;
-    axi_rst_n = 1'b0;
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = 20'd0;
@@ -1728,8 +1728,14 @@ module sde_tb;
     load_num_maps();
 
     // both resets from power-up
-    // The divider holds its gate open in a reset of both domains, so every
-    // run can hold the first clk_axi edge to its specified cycle.
+    // The resets fall a few cycles after time zero. A simulated asynchronous
+    // clear acts on its falling edge only, so a reset held low from time zero
+    // left the gated map registers at their random start values whenever the
+    // synchronizer's stages started low. The divider holds its gate open in a
+    // reset of both domains, so every run can hold the first clk_axi edge to
+    // its specified cycle.
+    step_cycles(3);
+    assert_resets(1'b1, 1'b1);
     step_cycles(10);
     release_resets(1'b1, 1'b1);
     monitor_on = 1'b1;

@@ -22,8 +22,10 @@ routed on that partition to no router violation (top-route-10), and an ECO
 on sign-off's parasitics mended its hold, slew and load misses (top-eco-1,
 runs/sde_top_route.rst). Its whole sign-off run gives SIGNOFF FAIL
 sde_top: grid, IR drop, crossings, LVS and DRC pass, and setup in the hub
-(-0.598 ns), five antenna nets, the unbuffered ports of the west groups'
-outer edges and two gate-level starts of the synthesized netlists remain.
+(-0.598 ns), five antenna nets and the unbuffered ports of the west
+groups' outer edges remain. Its two gate-level failures came from the
+bench's power-up reset, which is mended, and the gate-level runs of both
+levels pass since.
 The partition's port budgets were rebudgeted once from the first flat run
 and are frozen (doc/constraints.rst). Measured again on the final layouts,
 every port group passes flat in all four contexts
@@ -41,7 +43,7 @@ Each open item stands in `signoff/pending` with its figure.
 | shift_pct (sustained workload) | >= 99 | 99.54 | bench `workload`, commit 5553bb6 |
 | compression_ratio | <= 2.0 | 1.996 | bench `workload`, commit 5553bb6 |
 | start to first bit | <= 12 cycles, spread 0 | 8 cycles on all 256 channels | bench `latency`, commit 5553bb6 |
-| mutants | 26 of 30, 14 of 20 in control | top 27 and 19, partition 27 and 18 | `signoff run --only lock,design,bench,coverage,mutants` on the frozen RTL (545d28b) |
+| mutants | 26 of 30, 14 of 20 in control | top 27 and 19, partition 27 and 18 | `signoff run --only bench,coverage,mutants,gatesim` with the mended bench, on the frozen RTL (545d28b) |
 | coverage | 90% lines and branches | partition 100% lines, 100% branches; top 100% lines, 99.72% branches | same runs, on the frozen RTL (545d28b) |
 | partition utilization | 52% over the L | 55.4% placed, 60.9% routed (miss) | `make ci-group-place`, `make own-targets` on group-eco-5 |
 | plain channels | <= 40 um | 30.24 um north and south, 39.48 um east (placed) | `make own-targets` on the placed top |
