@@ -572,10 +572,14 @@ The same path stood at -0.589 ns on the base layout, read in a session
 with the slow corner alone, the flow SDC and the SPEF of the base run.
 The ECO's own timer, with both corners loaded, read -0.189 ns after
 sizing, so it stopped with these cells still at size 1. Read the same way
-on the ECO's result, the path gives -0.598 ns, as sign-off does. Why the
-ECO's session read the path 0.4 ns better is not found yet. The next ECO
-should time one corner a session and report this path before and after
-each step.
+on the ECO's result, the path gives -0.598 ns, as sign-off does. A
+scratch copy of the ECO that read the SPEFs again after its sizing then
+read -0.443 ns, so the session loses the extracted parasitics of the
+nets whose drivers it resizes and times them optimistically. Four more
+rounds of sizing, each followed by a fresh read, ended at -0.430 ns. The
+script was not changed, since the recorded layout comes from it. Sizing
+alone does not close the hub, and the next ECO must also add cells on
+these paths.
 
 Sign-off's DRC no longer reports NW.b1 inside the header SRAMs, so the tool
 row for it is gone. ``make own-sram-wells`` still runs and passes on
