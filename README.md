@@ -94,6 +94,7 @@ clock slew, so there is no clock slew script.
     make group-final         # partition to GDS
     make group-eco           # partition ECO on its routed database
     make top-final           # top to GDS
+    make top-eco             # top ECO on sign-off's parasitics of its routed database
     make signoff             # both levels, the command and the own checks
     make handoff             # GDS, LEF, Liberty, netlist, SPEF, SDC
     make own-checks          # scan shift, four-state reset, flat timing, targets, SRAM wells
