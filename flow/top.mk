@@ -175,7 +175,7 @@ TOP_FINAL_RESULTS = $(TOP_ECO_RESULTS)
 TOP_BASE_SIGNOFF = $(TOP_ROOT)/build/eco/top-base-signoff
 TOP_ECO_SPEF_DIR = $(TOP_BASE_SIGNOFF)/parasitics
 TOP_ECO_SPEF_FILES = $(addprefix $(TOP_ECO_SPEF_DIR)/,slow_1p08V_125C.spef fast_1p32V_m40C.spef)
-TOP_ECO_SPEFS = slow $(TOP_ECO_SPEF_DIR)/slow_1p08V_125C.spef fast $(TOP_ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+TOP_ECO_SPEFS = slow $(word 1,$(TOP_ECO_SPEF_FILES)) fast $(word 2,$(TOP_ECO_SPEF_FILES))
 
 # REPAIR MARGINS
 # As in the partition's ECO: over the extracted wires of the base layout,

@@ -522,6 +522,12 @@ hub, on the paths of top-route-7 (``u_header_store.fifo_total`` and
 ECO does not add so that every net keeps its extracted wire while it is
 timed.
 
+``flow/top/eco.tcl`` repeats the partition ECO's record of the cells and
+nets before the edits, its choice of nets to route again and its result
+checks. Moving them into one shared file changes the stage keys of both
+ECOs and so rebuilds both layouts and the sign-off runs on them. We do
+that with the next implementation of either level.
+
 Sign-off run on top-eco-1
 -------------------------
 
@@ -533,7 +539,11 @@ rules::
     open: gatesim, placement, macros, antenna, slack, electrical
 
 Crossings, grid, IR, DRC and LVS failed only because their pending rows
-no longer had anything under them. Those rows are gone.
+no longer had anything under them. Those rows are gone. Not checked in
+this run: the kit's extra DRC rules and density (left out above 10,000
+cells), the inside of sde_group and the header SRAM in DRC and LVS (black
+boxes, the partition taken from its own passing run), and antennas at the
+groups' inputs, whose abstract has no ANTENNAGATEAREA.
 
 ==============  ======  =====================================================
 check           result  figure or first failing item
