@@ -179,9 +179,13 @@ TOP_ECO_SPEFS = slow $(word 1,$(TOP_ECO_SPEF_FILES)) fast $(word 2,$(TOP_ECO_SPE
 
 # REPAIR MARGINS
 # As in the partition's ECO: over the extracted wires of the base layout,
-# which the new cells' own wires only lengthen.
+# which the new cells' own wires only lengthen. Hold takes 0.1 ns: on
+# top-eco-1 the flat run read hold at link_data[86] into the link FIFO
+# 0.05 ns or more below the top's own run, whose worst hold was +0.012 ns
+# (the flat run -0.038 ns), since the group's fast view is read there in
+# place of its extracted wires.
 TOP_ECO_SETUP_MARGIN = 0.1
-TOP_ECO_HOLD_MARGIN = 0.05
+TOP_ECO_HOLD_MARGIN = 0.1
 
 .PHONY: top-base-parasitics top-eco
 

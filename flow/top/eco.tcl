@@ -1,8 +1,9 @@
 # TOP ECO
 # Timing repair of the routed top on the parasitics that sign-off extracts
-# from it, as a stage of its own on 6_final.odb. Cells are sized, nets over
-# the slew or capacitance limit get a buffer at their driver, hold misses
-# get delay cells, and only the nets whose pins changed are routed again.
+# from it, as a stage of its own on 6_final.odb. Cells are sized, paths
+# are buffered, nets over the slew or capacitance limit get a buffer at
+# their driver, hold misses get delay cells, and only the nets whose pins
+# changed are routed again.
 source [file join [file dirname [info script]] outline.tcl]
 source [file join [file dirname [info script]] ../group/eco_check.tcl]
 
@@ -17,6 +18,22 @@ foreach corner $corners {
 read_db $::env(ECO_BASE_ODB)
 set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# WIRES OF CHANGED NETS
+# A net that the repair creates, or whose pins it changes, has no extracted
+# wire and is estimated from placement. On top-route-10 the extracted wire
+# capacitance of the nets above 20 fF was 1.29 times the placement estimate
+# (median; 1.41 at the 75th percentile), so the estimate takes the signal
+# layers' capacitance 1.35 times, as the partition's repair at global
+# route does.
+foreach {layer resistance capacitance} {
+  Metal2 2.53519E-03 1.69121E-04
+  Metal3 1.54329E-03 1.82832E-04
+  Metal4 6.31424E-04 1.66454E-04
+  Metal5 6.84051E-04 8.57431E-05
+} {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * 1.35}]
+}
 
 # SIGN-OFF PARASITICS
 # A SPEF of another layout stops the stage.
@@ -36,7 +53,12 @@ proc ::eco_read_parasitics {} {
 # CONSTRAINTS
 # The flow SDC with the tree built, as after the clock tree. The SPEF is
 # read after the SDC as well, since timing the design for the mean clock
-# arrival reduces the nets that it has seen by then.
+# arrival reduces the nets that it has seen by then. The placement
+# estimate comes first: it makes placement the source from which the
+# repair estimates the nets that it changes. Without it a resized driver's
+# net lost its extracted wire and was timed with none (top-eco-1 read
+# -0.189 ns after sizing, sign-off -0.598 ns on its result).
+estimate_parasitics -placement
 eco_read_parasitics
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
@@ -82,12 +104,109 @@ foreach net [$block getNets] {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# EXTRACTED WIRES AFTER EACH REPAIR
+# After each edit a net whose pins changed (a buffer at its driver or
+# loads, swapped pins) is renamed, every net is estimated from placement,
+# and the SPEFs are read again. A resized cell's nets so get their
+# extracted wires back, and a changed net keeps the estimate, since no
+# extraction names it any more. Port nets keep their names.
+set ::eco_renamed 0
+proc ::eco_refresh {block connections} {
+  foreach net [$block getNets] {
+    set id [$net getId]
+    if {[dict exists $connections $id] && ![string match eco_* [$net getName]]
+        && [llength [$net getBTerms]] == 0
+        && [dict get $connections $id] ne [::eco_net_pins $net]} {
+      $net rename eco_net_$::eco_renamed
+      incr ::eco_renamed
+    }
+  }
+  estimate_parasitics -placement
+  eco_read_parasitics
+}
+
+# WEAK DRIVERS
+# A logic cell of drive 1 or 2 with no stronger variant in the library
+# (o21ai_1, nand3b_1, a22oi_1, a21oi_2 and others) cannot be sized up.
+# Where one drives 20 fF of wire or more on a failing path, a buffer goes
+# beside it (buf_8 from 60 fF). On top-eco-1 three such cells put 1.9 ns
+# into the worst path, and an o21ai_1 on 96 fF put 1.15 ns into the
+# header FIFO's. The three worst paths to each endpoint below the setup
+# margin are read, and the pass repeats after each sizing round, since the
+# worst path then moves to another bit of the same logic.
+proc ::eco_strongest {master} {
+  if {![regexp {^(.*)_([0-9]+)$} $master -> base size]} {
+    return 1
+  }
+  foreach cell [get_lib_cells -quiet */${base}_*] {
+    if {[regexp {_([0-9]+)$} [get_name $cell] -> other] && $other > $size} {
+      return 0
+    }
+  }
+  return 1
+}
+set ::eco_weak 0
+proc ::eco_buffer_weak {min_cap_ff slack_max} {
+  set nets [dict create]
+  foreach end [sta::find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 3 \
+                 -slack_max $slack_max] {
+    foreach pin [[$end path] pins] {
+      if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output" || [sta::is_clock $pin]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock] || [regexp {^sg13g2_(buf|inv|dlygate|dlyb)} $master]
+          || ![regexp {_[12]$} $master] || ![::eco_strongest $master]} {
+        continue
+      }
+      set net [$pin net]
+      set cap 0.0
+      foreach corner [dict keys $::env(ECO_SPEFS)] {
+        set cap [expr {max($cap, [$net wire_capacitance [sta::find_scene $corner] max] * 1e15)}]
+      }
+      if {$cap >= $min_cap_ff && ![[sta::sta_to_db_net $net] isDoNotTouch]} {
+        dict set nets [sta::get_full_name $net] [list $net $inst $cap]
+      }
+    }
+  }
+  dict for {name entry} $nets {
+    lassign $entry net inst cap
+    set cell [expr {$cap >= 60 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+    lassign [$inst getLocation] x y
+    insert_buffer -net $net -buffer_cell $cell \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_weak_ -net_name eco_weak_
+    puts [format "top eco: %s after %s (%s, %.1f fF of wire)" $cell [$inst getName] \
+      [[$inst getMaster] getName] $cap]
+    incr ::eco_weak
+  }
+  return [dict size $nets]
+}
+
 # SETUP
-# Sizing and pin swaps only, so that every net keeps its extracted wire
-# while the repair times it.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap" \
-  -skip_last_gasp -verbose
-eco_report sized
+# Rounds of weak-driver buffers, then sizing and pin swaps, until the worst
+# setup slack over both corners stops improving. The resizer's own
+# buffering is left out: it rebuilds a net from global routes, which a
+# routed database read back does not have (RSZ-0074).
+proc ::eco_setup_wns {} {
+  expr {[sta::worst_slack_cmd max] * 1e9}
+}
+set wns [::eco_setup_wns]
+for {set round 1} {$round <= 8 && $wns < 0} {incr round} {
+  set weak [::eco_buffer_weak 20 $::env(ECO_SETUP_MARGIN)]
+  ::eco_refresh $block $connections
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap" \
+    -skip_last_gasp -verbose
+  ::eco_refresh $block $connections
+  eco_report "setup round $round ($weak weak drivers buffered)"
+  set previous $wns
+  set wns [::eco_setup_wns]
+  if {$wns < $previous + 0.005} {
+    break
+  }
+}
+puts "top eco: $::eco_weak weak drivers buffered"
 
 # SLEW AND LOAD
 # A net still over either limit gets a strong buffer beside its driver.
@@ -133,9 +252,14 @@ dict for {name net} $heavy {
   incr index
 }
 
+::eco_refresh $block $connections
+eco_report buffered
+
 # HOLD
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+::eco_refresh $block $connections
 eco_report repaired
+puts "top eco: $::eco_renamed nets renamed to keep the repair's estimate"
 
 # PLACEMENT
 # Only new and resized cells may move. The detailed placer honours the L
@@ -207,9 +331,12 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
 detailed_route {*}$route_args
 
 # ANTENNAS
+# Each reroute after a repair found violations on other nets (top-eco-1:
+# 17, 3, 5 and 5), so the repair works to a ratio 20% below the limit and
+# gets five rounds.
 set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas
+while {[check_antennas] && $rounds < 5} {
+  repair_antennas -ratio_margin 20
   detailed_route {*}$route_args
   incr rounds
 }

@@ -86,20 +86,41 @@ proc remove_driver {net} {
   }
 }
 
+# A register without reset has its RESET_B on a tie cell. A chain that
+# ended on one would leave scan_out unknown after reset in mode func, since
+# its last bit is never cleared (the four-state run on top-eco-1).
+proc has_reset {inst} {
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$reset getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc chain_end {inst} {
+  expr {![first_stage $inst] && [has_reset $inst]}
+}
+
 # STITCH
 set db [ord::get_db]
 set port_buffer sg13g2_buf_2
 set per_chain [expr {([llength $flops] + $chains - 1) / $chains}]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set members [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-  # The nearest cell that is no first stage moves to the chain's end.
-  if {[first_stage [lindex $members end]]} {
+  # The nearest cell with a reset that is no first stage moves to the
+  # chain's end.
+  if {![chain_end [lindex $members end]]} {
     set index [expr {[llength $members] - 2}]
-    while {$index >= 0 && [first_stage [lindex $members $index]]} {
+    while {$index >= 0 && ![chain_end [lindex $members $index]]} {
       incr index -1
     }
     if {$index < 0} {
-      error "scan_stitch: chain $chain holds only first stages"
+      error "scan_stitch: chain $chain holds no register with a reset that is no first stage"
     }
     set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
   }
