@@ -21,19 +21,18 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # WIRES OF CHANGED NETS
 # A net that the repair creates, or whose pins it changes, has no extracted
-# wire and is estimated from placement. On top-route-10 the extracted wire
-# capacitance of the nets above 20 fF was 1.29 times the placement estimate
-# (median; 1.41 at the 75th percentile), so the estimate takes the signal
-# layers' capacitance 1.35 times, as the partition's repair at global
-# route does.
-foreach {layer resistance capacitance} {
-  Metal2 2.53519E-03 1.69121E-04
-  Metal3 1.54329E-03 1.82832E-04
-  Metal4 6.31424E-04 1.66454E-04
-  Metal5 6.84051E-04 8.57431E-05
-} {
-  set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * 1.35}]
+# wire and is estimated from placement, which takes the platform's signal
+# wire values. On top-route-10 the extracted wire capacitance of the nets
+# above 20 fF was 1.29 times that estimate (median; 1.41 at the 75th
+# percentile), so the estimate here takes 1.35 times the capacitance, as
+# the partition's repair at global route does.
+set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
+set text [read $stream]
+close $stream
+if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $text -> resistance capacitance]} {
+  error "top eco: setRC.tcl sets no signal wire values"
 }
+set_wire_rc -signal -resistance $resistance -capacitance [expr {$capacitance * 1.35}]
 
 # SIGN-OFF PARASITICS
 # A SPEF of another layout stops the stage.
@@ -44,9 +43,48 @@ dict for {corner spef} $::env(ECO_SPEFS) {
       [llength $missing] names unknown here, [llength $unmapped] routed nets missing"
   }
 }
+# A port net keeps its name. Once its pins change (a hold buffer after an
+# input port), its extraction is left out of the SPEFs that are read, so
+# that it keeps the estimate.
+set ::eco_skip [dict create]
+proc ::eco_filtered_spef {spef out} {
+  set in [open $spef]
+  set copy [open $out w]
+  fconfigure $in -buffersize 1048576
+  fconfigure $copy -buffersize 1048576
+  set ids [dict create]
+  set drop 0
+  while {[gets $in line] >= 0} {
+    if {$drop} {
+      if {[string match {\*END*} $line]} {
+        set drop 0
+      }
+      continue
+    }
+    if {[regexp {^\*D_NET (\S+)} $line -> id] && [dict exists $ids $id]} {
+      set drop 1
+      continue
+    }
+    if {[regexp {^(\*[0-9]+) (.*)$} $line -> id name] && [dict exists $::eco_skip [string map {\\ {}} $name]]} {
+      dict set ids $id 1
+    }
+    puts $copy $line
+  }
+  close $in
+  close $copy
+  if {[dict size $ids] != [dict size $::eco_skip]} {
+    error "top eco: $spef names [dict size $ids] of the [dict size $::eco_skip] port nets to leave out"
+  }
+}
 proc ::eco_read_parasitics {} {
   dict for {corner spef} $::env(ECO_SPEFS) {
-    read_spef -corner $corner $spef
+    if {[dict size $::eco_skip]} {
+      set copy [file join $::env(RESULTS_DIR) eco_$corner.spef]
+      ::eco_filtered_spef $spef $copy
+      read_spef -corner $corner $copy
+    } else {
+      read_spef -corner $corner $spef
+    }
   }
 }
 
@@ -109,20 +147,33 @@ global_route -start_incremental
 # loads, swapped pins) is renamed, every net is estimated from placement,
 # and the SPEFs are read again. A resized cell's nets so get their
 # extracted wires back, and a changed net keeps the estimate, since no
-# extraction names it any more. Port nets keep their names.
+# extraction names it any more. Port nets keep their names and are left
+# out of the SPEFs instead.
 set ::eco_renamed 0
 proc ::eco_refresh {block connections} {
   foreach net [$block getNets] {
     set id [$net getId]
-    if {[dict exists $connections $id] && ![string match eco_* [$net getName]]
-        && [llength [$net getBTerms]] == 0
-        && [dict get $connections $id] ne [::eco_net_pins $net]} {
+    if {![dict exists $connections $id] || [string match eco_* [$net getName]]
+        || [dict get $connections $id] eq [::eco_net_pins $net]} {
+      continue
+    }
+    if {[llength [$net getBTerms]]} {
+      dict set ::eco_skip [string map {\\ {}} [$net getName]] 1
+    } else {
       $net rename eco_net_$::eco_renamed
       incr ::eco_renamed
     }
   }
   estimate_parasitics -placement
   eco_read_parasitics
+}
+
+# A buffer is inserted only with every net estimated: with extracted
+# parasitics read on top of the estimate, insert_buffer stops with EST-0104
+# (inconsistent parasitics state). The caller times the result only after
+# eco_refresh.
+proc ::eco_insert_begin {} {
+  estimate_parasitics -placement
 }
 
 # WEAK DRIVERS
@@ -170,6 +221,7 @@ proc ::eco_buffer_weak {min_cap_ff slack_max} {
       }
     }
   }
+  ::eco_insert_begin
   dict for {name entry} $nets {
     lassign $entry net inst cap
     set cell [expr {$cap >= 60 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
@@ -230,6 +282,9 @@ foreach check {max_slew max_capacitance} {
   }
 }
 set index 0
+if {[dict size $heavy]} {
+  ::eco_insert_begin
+}
 dict for {name net} $heavy {
   set driver [lindex [sta::net_driver_pins $net] 0]
   if {$driver eq "" || [$driver is_top_level_port]} {
@@ -259,7 +314,8 @@ eco_report buffered
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 ::eco_refresh $block $connections
 eco_report repaired
-puts "top eco: $::eco_renamed nets renamed to keep the repair's estimate"
+puts "top eco: $::eco_renamed nets renamed and [dict size $::eco_skip] port nets left out of the SPEFs\
+  to keep the repair's estimate"
 
 # PLACEMENT
 # Only new and resized cells may move. The detailed placer honours the L
