@@ -200,9 +200,13 @@ Scan
 is built, because ``scan_replace`` fails on this kit once the grid is in.
 After global placement, ``scan_stitch.tcl`` orders the top's scan flops in a
 serpentine over 50 um bands and cuts the order into four chains,
-``scan_in[k]`` to ``scan_out[k]``. A chain never ends on a reset
-synchronizer's first stage. The tie that the RTL puts on ``scan_out[k]``
-is removed, and a new port buffer beside the last flop drives the port.
+``scan_in[k]`` to ``scan_out[k]``. Each chain ends on a register with a
+reset (its ``RESET_B`` not on a tie cell) that is no reset synchronizer's
+first stage: the nearest such register moves to the chain's end. A chain
+that ended on a register without reset left ``scan_out[k]`` unknown after
+reset in mode func (the four-state run on top-eco-1). The tie that the RTL
+puts on ``scan_out[k]`` is removed, and a new port buffer beside the last
+flop drives the port.
 
 Constraints
 -----------
@@ -267,6 +271,28 @@ The balance holds at the slow corner, where the group pins lie within
 0.04 ns of the register mean. At the fast corner they arrive 0.04 to 0.14 ns
 early, which the channel outputs' hold budget sees.
 
+ECO on sign-off's parasitics
+----------------------------
+
+``make top-eco`` runs sign-off's parasitics check alone on the routed top,
+then ``flow/top/eco.tcl`` on its database with those SPEFs and the flow
+SDC (both modes, both corners), in an ORFS variant of its own. Every net is
+first timed on its extracted wire. Setup is then repaired in rounds. In
+each round a logic cell of drive 1 or 2 with no stronger variant in the
+library (``o21ai_1``, ``nand3b_1``, ``a22oi_1`` and others) gets a buffer
+beside it where it drives 20 fF or more of wire on a path below the setup
+margin, and the resizer sizes cells and swaps pins. After each edit the
+nets whose pins changed are renamed, or for port nets left out of filtered
+copies of the SPEFs, every net is estimated from placement with 1.35 times
+the platform's wire capacitance, and the SPEFs are read again. Unchanged
+and resized nets so keep their extracted wires, and changed nets take the
+estimate. The rounds stop when setup is met or gains less than 5 ps. Nets
+still over the slew or load limit get a buffer beside their driver, hold
+is repaired to 0.1 ns, the new cells are placed with all others locked,
+only the changed nets are routed again, and up to five antenna rounds
+follow, each repairing to 20% below the ratio limit. Fill cells and the
+placement, outline and open-net checks end the stage.
+
 First placement
 ---------------
 
@@ -327,9 +353,9 @@ the hooks, the configuration and the SDC) with its command, and skips the
 stage when the hash matches its last successful run and its outputs are
 still there. Results go to ``build/flowtop/work``, the stamps to
 ``build/flowtop/stamps``, and the placed report and picture to
-``build/flowtop/reports``. ORFS runs with 6 threads. ``GROUP_RESULTS`` and
-``GROUP_ABSTRACT_SOURCE`` name the group database that the views come
-from.
+``build/flowtop/reports``. ORFS runs with 12 threads (``TOP_CORES``).
+``GROUP_RESULTS`` and ``GROUP_ABSTRACT_SOURCE`` name the group database
+that the views come from.
 
 ``scripts/check_l_overlap.tcl`` also runs on its own::
 
