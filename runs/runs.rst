@@ -216,6 +216,42 @@ standard-cell area without the SRAMs.
      - 0
      - DRC and LVS pass, 5 antenna nets
      - 598,458 (sign-off's cell area)
+   * - top-grt-11
+     - sde_top, chains end on reset registers, 676bc4c
+     - global route
+     - -0.280
+     - -3.34
+     - -0.094
+     - 0
+     - not run
+     - not kept
+   * - top-route-11
+     - sde_top, top-grt-11 routed
+     - GDS
+     - -0.29 (flow's final report)
+     - -12.67
+     - not kept
+     - 0
+     - 0 router markers, 2 antenna nets
+     - not kept
+   * - top-eco-2
+     - sde_top, ECO of 07dc7f8 on top-route-11
+     - GDS, sign-off's slack, electrical and antenna checks
+     - -0.193 (sign-off)
+     - -1.38
+     - -0.003 (sign-off)
+     - 0
+     - no antenna net; DRC and LVS not run
+     - 600,010 (sign-off's cell area)
+   * - eco2trial
+     - sde_top, ECO of 07dc7f8 on a copy of top-route-10
+     - GDS, sign-off's slack, electrical and antenna checks
+     - -0.266 (sign-off)
+     - -2.67
+     - +0.066 (sign-off)
+     - 0
+     - 1 antenna net
+     - not kept
 
 * group-place-1 to 2: the stock repair had strung 23 buffers on the start
   broadcast. Removing the synthesis buffers, buffering high-fanout nets by
@@ -296,3 +332,15 @@ standard-cell area without the SRAMs.
   setup in the hub (-0.598 ns), 5 antenna nets and the unbuffered ports of
   the west groups. Its two gate-level failures came from the bench's
   power-up reset, which is mended.
+* top-grt-11 and top-route-11 (sde_top_route.rst): each top chain now ends
+  on a register with a reset, and the four-state run passes on the routed
+  netlist. Detailed routing reached no violation at pass 44, after passes
+  8 to 29 stayed between 17 and 77 violations over the upper header SRAM.
+* eco2trial (sde_top_route.rst): the ECO that buffers weak drivers and
+  reads the extracted wires again after each edit, tried on top-route-10.
+  It met the word order's paths at sign-off and left 15 endpoints of the
+  header FIFO's total at -0.266 ns, which its own timer read as met.
+* top-eco-2 (sde_top_route.rst): the same ECO on top-route-11, the
+  layout of record. Sign-off's slack check reads -0.193 ns on 13 endpoints
+  of the header FIFO's total and -0.003 ns of hold on one link input; the
+  antenna check passes. The whole sign-off run was not repeated.

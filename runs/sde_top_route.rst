@@ -622,3 +622,159 @@ bench, coverage, mutants and gatesim alone on both levels pass
 passes all 24 items at the top and at the partition, and the mutant and
 coverage figures are unchanged (top 27 of 30 and 19 of 20, partition 27
 of 30 and 18 of 20).
+
+Run top-grt-11 and top-route-11: chains that end on a reset register
+--------------------------------------------------------------------
+
+The four-state run on top-eco-1 found ``scan_out[3:0]`` unknown after reset
+in mode func, since each top chain ended on a register without reset. At
+commit 676bc4c ``scan_stitch.tcl`` moves the nearest register with a reset
+that is no synchronizer's first stage to each chain's end. ``make
+top-base-parasitics`` (12 threads) placed the top again on the unchanged
+floorplan, built the tree and routed it. The chains hold 930, 930, 930 and
+927 cells and end on ``u_router.g_credit[11].available``,
+``u_router.sent_2[6]``, ``u_core_regs.st_error_hub[7]`` and
+``u_core_regs.cfg_valid[1]``.
+
+=================================  ==============  ==============
+figure                             top-grt-9       top-grt-11
+=================================  ==============  ==============
+global route overflow              0               0
+global route setup WNS (ns)        -0.373          -0.280
+global route setup TNS (ns)        -4.61           -3.34
+global route hold WNS (ns)         -0.083          -0.094
+flow's final setup WNS (ns)        -0.46           -0.29
+flow's final setup TNS (ns)        -16.8           -12.67
+antenna nets after the flow        4               2
+=================================  ==============  ==============
+
+Detailed routing took 3 h 14 min with its five antenna rounds (top-route-10:
+1 h 25 min for the route alone). Its passes left 33,502, 21,365, 20,196,
+1,194, 163, 93 and 43 violations, then between 17 and 77 from pass 8 to
+pass 29, and 0 at pass 44. The late violations sat in one spot over the
+upper header SRAM, near x = 1,580 to 1,602 um and y = 1,750 to 1,871 um:
+shorts on Metal5 and TopMetal1 between hub nets that cross the SRAM, and
+shorts on Metal4 with VSS at its upper edge. Each late pass took about
+7.5 minutes on one worker. The antenna rounds found 17, 7, 2, 3 and 2 nets,
+each reroute ending with no violation, so 2 nets remain for the ECO.
+
+On the 6_final netlist of top-route-11, ``make own-four-state`` passes
+every item, ``scan_out`` included, and ``make own-scan-shift`` passes on
+every chain of both levels, the partition's four and the top's twenty
+(``OWN_DIR=build/own-route11``).
+
+Trial eco2trial: the new ECO on top-route-10
+--------------------------------------------
+
+``flow/top/eco.tcl`` as of commit 07dc7f8 ran on a copy of top-route-10
+and its sign-off SPEFs (6 threads, ORFS variant ``eco2trial``, not a stage
+of ``make``), to try the new rounds on a layout with a known sign-off
+figure. Its own timer read, worst over both modes:
+
+=================================  ==========  ==========
+figure                             before      after
+=================================  ==========  ==========
+slow setup WNS (ns)                -0.828      +0.173
+setup endpoints below zero         715         0
+fast hold WNS (ns)                 -0.111      -0.086
+hold endpoints below zero          67          1
+=================================  ==========  ==========
+
+Three rounds buffered 61 weak drivers (58, 1 and 2) and sized cells; 94
+hold buffers followed. 186 cells were added, 81 resized and 608 nets
+routed again. The antenna rounds, each repairing to 20% below the limit,
+found 72, 18, 2, 1 and 1 nets. Sign-off's parasitics, slack, electrical
+and antenna checks on the result (``signoff run signoff/sde_top.toml -D
+layout=eco2trial --only parasitics,slack,electrical,antenna``, out
+``build/signoff/top-eco2trial``):
+
+==============  ======  =====================================================
+check           result  figure or first failing item
+==============  ======  =====================================================
+slack           open    setup -0.266 ns, func, slow, 15 of 8,577 endpoints,
+                        TNS -2.666 ns, all ``u_header_store.fifo_total``;
+                        hold +0.066 ns
+electrical      open    ``port_buffers`` (148 ports, as before); one pin over
+                        the load limit, ``input3723/X`` 301.2 fF against 300
+antenna         open    1 net, ``_16550_`` on Metal4, ratio 714.41
+parasitics      pass
+==============  ======  =====================================================
+
+The word order's paths, -0.598 ns on top-eco-1, are met. The header
+FIFO's total still misses: ``u_header_store.word_bank`` to
+``fifo_total[1][10]`` runs through ``_27193_`` (``o21ai_1``), which drives
+90.6 fF and takes 1.10 ns. The ECO's own timer read that path above its
+0.1 ns margin, so the weak-driver pass never chose that cell; it read setup
+0.44 ns better than sign-off did, and hold 0.15 ns worse. The cause of
+that gap is not yet found. The output net of ``_27193_`` kept its
+extracted wire, while the nets before and after it (``eco_net_57``,
+``eco_net_60``, ``eco_net_66``) took the scaled placement estimate. The
+estimate itself holds: a one-corner session on the trial's final
+database, mode func, with every net estimated and the base SPEF read over
+it (so that renamed nets keep the estimate), read -0.272 ns on that path,
+against sign-off's -0.266 ns, with ``_27193_`` at 1.108 ns against 1.103.
+So the ECO session's own figure after its edits went wrong, not the way
+it estimates changed nets. Until that is found, a second ECO pass on the
+first one's routed and extracted result is the sure way to reach the
+remaining paths.
+
+Run top-eco-2: the new ECO on top-route-11
+------------------------------------------
+
+``make top-eco`` (12 threads) ran sign-off's parasitics check alone on
+top-route-11 (105 s) and then ``flow/top/eco.tcl`` of commit 07dc7f8. Its
+own timer read, worst over both modes:
+
+=================================  ==========  ==========
+figure                             before      after
+=================================  ==========  ==========
+slow setup WNS (ns)                -0.705      +0.117
+setup endpoints below zero         688         0
+fast hold WNS (ns)                 -0.156      -0.142
+hold endpoints below zero          34          2
+=================================  ==========  ==========
+
+Two rounds buffered 50 weak drivers (49 and 1) and sized cells; 77 hold
+buffers followed, with the repair's own figure at +0.078 ns before the
+SPEFs were read again. 184 cells were added, 83 resized, 213 nets renamed
+and 55 port nets left out of the SPEFs; 601 nets were routed again. The
+antenna rounds found 71 and 11 nets, then none. The flow's final report on
+its own extraction reads setup and TNS 0. All 604,320 cells stand clear
+of the four L outlines.
+
+Sign-off's checks that the ECO bears on ran alone on the result
+(``signoff run signoff/sde_top.toml --only
+parasitics,slack,electrical,antenna``, out ``build/signoff/top-eco2-partial``),
+and placement and macros again for the tool rows (out
+``build/signoff/top-eco2-tool``). The whole run was not repeated in this
+pass; its last record is on top-eco-1.
+
+==============  ======  =====================================================
+check           result  figure or first failing item
+==============  ======  =====================================================
+slack           open    setup -0.193 ns, func, slow, 13 of 8,577 endpoints,
+                        TNS -1.382 ns, all ``u_header_store.fifo_total``;
+                        hold -0.003 ns, fast, ``link_data[33]`` into
+                        ``u_link_fifo.input_data[33]``
+antenna         pass    no net over the ratio; the pending row is gone
+electrical      open    ``port_buffers`` (148 ports, as before); one pin over
+                        the load limit, ``input3567/X`` 302.4 fF against 300
+parasitics      pass
+placement       open    tool row, groups taken as their bounding boxes
+macros          open    tool row, 519,170 overlaps with those boxes
+==============  ======  =====================================================
+
+The worst path is the one that the trial left: ``word_bank`` through
+``_27193_`` (``o21ai_1``, 87 fF, 1.06 ns) into the header FIFO's total.
+The word order's paths, which failed top-eco-1 by 0.598 ns, are met.
+
+The project's own checks on top-eco-2 and group-eco-5 (``OWN_DIR=build/own-eco2``):
+
+===================  ======  ===============================================
+check                result  figure
+===================  ======  ===============================================
+own-four-state       pass    every item, ``scan_out[3:0]`` included
+own-flat-timing      fail    setup passes in both modes (+0.077 ns, slow,
+                             func); hold -0.032 ns at the fast corner on
+                             ``link_data[33]``, 1 endpoint
+===================  ======  ===============================================

@@ -17,15 +17,20 @@ placed four times in L outlines around the hub.
 The design is **not signed off**. The partition was implemented again on
 the frozen budgets and RTL, with an ECO on its routed database, and its
 whole sign-off run gives **SIGNOFF PASS sde_group** (28 checks passed,
-setup +0.117 ns, run group-eco-5, runs/sde_group_route5.rst). The top was
-routed on that partition to no router violation (top-route-10), and an ECO
-on sign-off's parasitics mended its hold, slew and load misses (top-eco-1,
-runs/sde_top_route.rst). Its whole sign-off run gives SIGNOFF FAIL
-sde_top: grid, IR drop, crossings, LVS and DRC pass, and setup in the hub
-(-0.598 ns), five antenna nets and the unbuffered ports of the west
-groups' outer edges remain. Its two gate-level failures came from the
-bench's power-up reset, which is mended, and the gate-level runs of both
-levels pass since.
+setup +0.117 ns, run group-eco-5, runs/sde_group_route5.rst).
+
+The top's layout of record is top-eco-2: the top placed again with each
+scan chain ending on a register with a reset (top-route-11, routed to no
+router violation), then an ECO on sign-off's parasitics that buffers the
+hub's single-size drivers on long wires and sizes cells in rounds
+(runs/sde_top_route.rst). Sign-off's parasitics, slack, electrical and
+antenna checks ran on it alone: setup -0.193 ns on 13 endpoints of the
+header FIFO's total (top-eco-1: -0.598 ns on 376), hold -0.003 ns on one
+link input, no antenna net, and the unbuffered ports of the west groups'
+outer edges remain. The top's last whole sign-off run is on top-eco-1
+(commit f40f3ff): grid, IR drop, crossings, LVS and DRC pass there. The
+four-state run and the flat run's setup pass on top-eco-2; the flat run's
+hold misses by 0.032 ns on the same link input.
 The partition's port budgets were rebudgeted once from the first flat run
 and are frozen (doc/constraints.rst). Measured again on the final layouts,
 every port group passes flat in all four contexts
@@ -36,8 +41,8 @@ Each open item stands in `signoff/pending` with its figure.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner with OCV | 8.333 ns, WNS >= 0 | partition: +0.117 ns at sign-off; top: -0.598 ns at sign-off (maximum RC, 376 endpoints, all in the hub); flat on the flow's nominal SPEFs: -0.219 ns (14 endpoints, all in the hub) | `signoff run` on group-eco-5 (036e614) and top-eco-1 (f40f3ff), `make own-flat-timing` on both |
-| hold, fast corner | >= 0 | partition +0.050 ns, top +0.012 ns at sign-off; flat -0.038 ns on `link_data[86]` into the link FIFO | same runs |
+| core clock, slow corner with OCV | 8.333 ns, WNS >= 0 | partition: +0.117 ns at sign-off; top: -0.193 ns at sign-off's slack check (maximum RC, 13 endpoints, all `u_header_store.fifo_total`; top-eco-1: -0.598 ns); flat on the flow's nominal SPEFs: +0.077 ns | `signoff run` on group-eco-5 (036e614), `signoff run --only parasitics,slack,electrical,antenna` on top-eco-2 (07dc7f8), `make own-flat-timing` on both |
+| hold, fast corner | >= 0 | partition +0.050 ns at sign-off; top -0.003 ns at sign-off's slack check (`link_data[33]` into the link FIFO); flat: see `signoff/pending` | same runs |
 | AXI4-Lite clock | 16.666 ns, divided from `clk` | top placed: clk_axi +2.134 ns | top-grt-6, placement report |
 | link input, channel output, AXI delays | 4.2, 3.3, 7.5 ns | in the SDC; checked by `signoff --early` | `make ci-early` |
 | shift_pct (sustained workload) | >= 99 | 99.54 | bench `workload`, commit 5553bb6 |
@@ -47,8 +52,8 @@ Each open item stands in `signoff/pending` with its figure.
 | coverage | 90% lines and branches | partition 100% lines, 100% branches; top 100% lines, 99.72% branches | same runs, on the frozen RTL (545d28b) |
 | partition utilization | 52% over the L | 55.4% placed, 60.9% routed (miss) | `make ci-group-place`, `make own-targets` on group-eco-5 |
 | plain channels | <= 40 um | 30.24 um north and south, 39.48 um east (placed) | `make own-targets` on the placed top |
-| static IR drop | 1.5% per level, 3% in all | partition VSS 0.114%, VDD 0.081%; top VSS 0.128%, VDD 0.068%; in all VSS 0.242%, VDD 0.150% | sign-off runs of both levels, `make own-targets` |
-| DRC, LVS, antennas | clean | partition: pass at sign-off (862 rules); top: DRC and LVS pass, 5 antenna nets on Metal4 (ratios up to 389 against 200) | sign-off runs of both levels |
+| static IR drop | 1.5% per level, 3% in all | partition VSS 0.114%, VDD 0.081%; top VSS 0.128%, VDD 0.068%; in all VSS 0.242%, VDD 0.150% | sign-off runs of group-eco-5 and top-eco-1, `make own-targets` on them |
+| DRC, LVS, antennas | clean | partition: pass at sign-off (862 rules); top: DRC and LVS pass on top-eco-1; antennas pass on top-eco-2 | sign-off runs of both levels, the antenna check alone on top-eco-2 |
 | partition size | about 18,000 cells | 15,004 logic cells at first synthesis with three maps | `make group-synth`, doc/floorplan.rst |
 | top size | about 10,000 cells | about 17,000 cells (word order 7,840 of them) | yosys, typical Liberty |
 
@@ -64,9 +69,13 @@ stands in for them. The top's runs leave out the extra DRC rules
 (`signoff/sde_top.toml`), as a release does above 10,000 cells.
 
 `make signoff` builds both levels with their ECOs. The top's route gate
-takes -0.5 ns of setup and -0.1 ns of hold at global route (top-grt-9:
--0.373 and -0.083 ns), since the top is repaired again on sign-off's
-parasitics (flow/top.mk).
+takes -0.5 ns of setup and -0.1 ns of hold at global route (top-grt-11:
+-0.280 and -0.094 ns), since the top is repaired again on sign-off's
+parasitics (flow/top.mk). The top's ECO reads its setup figure from its
+own session, which on top-eco-2 read +0.117 ns where sign-off reads
+-0.193 ns; a session that loads its result reads as sign-off does. The
+cause is open, and a second ECO pass on the first one's extracted result
+is the next step for the last 13 endpoints.
 
 The project's own checks (`make own-checks`, doc/own_checks.rst) cover scan
 shift, the four-state reset run, flat timing, the targets above that the
