@@ -207,8 +207,16 @@ The flat run also gave the partition's one rebudget
 
 On the partition of group-eco-5 alone (``scripts/scan_shift.py --level
 sde_group`` on its ``6_final.v``), the scan shift check passes again (4
-chains of 1,242 flops, 4,968 of 4,968 scan flops in a chain). The other
-checks need a routed top, which the new partition does not have yet.
+chains of 1,242 flops, 4,968 of 4,968 scan flops in a chain).
+
+Since the top's chains end on registers with a reset (top-route-11), the
+four-state check passes every item on the netlists of top-route-11 and
+top-eco-2, ``scan_out`` included, and the scan shift check passes on every
+chain of both levels on each. On top-eco-2 with group-eco-5 the flat
+run passes setup in both modes and corners (+0.077 ns at slow, func) and
+misses hold by 0.032 ns at the fast corner on one endpoint,
+``link_data[33]`` into the link FIFO (``OWN_DIR=build/own-eco2``,
+runs/sde_top_route.rst).
 
 Bad inputs
 ----------

@@ -773,6 +773,8 @@ The project's own checks on top-eco-2 and group-eco-5 (``OWN_DIR=build/own-eco2`
 ===================  ======  ===============================================
 check                result  figure
 ===================  ======  ===============================================
+own-scan-shift       pass    every chain of both levels, 23,589 of 23,589
+                             scan flops of the top in a chain
 own-four-state       pass    every item, ``scan_out[3:0]`` included
 own-flat-timing      fail    setup passes in both modes (+0.077 ns, slow,
                              func); hold -0.032 ns at the fast corner on
