@@ -29,8 +29,9 @@ header FIFO's total (top-eco-1: -0.598 ns on 376), hold -0.003 ns on one
 link input, no antenna net, and the unbuffered ports of the west groups'
 outer edges remain. The top's last whole sign-off run is on top-eco-1
 (commit f40f3ff): grid, IR drop, crossings, LVS and DRC pass there. The
-four-state run and the flat run's setup pass on top-eco-2; the flat run's
-hold misses by 0.032 ns on the same link input.
+four-state run, the scan shift through every chain and the flat run's
+setup pass on top-eco-2; the flat run's hold misses by 0.032 ns on the
+same link input.
 The partition's port budgets were rebudgeted once from the first flat run
 and are frozen (doc/constraints.rst). Measured again on the final layouts,
 every port group passes flat in all four contexts
