@@ -714,9 +714,15 @@ database, mode func, with every net estimated and the base SPEF read over
 it (so that renamed nets keep the estimate), read -0.272 ns on that path,
 against sign-off's -0.266 ns, with ``_27193_`` at 1.108 ns against 1.103.
 So the ECO session's own figure after its edits went wrong, not the way
-it estimates changed nets. Until that is found, a second ECO pass on the
-first one's routed and extracted result is the sure way to reach the
-remaining paths.
+it estimates changed nets. A one-corner session (slow, mode func) that
+ran three of the same rounds on top-route-10 read -0.201 ns after them,
+and a fresh session on the database that it wrote read the same
+-0.201 ns. The gap therefore comes with the ECO's session of both corners
+at once, whose slow figure after the edits is too good. Until that is
+mended, timing the setup rounds on the slow corner alone, or a second ECO
+pass on the first one's routed and extracted result, is the way to reach
+the remaining paths. The one-corner rounds also gain less per round
+(-0.566, -0.330, -0.249 and -0.201 ns), so more rounds are needed.
 
 Run top-eco-2: the new ECO on top-route-11
 ------------------------------------------
