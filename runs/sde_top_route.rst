@@ -728,8 +728,10 @@ Run top-eco-2: the new ECO on top-route-11
 ------------------------------------------
 
 ``make top-eco`` (12 threads) ran sign-off's parasitics check alone on
-top-route-11 (105 s) and then ``flow/top/eco.tcl`` of commit 07dc7f8. Its
-own timer read, worst over both modes:
+top-route-11 (105 s) and then ``flow/top/eco.tcl`` of commit 07dc7f8. A
+later commit rewords one comment in that script, which changes the ECO's
+stage key, so the next ``make top-eco`` runs the ECO again with the same
+commands. Its own timer read, worst over both modes:
 
 =================================  ==========  ==========
 figure                             before      after

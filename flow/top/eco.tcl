@@ -93,9 +93,9 @@ proc ::eco_read_parasitics {} {
 # read after the SDC as well, since timing the design for the mean clock
 # arrival reduces the nets that it has seen by then. The placement
 # estimate comes first: it makes placement the source from which the
-# repair estimates the nets that it changes. Without it a resized driver's
-# net lost its extracted wire and was timed with none (top-eco-1 read
-# -0.189 ns after sizing, sign-off -0.598 ns on its result).
+# repair estimates the nets that it changes. (top-eco-1, without it, read
+# -0.189 ns after sizing where sign-off read -0.598 ns on its result; the
+# cause of that gap was not settled.)
 estimate_parasitics -placement
 eco_read_parasitics
 set ::clock_tree_built 1
