@@ -168,14 +168,18 @@ top-image-route: top-eco
 
 # TOP ECO
 # Timing repair of the routed top on the parasitics that sign-off extracts
-# from it (eco.tcl), in an ORFS variant of its own. Sign-off, the hand-off
-# and the own checks take the ECO's layout.
+# from it (eco.tcl), in two passes, each an ORFS variant of its own: eco on
+# the base layout, then eco2 on eco's result. The repair's own session
+# reads setup better than sign-off once it has edited the layout (top-eco-2:
+# +0.117 ns there, -0.193 ns at sign-off), so the second pass starts again
+# from sign-off's extraction of the first. Sign-off, the hand-off and the
+# own checks take the second pass's layout.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/sde_top/eco
-TOP_FINAL_RESULTS = $(TOP_ECO_RESULTS)
+TOP_ECO2_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/sde_top/eco2
+TOP_FINAL_RESULTS = $(TOP_ECO2_RESULTS)
 TOP_BASE_SIGNOFF = $(TOP_ROOT)/build/eco/top-base-signoff
-TOP_ECO_SPEF_DIR = $(TOP_BASE_SIGNOFF)/parasitics
-TOP_ECO_SPEF_FILES = $(addprefix $(TOP_ECO_SPEF_DIR)/,slow_1p08V_125C.spef fast_1p32V_m40C.spef)
-TOP_ECO_SPEFS = slow $(word 1,$(TOP_ECO_SPEF_FILES)) fast $(word 2,$(TOP_ECO_SPEF_FILES))
+TOP_ECO1_SIGNOFF = $(TOP_ROOT)/build/eco/top-eco1-signoff
+TOP_SPEF_NAMES = slow_1p08V_125C.spef fast_1p32V_m40C.spef
 
 # REPAIR MARGINS
 # As in the partition's ECO: over the extracted wires of the base layout,
@@ -187,26 +191,45 @@ TOP_ECO_SPEFS = slow $(word 1,$(TOP_ECO_SPEF_FILES)) fast $(word 2,$(TOP_ECO_SPE
 TOP_ECO_SETUP_MARGIN = 0.1
 TOP_ECO_HOLD_MARGIN = 0.1
 
-.PHONY: top-base-parasitics top-eco
+.PHONY: top-base-parasitics top-eco1 top-eco1-parasitics top-eco
 
+# PARASITICS
 # A run of the extraction alone, in a folder of its own. Only its SPEFs
-# are required of it.
-top-base-parasitics: top-final
-	$(TOP_STAGE) $(TOP_STAMPS)/top-base-parasitics \
-	  $(TOP_RESULTS)/6_final.odb $(TOP_ROOT)/signoff/sde_top.toml -- \
-	  $(TOP_ECO_SPEF_FILES) -- \
-	  sh -c 'signoff run signoff/sde_top.toml -D layout=base --only parasitics -j $(SIGNOFF_CORES) \
-	    --out $(TOP_BASE_SIGNOFF) || echo "top-base-parasitics: the check fails on the base layout"'
+# are required of it. $(1) stamp, $(2) variant, $(3) folder.
+define top_parasitics
+$(TOP_STAGE) $(TOP_STAMPS)/$(1) \
+  $(TOP_WORK)/results/ihp-sg13g2/sde_top/$(2)/6_final.odb $(TOP_ROOT)/signoff/sde_top.toml -- \
+  $(addprefix $(3)/parasitics/,$(TOP_SPEF_NAMES)) -- \
+  sh -c 'signoff run signoff/sde_top.toml -D layout=$(2) --only parasitics -j $(SIGNOFF_CORES) \
+    --out $(3) || echo "$(1): the check fails on layout $(2)"'
+endef
 
-top-eco: top-base-parasitics
-	$(TOP_STAGE) $(TOP_STAMPS)/top-eco \
-	  $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_SPEF_FILES) \
-	  $(TOP_CONFIG) $(GROUP_GDS) $(GROUP_VIEW_FILES) $(TOP_ROOT)/constraints/sde_top.sdc \
-	  $(addprefix $(TOP_HOOKS)/,eco.tcl outline.tcl final_pre.tcl) \
-	  $(TOP_ROOT)/flow/group/eco_check.tcl $(TOP_ROOT)/scripts/check_l_overlap.tcl -- \
-	  $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_final.gds -- \
-	  $(TOP_ORFS) FLOW_VARIANT=eco \
-	    ECO_BASE_ODB=$(TOP_RESULTS)/6_final.odb ECO_BASE_SDC=$(TOP_RESULTS)/6_final.sdc \
-	    'ECO_SPEFS=$(TOP_ECO_SPEFS)' ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
-	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	    RUN_SCRIPT=$(TOP_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run do-6_report do-gds
+# PASS
+# $(1) variant, which also names the pass's new cells and nets, $(2) the
+# results of the layout that it repairs, $(3) the sign-off folder with
+# that layout's SPEFs.
+define top_eco_pass
+$(TOP_STAGE) $(TOP_STAMPS)/top-$(1) \
+  $(2)/6_final.odb $(2)/6_final.sdc $(addprefix $(3)/parasitics/,$(TOP_SPEF_NAMES)) \
+  $(TOP_CONFIG) $(GROUP_GDS) $(GROUP_VIEW_FILES) $(TOP_ROOT)/constraints/sde_top.sdc \
+  $(addprefix $(TOP_HOOKS)/,eco.tcl outline.tcl final_pre.tcl) \
+  $(TOP_ROOT)/flow/group/eco_check.tcl $(TOP_ROOT)/scripts/check_l_overlap.tcl -- \
+  $(addprefix $(TOP_WORK)/results/ihp-sg13g2/sde_top/$(1)/,6_final.odb 6_final.spef 6_final.gds) -- \
+  $(TOP_ORFS) FLOW_VARIANT=$(1) ECO_PREFIX=$(1) \
+    ECO_BASE_ODB=$(2)/6_final.odb ECO_BASE_SDC=$(2)/6_final.sdc \
+    'ECO_SPEFS=slow $(3)/parasitics/$(word 1,$(TOP_SPEF_NAMES)) fast $(3)/parasitics/$(word 2,$(TOP_SPEF_NAMES))' \
+    ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+    RUN_SCRIPT=$(TOP_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run do-6_report do-gds
+endef
+
+top-base-parasitics: top-final
+	$(call top_parasitics,top-base-parasitics,base,$(TOP_BASE_SIGNOFF))
+
+top-eco1: top-base-parasitics
+	$(call top_eco_pass,eco,$(TOP_RESULTS),$(TOP_BASE_SIGNOFF))
+
+top-eco1-parasitics: top-eco1
+	$(call top_parasitics,top-eco1-parasitics,eco,$(TOP_ECO1_SIGNOFF))
+
+top-eco: top-eco1-parasitics
+	$(call top_eco_pass,eco2,$(TOP_ECO_RESULTS),$(TOP_ECO1_SIGNOFF))

@@ -3,8 +3,8 @@
 # a missing input included. Every part of a check runs before it fails.
 OWN_DIR ?= build/own
 OWN_GROUP_RESULTS ?= build/flow/group/results/ihp-sg13g2/sde_group/eco
-# The top's final layout is its ECO's; its placed database is the base's.
-OWN_TOP_RESULTS ?= build/flowtop/work/results/ihp-sg13g2/sde_top/eco
+# The top's final layout is its second ECO pass's; its placed database is the base's.
+OWN_TOP_RESULTS ?= build/flowtop/work/results/ihp-sg13g2/sde_top/eco2
 OWN_TOP_BASE_RESULTS ?= build/flowtop/work/results/ihp-sg13g2/sde_top/base
 OWN_GROUP_NETLIST ?= $(OWN_GROUP_RESULTS)/6_final.v
 OWN_GROUP_SPEF ?= $(OWN_GROUP_RESULTS)/6_final.spef

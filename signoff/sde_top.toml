@@ -3,10 +3,11 @@ design = "designs/sde_top.json"
 patience = 6
 related_clocks = [["clk", "clk_axi"]]
 
-# The final layout is the ECO's. The ECO reads the parasitics that
-# sign-off extracts from the base layout, with -D layout=base.
+# The final layout is the second ECO pass's (eco2). Each pass reads the
+# parasitics that sign-off extracts from the layout before it, with
+# -D layout=base and -D layout=eco.
 [vars]
-layout = "eco"
+layout = "eco2"
 
 [files]
 synth = "build/flowtop/work/results/ihp-sg13g2/sde_top/base/1_2_yosys.v"

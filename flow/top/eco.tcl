@@ -3,7 +3,9 @@
 # from it, as a stage of its own on 6_final.odb. Cells are sized, paths
 # are buffered, nets over the slew or capacitance limit get a buffer at
 # their driver, hold misses get delay cells, and only the nets whose pins
-# changed are routed again.
+# changed are routed again. The stage may run more than once, each pass on
+# the last one's result and the SPEFs that sign-off extracts from it;
+# ECO_PREFIX names each pass's new cells and renamed nets.
 source [file join [file dirname [info script]] outline.tcl]
 source [file join [file dirname [info script]] ../group/eco_check.tcl]
 
@@ -149,18 +151,19 @@ global_route -start_incremental
 # extracted wires back, and a changed net keeps the estimate, since no
 # extraction names it any more. Port nets keep their names and are left
 # out of the SPEFs instead.
+set ::eco_prefix $::env(ECO_PREFIX)
 set ::eco_renamed 0
 proc ::eco_refresh {block connections} {
   foreach net [$block getNets] {
     set id [$net getId]
-    if {![dict exists $connections $id] || [string match eco_* [$net getName]]
+    if {![dict exists $connections $id] || [string match ${::eco_prefix}_* [$net getName]]
         || [dict get $connections $id] eq [::eco_net_pins $net]} {
       continue
     }
     if {[llength [$net getBTerms]]} {
       dict set ::eco_skip [string map {\\ {}} [$net getName]] 1
     } else {
-      $net rename eco_net_$::eco_renamed
+      $net rename ${::eco_prefix}_net_$::eco_renamed
       incr ::eco_renamed
     }
   }
@@ -228,7 +231,7 @@ proc ::eco_buffer_weak {min_cap_ff slack_max} {
     lassign [$inst getLocation] x y
     insert_buffer -net $net -buffer_cell $cell \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name eco_weak_ -net_name eco_weak_
+      -buffer_name ${::eco_prefix}_weak_ -net_name ${::eco_prefix}_weak_
     puts [format "top eco: %s after %s (%s, %.1f fF of wire)" $cell [$inst getName] \
       [[$inst getMaster] getName] $cap]
     incr ::eco_weak
@@ -237,15 +240,18 @@ proc ::eco_buffer_weak {min_cap_ff slack_max} {
 }
 
 # SETUP
-# Rounds of weak-driver buffers, then sizing and pin swaps, until the worst
-# setup slack over both corners stops improving. The resizer's own
+# Rounds of weak-driver buffers, then sizing and pin swaps, while the worst
+# setup slack over both corners lies below the margin and still improves.
+# This session reads better than sign-off once it has edited the layout
+# (top-eco-2: +0.117 ns here, -0.193 ns at sign-off), so a second pass
+# starts from sign-off's extraction of the first. The resizer's own
 # buffering is left out: it rebuilds a net from global routes, which a
 # routed database read back does not have (RSZ-0074).
 proc ::eco_setup_wns {} {
   expr {[sta::worst_slack_cmd max] * 1e9}
 }
 set wns [::eco_setup_wns]
-for {set round 1} {$round <= 8 && $wns < 0} {incr round} {
+for {set round 1} {$round <= 8 && $wns < $::env(ECO_SETUP_MARGIN)} {incr round} {
   set weak [::eco_buffer_weak 20 $::env(ECO_SETUP_MARGIN)]
   ::eco_refresh $block $connections
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap" \
@@ -299,10 +305,10 @@ dict for {name net} $heavy {
   lassign [$driver_inst getLocation] x y
   set buffer [insert_buffer -net $net -buffer_cell sg13g2_buf_8 \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name eco_load_ -net_name eco_load_]
+    -buffer_name ${::eco_prefix}_load_ -net_name ${::eco_prefix}_load_]
   set buffer [sta::sta_to_db_inst $buffer]
-  $buffer rename eco_load_$index
-  [[$buffer findITerm A] getNet] rename eco_load_${index}_in
+  $buffer rename ${::eco_prefix}_load_$index
+  [[$buffer findITerm A] getNet] rename ${::eco_prefix}_load_${index}_in
   puts "top eco: buffered $name after [sta::get_full_name $driver]"
   incr index
 }
