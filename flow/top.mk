@@ -190,6 +190,11 @@ TOP_SPEF_NAMES = slow_1p08V_125C.spef fast_1p32V_m40C.spef
 # place of its extracted wires.
 TOP_ECO_SETUP_MARGIN = 0.1
 TOP_ECO_HOLD_MARGIN = 0.1
+# The repair's own session read setup 0.31 ns (top-eco-2) and 0.27 ns
+# (top-eco-3) better than sign-off after its edits, so single-size drivers
+# on 60 fF of wire or more are buffered on paths up to 0.3 ns above the
+# setup margin too (eco.tcl, WEAK DRIVERS).
+TOP_ECO_WEAK_WINDOW = 0.3
 
 .PHONY: top-base-parasitics top-eco1 top-eco1-parasitics top-eco
 
@@ -219,6 +224,7 @@ $(TOP_STAGE) $(TOP_STAMPS)/top-$(1) \
     ECO_BASE_ODB=$(2)/6_final.odb ECO_BASE_SDC=$(2)/6_final.sdc \
     'ECO_SPEFS=slow $(3)/parasitics/$(word 1,$(TOP_SPEF_NAMES)) fast $(3)/parasitics/$(word 2,$(TOP_SPEF_NAMES))' \
     ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+    ECO_WEAK_WINDOW=$(TOP_ECO_WEAK_WINDOW) \
     RUN_SCRIPT=$(TOP_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run do-6_report do-gds
 endef
 

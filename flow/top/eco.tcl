@@ -185,9 +185,19 @@ proc ::eco_insert_begin {} {
 # Where one drives 20 fF of wire or more on a failing path, a buffer goes
 # beside it (buf_8 from 60 fF). On top-eco-1 three such cells put 1.9 ns
 # into the worst path, and an o21ai_1 on 96 fF put 1.15 ns into the
-# header FIFO's. The three worst paths to each endpoint below the setup
+# header FIFO's. The five worst paths to each endpoint below the setup
 # margin are read, and the pass repeats after each sizing round, since the
 # worst path then moves to another bit of the same logic.
+# This session reads setup better than sign-off once it has edited the
+# layout (top-eco-2: +0.117 ns here, -0.193 ns at sign-off; top-eco-3:
+# +0.124 and -0.142 ns), so a path that it reads as met may still fail.
+# On top-eco-3 the path that failed then ran through a nor2b_2 on 125 fF
+# of wire, which no round had buffered. A weak driver on 60 fF of wire or
+# more is therefore buffered on any path within ECO_WEAK_WINDOW above the
+# margin as well.
+proc ::eco_path_slack {end} {
+  expr {[$end slack] * 1e9}
+}
 proc ::eco_strongest {master} {
   if {![regexp {^(.*)_([0-9]+)$} $master -> base size]} {
     return 1
@@ -200,10 +210,11 @@ proc ::eco_strongest {master} {
   return 1
 }
 set ::eco_weak 0
-proc ::eco_buffer_weak {min_cap_ff slack_max} {
+proc ::eco_buffer_weak {min_cap_ff slack_max wide_cap_ff wide_slack_max} {
   set nets [dict create]
-  foreach end [sta::find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 3 \
-                 -slack_max $slack_max] {
+  foreach end [sta::find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 5 \
+                 -slack_max $wide_slack_max] {
+    set limit [expr {[::eco_path_slack $end] < $slack_max ? $min_cap_ff : $wide_cap_ff}]
     foreach pin [[$end path] pins] {
       if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output" || [sta::is_clock $pin]} {
         continue
@@ -219,7 +230,7 @@ proc ::eco_buffer_weak {min_cap_ff slack_max} {
       foreach corner [dict keys $::env(ECO_SPEFS)] {
         set cap [expr {max($cap, [$net wire_capacitance [sta::find_scene $corner] max] * 1e15)}]
       }
-      if {$cap >= $min_cap_ff && ![[sta::sta_to_db_net $net] isDoNotTouch]} {
+      if {$cap >= $limit && ![[sta::sta_to_db_net $net] isDoNotTouch]} {
         dict set nets [sta::get_full_name $net] [list $net $inst $cap]
       }
     }
@@ -252,7 +263,8 @@ proc ::eco_setup_wns {} {
 }
 set wns [::eco_setup_wns]
 for {set round 1} {$round <= 8 && $wns < $::env(ECO_SETUP_MARGIN)} {incr round} {
-  set weak [::eco_buffer_weak 20 $::env(ECO_SETUP_MARGIN)]
+  set weak [::eco_buffer_weak 20 $::env(ECO_SETUP_MARGIN) \
+    60 [expr {$::env(ECO_SETUP_MARGIN) + $::env(ECO_WEAK_WINDOW)}]]
   ::eco_refresh $block $connections
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap" \
     -skip_last_gasp -verbose
@@ -320,6 +332,59 @@ eco_report buffered
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 ::eco_refresh $block $connections
 eco_report repaired
+
+# HOLD CELLS
+# The resizer's hold repair can leave an endpoint that this view still
+# reads below zero: on top-eco-3, link_data[33] into the link FIFO read
+# -0.003 ns before and after it, and -0.007 ns at sign-off. Each flop's D
+# pin still below zero then gets a delay cell in front of it, where
+# its setup slack leaves 1 ns for the cell (sg13g2_dlygate4sd3_1 put
+# 0.26 ns into that path at the fast corner).
+# The paths of one search are read out before the next search, which
+# frees them.
+proc ::eco_hold_cells {} {
+  set ends {}
+  foreach end [sta::find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+                 -slack_max 0] {
+    lappend ends [list [[$end path] pin] [::eco_path_slack $end]]
+  }
+  set pins [dict create]
+  foreach entry $ends {
+    lassign $entry pin slack
+    set name [sta::get_full_name $pin]
+    if {[$pin is_top_level_port] || ![string match */D $name]
+        || [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      puts "top eco: hold at $name is left to the resizer"
+      continue
+    }
+    set setup [lindex [sta::find_timing_paths -path_delay max -to $pin -group_path_count 1] 0]
+    if {$setup eq ""} {
+      error "top eco: $name has no setup path"
+    }
+    set setup [::eco_path_slack $setup]
+    if {$setup < $::env(ECO_SETUP_MARGIN) + 1.0} {
+      puts [format "top eco: no delay cell at %s, setup slack %.3f ns" $name $setup]
+      continue
+    }
+    dict set pins $name [list $pin $slack]
+  }
+  if {[dict size $pins]} {
+    ::eco_insert_begin
+  }
+  dict for {name entry} $pins {
+    lassign $entry pin slack
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+    insert_buffer -net [$pin net] -load_pins [list $pin] -buffer_cell sg13g2_dlygate4sd3_1 \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${::eco_prefix}_hold_ -net_name ${::eco_prefix}_hold_
+    puts [format "top eco: delay cell before %s (hold %.3f ns)" $name $slack]
+  }
+  return [dict size $pins]
+}
+if {[::eco_hold_cells]} {
+  ::eco_refresh $block $connections
+  eco_report "delay cells"
+}
 puts "top eco: $::eco_renamed nets renamed and [dict size $::eco_skip] port nets left out of the SPEFs\
   to keep the repair's estimate"
 
