@@ -274,24 +274,39 @@ early, which the channel outputs' hold budget sees.
 ECO on sign-off's parasitics
 ----------------------------
 
-``make top-eco`` runs sign-off's parasitics check alone on the routed top,
-then ``flow/top/eco.tcl`` on its database with those SPEFs and the flow
-SDC (both modes, both corners), in an ORFS variant of its own. Every net is
-first timed on its extracted wire. Setup is then repaired in rounds. In
-each round a logic cell of drive 1 or 2 with no stronger variant in the
-library (``o21ai_1``, ``nand3b_1``, ``a22oi_1`` and others) gets a buffer
-beside it where it drives 20 fF or more of wire on a path below the setup
-margin, and the resizer sizes cells and swaps pins. After each edit the
-nets whose pins changed are renamed, or for port nets left out of filtered
-copies of the SPEFs, every net is estimated from placement with 1.35 times
-the platform's wire capacitance, and the SPEFs are read again. Unchanged
-and resized nets so keep their extracted wires, and changed nets take the
-estimate. The rounds stop when setup is met or gains less than 5 ps. Nets
-still over the slew or load limit get a buffer beside their driver, hold
-is repaired to 0.1 ns, the new cells are placed with all others locked,
-only the changed nets are routed again, and up to five antenna rounds
-follow, each repairing to 20% below the ratio limit. Fill cells and the
-placement, outline and open-net checks end the stage.
+``make top-eco`` repairs the routed top in two passes, each an ORFS
+variant of its own. ``make top-base-parasitics`` runs sign-off's
+parasitics check alone on the routed top, and ``make top-eco1`` runs
+``flow/top/eco.tcl`` on its database with those SPEFs and the flow SDC
+(both modes, both corners), as variant ``eco``. ``make
+top-eco1-parasitics`` then extracts that result with sign-off's check, and
+the second pass (variant ``eco2``) runs the same script on it. Each pass
+names its new cells and renamed nets after its variant. The second pass
+is there because the repair's session reads setup better than sign-off
+once it has edited the layout (top-eco-2: +0.117 ns in the session,
+-0.193 ns at sign-off), while a session that starts from sign-off's SPEFs
+reads as sign-off does.
+
+In each pass every net is first timed on its extracted wire. Setup is
+then repaired in rounds. In each round a logic cell of drive 1 or 2 with
+no stronger variant in the library (``o21ai_1``, ``nand3b_1``,
+``a22oi_1`` and others) gets a buffer beside it where it drives 20 fF or
+more of wire on a path below the setup margin, or 60 fF or more on a path
+up to 0.3 ns above it (``TOP_ECO_WEAK_WINDOW``, the size of the gap
+above), and the resizer sizes cells and swaps pins. After each edit the
+nets whose pins changed are renamed, or for port nets left out of
+filtered copies of the SPEFs, every net is estimated from placement with
+1.35 times the platform's wire capacitance, and the SPEFs are read again.
+Unchanged and resized nets so keep their extracted wires, and changed nets
+take the estimate. The rounds go on while setup lies below the margin and
+gains 5 ps or more. Nets still over the slew or load limit get a buffer
+beside their driver, and hold is repaired to 0.1 ns. A flop's D pin that
+the hold repair leaves below zero gets a delay cell
+(``sg13g2_dlygate4sd3_1``) in front of it where its setup slack leaves
+1 ns. The new cells are placed with all others locked, only the changed
+nets are routed again, and up to five antenna rounds follow, each
+repairing to 20% below the ratio limit. Fill cells and the placement,
+outline and open-net checks end the stage.
 
 First placement
 ---------------

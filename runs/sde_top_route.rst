@@ -788,3 +788,81 @@ own-flat-timing      fail    setup passes in both modes (+0.077 ns, slow,
                              func); hold -0.032 ns at the fast corner on
                              ``link_data[33]``, 1 endpoint
 ===================  ======  ===============================================
+
+Run top-eco-3: a second ECO pass on top-eco-2's extraction
+----------------------------------------------------------
+
+``make top-eco`` at commit 3d033ba ran the ECO twice (12 threads): the
+first pass on top-route-11, which repeated top-eco-2 figure for figure,
+then ``make top-eco1-parasitics`` (sign-off's extraction of that result)
+and the second pass on it, as ORFS variant ``eco2``. The second pass read
+setup -0.193 ns and hold -0.003 ns before its edits, as sign-off had.
+
+=====================================  ===========================
+second pass, its own timer             figure
+=====================================  ===========================
+setup before, slow                     -0.193 ns, 13 endpoints
+weak drivers buffered                  3 (``_27193_`` on 79 fF)
+setup after one round, slow            +0.124 ns
+pin over the load limit                ``input3567/X``, buffered
+cells added, resized                   7, 38
+nets routed again                      135
+=====================================  ===========================
+
+Sign-off's parasitics, slack, electrical and antenna checks alone (out
+``build/signoff/top-eco3-partial``):
+
+==============  ======  =====================================================
+check           result  figure or first failing item
+==============  ======  =====================================================
+slack           open    setup -0.142 ns, func, slow, 9 of 8,577 endpoints,
+                        TNS -0.822 ns, ``word_bank`` to
+                        ``u_header_store.fifo_total[0][10]``; hold
+                        -0.007 ns, fast, ``link_data[33]``
+electrical      open    ``port_buffers`` only (148 ports); no pin over the
+                        load limit
+antenna         pass
+parasitics      pass
+==============  ======  =====================================================
+
+The failing path now runs through ``_27198_`` (``nor2b_2``, no stronger
+variant) on 125 fF of wire, 0.76 ns, to ``_27199_``, a buffer 276 um
+away that the pass had sized from ``buf_2`` to ``buf_8``. Its wire was
+0.099 pF in the first pass's SPEF and 0.111 pF after the reroute. The
+pass's own timer had read the path as met.
+
+In the second pass the resizer's own table ended at -0.089 ns; the
+refresh that follows it (renaming the nets whose pins changed, estimating
+every net, reading the SPEFs again) then read +0.124 ns, and sign-off
+-0.142 ns. In the first pass's first round the resizer ended at
+-0.258 ns and the refresh read -0.045 ns; after one more weak-driver
+buffer it read +0.117 ns, where sign-off read -0.193 ns. So the refresh
+after edits reads better than both the resizer and sign-off.
+
+Two sessions on top-eco-3 with its sign-off SPEFs, one with both corners
+and one with the slow corner alone, tried the steps without the layout's
+own edits:
+
+* Read as the ECO reads them, both gave -0.142 ns, as sign-off did, and
+  the same after a refresh with no edit.
+* With every net estimated from placement both read -0.627 ns. A sizing
+  round on that view reached +0.102 ns in the resizer's view and -0.117 ns
+  after the refresh, with one corner or two alike.
+
+The number of corners made no difference there. These sessions ran no
+weak-driver step, so they neither confirm nor refute the eco2trial
+finding above, where a one-corner session of three full rounds read as a
+fresh session did. Which nets carry the
+refresh's optimism after real edits (the renamed nets take the placement
+estimate at 1.35 times the wire capacitance, which is a median) was not
+settled.
+
+The hold miss stayed because the resizer's hold repair reported the
+endpoint as repaired without a buffer on it. A delay cell
+(``sg13g2_dlygate4sd3_1``) in front of ``u_link_fifo.input_data[33]``'s
+D pin, tried in a session on top-eco-3, read hold +0.225 ns at the fast
+corner and setup +2.09 ns at the slow corner there.
+
+Both findings went into ``flow/top/eco.tcl`` for top-eco-4: weak drivers
+on 60 fF or more are buffered on paths up to 0.3 ns above the setup
+margin, and a D pin still below zero after hold repair gets a delay cell.
