@@ -308,6 +308,14 @@ nets are routed again, and up to five antenna rounds follow, each
 repairing to 20% below the ratio limit. Fill cells and the placement,
 outline and open-net checks end the stage.
 
+The last stage, ``flow/top/eco_route_fix.tcl``, reads the router's last
+report of the second pass. Each signal net that it names loses its wires
+and is routed again alone, and the stage fails if the router then reports
+any violation or an antenna is left. On top-eco-4 the route after the
+antenna repair had ended on one Metal5 short between ``_05520_`` and a
+VSS stripe over the upper header SRAM, which more than 40 router passes
+had kept.
+
 First placement
 ---------------
 

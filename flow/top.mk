@@ -196,7 +196,7 @@ TOP_ECO_HOLD_MARGIN = 0.1
 # setup margin too (eco.tcl, WEAK DRIVERS).
 TOP_ECO_WEAK_WINDOW = 0.3
 
-.PHONY: top-base-parasitics top-eco1 top-eco1-parasitics top-eco
+.PHONY: top-base-parasitics top-eco1 top-eco1-parasitics top-eco2 top-eco
 
 # PARASITICS
 # A run of the extraction alone, in a folder of its own. Only its SPEFs
@@ -237,5 +237,19 @@ top-eco1: top-base-parasitics
 top-eco1-parasitics: top-eco1
 	$(call top_parasitics,top-eco1-parasitics,eco,$(TOP_ECO1_SIGNOFF))
 
-top-eco: top-eco1-parasitics
+top-eco2: top-eco1-parasitics
 	$(call top_eco_pass,eco2,$(TOP_ECO_RESULTS),$(TOP_ECO1_SIGNOFF))
+
+# ROUTE FIX
+# The nets that the second pass's last route leaves in violation are
+# routed again alone (eco_route_fix.tcl), in the pass's own variant, and
+# its report and GDS are written again. The stage is keyed on the pass's
+# stamp, since it rewrites the pass's database.
+TOP_ECO2_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/sde_top/eco2
+top-eco: top-eco2
+	$(TOP_STAGE) $(TOP_STAMPS)/top-eco2-route-fix \
+	  $(TOP_STAMPS)/top-eco2 $(TOP_HOOKS)/eco_route_fix.tcl $(TOP_CONFIG) -- \
+	  $(addprefix $(TOP_ECO2_RESULTS)/,6_final.odb 6_final.spef 6_final.gds) \
+	  $(TOP_ECO2_REPORTS)/eco_route_fix_drc.rpt -- \
+	  $(TOP_ORFS) FLOW_VARIANT=eco2 RUN_SCRIPT=$(TOP_HOOKS)/eco_route_fix.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_route_fix run do-6_report do-gds

@@ -252,6 +252,24 @@ standard-cell area without the SRAMs.
      - 0
      - 1 antenna net
      - not kept
+   * - top-eco-3
+     - sde_top, two ECO passes of 3d033ba on top-route-11
+     - GDS, sign-off's slack, electrical and antenna checks
+     - -0.142 (sign-off)
+     - -0.82
+     - -0.007 (sign-off)
+     - 0
+     - no antenna net; DRC and LVS not run
+     - not kept
+   * - top-eco-4
+     - sde_top, two ECO passes of acc66b9 on top-route-11
+     - GDS, whole sign-off run
+     - -0.074 (sign-off)
+     - -0.28
+     - +0.085 (sign-off)
+     - 0
+     - WHOLE_DRC
+     - WHOLE_AREA
 
 * group-place-1 to 2: the stock repair had strung 23 buffers on the start
   broadcast. Removing the synthesis buffers, buffering high-fanout nets by
@@ -344,3 +362,15 @@ standard-cell area without the SRAMs.
   layout of record. Sign-off's slack check reads -0.193 ns on 13 endpoints
   of the header FIFO's total and -0.003 ns of hold on one link input; the
   antenna check passes. The whole sign-off run was not repeated.
+* top-eco-3 (sde_top_route.rst): a second ECO pass on sign-off's
+  extraction of the first (``make top-eco`` now runs both). It buffered
+  ``_27193_`` and the load pin over the limit, and sign-off read
+  -0.142 ns on 9 endpoints of the header FIFO's total; the hold miss on
+  ``link_data[33]`` stayed, since the resizer's hold repair read it as
+  mended.
+* top-eco-4 (sde_top_route.rst): both passes with weak drivers on 60 fF
+  or more buffered up to 0.3 ns above the setup margin and a delay cell
+  before each D pin that hold repair leaves below zero. Hold is met
+  (+0.085 ns); setup misses by 0.074 ns on 6 endpoints of the header
+  FIFO's total, behind ``word_bank``'s buffer chain. The layout of record,
+  with a whole sign-off run.
