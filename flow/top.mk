@@ -212,9 +212,9 @@ endef
 # PASS
 # $(1) variant, which also names the pass's new cells and nets, $(2) the
 # results of the layout that it repairs, $(3) the sign-off folder with
-# that layout's SPEFs.
+# that layout's SPEFs, $(4) the stamp.
 define top_eco_pass
-$(TOP_STAGE) $(TOP_STAMPS)/top-$(1) \
+$(TOP_STAGE) $(TOP_STAMPS)/$(4) \
   $(2)/6_final.odb $(2)/6_final.sdc $(addprefix $(3)/parasitics/,$(TOP_SPEF_NAMES)) \
   $(TOP_CONFIG) $(GROUP_GDS) $(GROUP_VIEW_FILES) $(TOP_ROOT)/constraints/sde_top.sdc \
   $(addprefix $(TOP_HOOKS)/,eco.tcl outline.tcl final_pre.tcl) \
@@ -232,13 +232,13 @@ top-base-parasitics: top-final
 	$(call top_parasitics,top-base-parasitics,base,$(TOP_BASE_SIGNOFF))
 
 top-eco1: top-base-parasitics
-	$(call top_eco_pass,eco,$(TOP_RESULTS),$(TOP_BASE_SIGNOFF))
+	$(call top_eco_pass,eco,$(TOP_RESULTS),$(TOP_BASE_SIGNOFF),top-eco1)
 
 top-eco1-parasitics: top-eco1
 	$(call top_parasitics,top-eco1-parasitics,eco,$(TOP_ECO1_SIGNOFF))
 
 top-eco2: top-eco1-parasitics
-	$(call top_eco_pass,eco2,$(TOP_ECO_RESULTS),$(TOP_ECO1_SIGNOFF))
+	$(call top_eco_pass,eco2,$(TOP_ECO_RESULTS),$(TOP_ECO1_SIGNOFF),top-eco2)
 
 # ROUTE FIX
 # The nets that the second pass's last route leaves in violation are
