@@ -310,11 +310,15 @@ outline and open-net checks end the stage.
 
 The last stage, ``flow/top/eco_route_fix.tcl``, reads the router's last
 report of the second pass. Each signal net that it names loses its wires
-and is routed again alone, and the stage fails if the router then reports
-any violation or an antenna is left. On top-eco-4 the route after the
+and is routed again alone on Metal2 to Metal5, and the layout checker
+(``drt::check_drc``) runs over those nets' pins, 20 um round them. The
+stage fails if the router reports any violation, the checker names a
+rerouted net, or an antenna is left. On top-eco-4 the route after the
 antenna repair had ended on one Metal5 short between ``_05520_`` and a
 VSS stripe over the upper header SRAM, which more than 40 router passes
-had kept.
+had kept. Routed again up to TopMetal1, the net broke TopMetal1 spacing
+at sign-off although the router counted no violation, hence the lower
+top layer and the checker.
 
 First placement
 ---------------

@@ -74,8 +74,7 @@ puts "top eco route fix: $violations violations, routing again: $rerouted"
 set top_layer Metal5
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer
 global_route -end_incremental
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $top_layer \
-  -output_drc $fixed_report -output_maze $::env(RESULTS_DIR)/maze_fix.log -verbose 1
+detailed_route -output_drc $fixed_report -output_maze $::env(RESULTS_DIR)/maze_fix.log -verbose 1
 
 # RESULT
 lassign [::fix_read_report $fixed_report] left -
