@@ -4,9 +4,11 @@
 # over the upper header SRAM, left by the route after the antenna repair,
 # which went on for more than 40 passes at one violation). Each signal net
 # that the router's last report names loses its wires and is routed again
-# alone, with every other wire kept, on Metal2 to Metal5: routed again up
-# to TopMetal1, _05520_ broke TopMetal1 spacing at sign-off, which the
-# router's own count had missed. The layout checker then runs over the
+# alone, with every other wire kept, and with no global-route capacity
+# on TopMetal1: routed again up to TopMetal1, _05520_ broke TopMetal1
+# spacing at sign-off, which the router's own count had missed. (A
+# routing range that ends below TopMetal1 stops the detailed router on the
+# other nets' guides, DRT-0155.) The layout checker then runs over the
 # rerouted nets' pins, 20 um round them. The stage fails when a violation
 # or an antenna is left, or when a report cannot be read.
 set report $::env(REPORTS_DIR)/eco_route_drc.rpt
@@ -52,6 +54,7 @@ if {$violations == 0} {
 
 # ROUTING
 source $::env(FASTROUTE_TCL)
+set_global_routing_layer_adjustment TopMetal1 1.0
 global_route -start_incremental
 set rerouted {}
 foreach name $names {
@@ -71,8 +74,6 @@ if {![llength $rerouted]} {
   error "top eco route fix: $violations violations name no signal net"
 }
 puts "top eco route fix: $violations violations, routing again: $rerouted"
-set top_layer Metal5
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer
 global_route -end_incremental
 detailed_route -output_drc $fixed_report -output_maze $::env(RESULTS_DIR)/maze_fix.log -verbose 1
 
