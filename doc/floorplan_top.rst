@@ -310,15 +310,17 @@ outline and open-net checks end the stage.
 
 The last stage, ``flow/top/eco_route_fix.tcl``, reads the router's last
 report of the second pass. Each signal net that it names loses its wires
-and is routed again alone on Metal2 to Metal5, and the layout checker
-(``drt::check_drc``) runs over those nets' pins, 20 um round them. The
-stage fails if the router reports any violation, the checker names a
-rerouted net, or an antenna is left. On top-eco-4 the route after the
+and is routed again alone, and the stage fails if the router then reports
+any violation or an antenna is left. On top-eco-4 the route after the
 antenna repair had ended on one Metal5 short between ``_05520_`` and a
 VSS stripe over the upper header SRAM, which more than 40 router passes
-had kept. Routed again up to TopMetal1, the net broke TopMetal1 spacing
-at sign-off although the router counted no violation, hence the lower
-top layer and the checker.
+had kept. Routed again, the net has no short, but sign-off's layout
+checker finds one TopMetal1 spacing violation on it at (1498.5, 1761.1)
+um that the router counted as none. Two further versions of the stage,
+one on Metal2 to Metal5 alone (stopped by DRT-0155 on other nets' TopMetal1
+guides) and one with no global-route capacity on TopMetal1 and the layout
+checker run round the net, left the same violation at the same place; the
+stage of record is the first version.
 
 First placement
 ---------------
