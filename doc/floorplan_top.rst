@@ -316,11 +316,13 @@ antenna repair had ended on one Metal5 short between ``_05520_`` and a
 VSS stripe over the upper header SRAM, which more than 40 router passes
 had kept. Routed again, the net has no short, but sign-off's layout
 checker finds one TopMetal1 spacing violation on it at (1498.5, 1761.1)
-um that the router counted as none. Two further versions of the stage,
-one on Metal2 to Metal5 alone (stopped by DRT-0155 on other nets' TopMetal1
-guides) and one with no global-route capacity on TopMetal1 and the layout
-checker run round the net, left the same violation at the same place; the
-stage of record is the first version.
+um that the router counted as none. Two further versions of the stage
+were tried. One routed on Metal2 to Metal5 alone and stopped on other
+nets' TopMetal1 guides (DRT-0155). The other took the global-route
+capacity of TopMetal1 and ran the layout checker (``drt::check_drc``)
+20 um round the net's pins; the route left the same violation at the same
+place, and the checker failed the stage on it, as it did on the first
+version's result. The stage of record is the first version.
 
 First placement
 ---------------
