@@ -268,8 +268,8 @@ standard-cell area without the SRAMs.
      - -0.28
      - +0.085 (sign-off)
      - 0
-     - WHOLE_DRC
-     - WHOLE_AREA
+     - DRC: 1 TM1.b; routing: 1 TopMetal1 spacing (``_05520_``); LVS pass
+     - 600,646 (sign-off's cell area)
 
 * group-place-1 to 2: the stock repair had strung 23 buffers on the start
   broadcast. Removing the synthesis buffers, buffering high-fanout nets by
@@ -372,5 +372,7 @@ standard-cell area without the SRAMs.
   or more buffered up to 0.3 ns above the setup margin and a delay cell
   before each D pin that hold repair leaves below zero. Hold is met
   (+0.085 ns); setup misses by 0.074 ns on 6 endpoints of the header
-  FIFO's total, behind ``word_bank``'s buffer chain. The layout of record,
-  with a whole sign-off run.
+  FIFO's total, behind ``word_bank``'s buffer chain. The second pass's
+  route left a Metal5 short, which a last stage routed again; the whole
+  sign-off run then finds one TopMetal1 notch on that net (routing and
+  DRC) and passes LVS. The layout of record.

@@ -19,19 +19,22 @@ the frozen budgets and RTL, with an ECO on its routed database, and its
 whole sign-off run gives **SIGNOFF PASS sde_group** (28 checks passed,
 setup +0.117 ns, run group-eco-5, runs/sde_group_route5.rst).
 
-The top's layout of record is top-eco-2: the top placed again with each
-scan chain ending on a register with a reset (top-route-11, routed to no
-router violation), then an ECO on sign-off's parasitics that buffers the
-hub's single-size drivers on long wires and sizes cells in rounds
-(runs/sde_top_route.rst). Sign-off's parasitics, slack, electrical and
-antenna checks ran on it alone: setup -0.193 ns on 13 endpoints of the
-header FIFO's total (top-eco-1: -0.598 ns on 376), hold -0.003 ns on one
-link input, no antenna net, and the unbuffered ports of the west groups'
-outer edges remain. The top's last whole sign-off run is on top-eco-1
-(commit f40f3ff): grid, IR drop, crossings, LVS and DRC pass there. The
-four-state run, the scan shift through every chain and the flat run's
-setup pass on top-eco-2; the flat run's hold misses by 0.032 ns on the
-same link input.
+The top's layout of record is top-eco-4: the top placed with each scan
+chain ending on a register with a reset (top-route-11, routed to no router
+violation), then two ECO passes on sign-off's parasitics, the second on
+the first one's extracted result, that buffer the hub's single-size
+drivers on long wires, size cells, and put a delay cell before each flop
+input that hold repair leaves below zero, and a last stage that routes
+again the one net that the second pass's route left shorted
+(runs/sde_top_route.rst). Its whole sign-off run (commit 46c3824 with the
+route fix of f1d8aaa) gives **SIGNOFF FAIL sde_top** (24 checks passed):
+grid, IR drop, crossings, antennas, LVS, gate-level simulation and the
+rest pass; setup misses by 0.074 ns on 6 endpoints of the header FIFO's
+total (top-eco-1: -0.598 ns on 376), hold is met (+0.085 ns), routing and
+DRC each find one TopMetal1 notch on the rerouted net, and the unbuffered
+ports of the west groups' outer edges and the two checks that take each
+group as its bounding box stay open. The four-state run, the scan shift through
+every chain and the flat run (setup +0.173 ns, hold +0.051 ns) pass on it.
 The partition's port budgets were rebudgeted once from the first flat run
 and are frozen (doc/constraints.rst). Measured again on the final layouts,
 every port group passes flat in all four contexts
@@ -42,8 +45,8 @@ Each open item stands in `signoff/pending` with its figure.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner with OCV | 8.333 ns, WNS >= 0 | partition: +0.117 ns at sign-off; top: -0.193 ns at sign-off's slack check (maximum RC, 13 endpoints, all `u_header_store.fifo_total`; top-eco-1: -0.598 ns); flat on the flow's nominal SPEFs: +0.077 ns | `signoff run` on group-eco-5 (036e614), `signoff run --only parasitics,slack,electrical,antenna` on top-eco-2 (07dc7f8), `make own-flat-timing` on both |
-| hold, fast corner | >= 0 | partition +0.050 ns at sign-off; top -0.003 ns at sign-off's slack check (`link_data[33]` into the link FIFO); flat: see `signoff/pending` | same runs |
+| core clock, slow corner with OCV | 8.333 ns, WNS >= 0 | partition: +0.117 ns at sign-off; top: -0.074 ns at sign-off (maximum RC, 6 endpoints, all `u_header_store.fifo_total`; top-eco-1: -0.598 ns); flat on the flow's nominal SPEFs: +0.173 ns | `signoff run` on group-eco-5 (036e614) and on top-eco-4 (46c3824), `make own-flat-timing` on both |
+| hold, fast corner | >= 0 | partition +0.050 ns, top +0.085 ns at sign-off; flat +0.051 ns | same runs |
 | AXI4-Lite clock | 16.666 ns, divided from `clk` | top placed: clk_axi +2.134 ns | top-grt-6, placement report |
 | link input, channel output, AXI delays | 4.2, 3.3, 7.5 ns | in the SDC; checked by `signoff --early` | `make ci-early` |
 | shift_pct (sustained workload) | >= 99 | 99.54 | bench `workload`, commit 5553bb6 |
@@ -53,8 +56,8 @@ Each open item stands in `signoff/pending` with its figure.
 | coverage | 90% lines and branches | partition 100% lines, 100% branches; top 100% lines, 99.72% branches | same runs, on the frozen RTL (545d28b) |
 | partition utilization | 52% over the L | 55.4% placed, 60.9% routed (miss) | `make ci-group-place`, `make own-targets` on group-eco-5 |
 | plain channels | <= 40 um | 30.24 um north and south, 39.48 um east (placed) | `make own-targets` on the placed top |
-| static IR drop | 1.5% per level, 3% in all | partition VSS 0.114%, VDD 0.081%; top VSS 0.128%, VDD 0.068%; in all VSS 0.242%, VDD 0.150% | sign-off runs of group-eco-5 and top-eco-1, `make own-targets` on them |
-| DRC, LVS, antennas | clean | partition: pass at sign-off (862 rules); top: DRC and LVS pass on top-eco-1; antennas pass on top-eco-2 | sign-off runs of both levels, the antenna check alone on top-eco-2 |
+| static IR drop | 1.5% per level, 3% in all | partition VSS 0.114%, VDD 0.081%; top VSS 0.129%, VDD 0.101%; in all VSS 0.243%, VDD 0.182% | sign-off runs of group-eco-5 and top-eco-4, `make own-targets` on them |
+| DRC, LVS, antennas | clean | partition: pass at sign-off (862 rules); top: LVS and antennas pass, DRC one TM1.b notch (miss) | sign-off runs of both levels |
 | partition size | about 18,000 cells | 15,004 logic cells at first synthesis with three maps | `make group-synth`, doc/floorplan.rst |
 | top size | about 10,000 cells | about 17,000 cells (word order 7,840 of them) | yosys, typical Liberty |
 
@@ -72,11 +75,12 @@ stands in for them. The top's runs leave out the extra DRC rules
 `make signoff` builds both levels with their ECOs. The top's route gate
 takes -0.5 ns of setup and -0.1 ns of hold at global route (top-grt-11:
 -0.280 and -0.094 ns), since the top is repaired again on sign-off's
-parasitics (flow/top.mk). The top's ECO reads its setup figure from its
-own session, which on top-eco-2 read +0.117 ns where sign-off reads
--0.193 ns; a session that loads its result reads as sign-off does. The
-cause is open, and a second ECO pass on the first one's extracted result
-is the next step for the last 13 endpoints.
+parasitics (flow/top.mk). The top's ECO reads setup 0.2 to 0.3 ns better
+in its own session after its edits than sign-off does on the result
+(top-eco-2: +0.117 against -0.193 ns), while a session that starts from
+sign-off's SPEFs reads as sign-off does; hence the second pass, and the
+wider window for buffering single-size drivers. The cause of the gap is
+not settled.
 
 The project's own checks (`make own-checks`, doc/own_checks.rst) cover scan
 shift, the four-state reset run, flat timing, the targets above that the
