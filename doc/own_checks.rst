@@ -218,6 +218,14 @@ misses hold by 0.032 ns at the fast corner on one endpoint,
 ``link_data[33]`` into the link FIFO (``OWN_DIR=build/own-eco2``,
 runs/sde_top_route.rst).
 
+On top-eco-4 (the layout of record) with group-eco-5
+(``OWN_DIR=build/own-eco4f``) every own check passes but the partition
+utilization target: flat setup +0.173 ns (slow, func) and hold +0.051 ns
+(fast), every partition port group in all four contexts, the four-state
+run, the scan shift through every chain of both levels, the header SRAM
+wells, the channels, start latency and throughput, and IR drop in all
+(VSS 0.243%, VDD 0.182%). Utilization stays at 60.9% of the L.
+
 Bad inputs
 ----------
 

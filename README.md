@@ -26,7 +26,7 @@ the first one's extracted result, that buffer the hub's single-size
 drivers on long wires, size cells, and put a delay cell before each flop
 input that hold repair leaves below zero, and a last stage that routes
 again the one net that the second pass's route left shorted
-(runs/sde_top_route.rst). Its whole sign-off run (commit 46c3824 with the
+(runs/sde_top_route.rst). Its whole sign-off run (commit 4bdf25a, with the
 route fix of f1d8aaa) gives **SIGNOFF FAIL sde_top** (24 checks passed):
 grid, IR drop, crossings, antennas, LVS, gate-level simulation and the
 rest pass; setup misses by 0.074 ns on 6 endpoints of the header FIFO's
@@ -45,7 +45,7 @@ Each open item stands in `signoff/pending` with its figure.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner with OCV | 8.333 ns, WNS >= 0 | partition: +0.117 ns at sign-off; top: -0.074 ns at sign-off (maximum RC, 6 endpoints, all `u_header_store.fifo_total`; top-eco-1: -0.598 ns); flat on the flow's nominal SPEFs: +0.173 ns | `signoff run` on group-eco-5 (036e614) and on top-eco-4 (46c3824), `make own-flat-timing` on both |
+| core clock, slow corner with OCV | 8.333 ns, WNS >= 0 | partition: +0.117 ns at sign-off; top: -0.074 ns at sign-off (maximum RC, 6 endpoints, all `u_header_store.fifo_total`; top-eco-1: -0.598 ns); flat on the flow's nominal SPEFs: +0.173 ns | `signoff run` on group-eco-5 (036e614) and on top-eco-4 (4bdf25a), `make own-flat-timing` on both |
 | hold, fast corner | >= 0 | partition +0.050 ns, top +0.085 ns at sign-off; flat +0.051 ns | same runs |
 | AXI4-Lite clock | 16.666 ns, divided from `clk` | top placed: clk_axi +2.134 ns | top-grt-6, placement report |
 | link input, channel output, AXI delays | 4.2, 3.3, 7.5 ns | in the SDC; checked by `signoff --early` | `make ci-early` |
