@@ -323,6 +323,12 @@ capacity of TopMetal1 and ran the layout checker (``drt::check_drc``)
 20 um round the net's pins; the route left the same violation at the same
 place, and the checker failed the stage on it, as it did on the first
 version's result. The stage of record is the first version.
+``make top-eco-route-fix-bad`` runs it on the final database with two
+router reports written by hand (``tests/cases/eco_route_fix_bad``: a net
+that the layout does not have, a line that the parser does not know), and
+passes only when the stage stops on each; it did. Its stop on violations
+left after the reroute was never seen: the router counted none on
+top-eco-4, and sign-off's routing check and DRC found the notch instead.
 
 First placement
 ---------------

@@ -253,3 +253,25 @@ top-eco: top-eco2
 	  $(TOP_ECO2_REPORTS)/eco_route_fix_drc.rpt -- \
 	  $(TOP_ORFS) FLOW_VARIANT=eco2 RUN_SCRIPT=$(TOP_HOOKS)/eco_route_fix.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco_route_fix run do-6_report do-gds
+
+# Each bad report must stop the route fix, run as an ORFS variant of its
+# own on a link to the final database.
+.PHONY: top-eco-route-fix-bad
+top-eco-route-fix-bad: top-eco
+	@status=0; \
+	for case in unknown_net unparsed_line; do \
+	  variant=route_fix_bad_$$case; \
+	  results=$(TOP_WORK)/results/ihp-sg13g2/sde_top/$$variant; reports=$(TOP_WORK)/reports/ihp-sg13g2/sde_top/$$variant; \
+	  rm -rf $$results $$reports; mkdir -p $$results $$reports; \
+	  ln -s $(TOP_ECO2_RESULTS)/6_1_fill.odb $$results/6_1_fill.odb; \
+	  cp $(TOP_ROOT)/tests/cases/eco_route_fix_bad/$$case.rpt $$reports/eco_route_drc.rpt; \
+	  if $(TOP_ORFS) FLOW_VARIANT=$$variant RUN_SCRIPT=$(TOP_HOOKS)/eco_route_fix.tcl \
+	     RUN_LOG_NAME_STEM=route_fix_bad run > $$reports/run.log 2>&1; then \
+	    echo "top-eco-route-fix-bad: $$case passed, but must fail"; status=1; \
+	  elif grep -q "top eco route fix:" $$reports/run.log; then \
+	    echo "top-eco-route-fix-bad: $$case failed, as expected: $$(grep -o 'top eco route fix:.*' $$reports/run.log | head -1)"; \
+	  else \
+	    echo "top-eco-route-fix-bad: $$case failed for another reason (see $$reports/run.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status

@@ -111,6 +111,7 @@ clock slew, so there is no clock slew script.
     make top-eco1            # first top ECO pass on sign-off's parasitics of the routed top
     make top-eco2            # second pass on sign-off's parasitics of the first
     make top-eco             # the second pass's violating nets routed again (the final top)
+    make top-eco-route-fix-bad  # the route fix must stop on two bad router reports
     make signoff             # both levels, the command and the own checks
     make handoff             # GDS, LEF, Liberty, netlist, SPEF, SDC
     make own-checks          # scan shift, four-state reset, flat timing, targets, SRAM wells
