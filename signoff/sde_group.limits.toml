@@ -23,3 +23,7 @@ top_supply_layer = "TopMetal1"
 
 [limits]
 ir_drop_pct = 1.5
+
+[[goal]]
+figure = "die_area_um2"
+max = 2780000

@@ -83,3 +83,7 @@ max = 12
 figure = "start_latency_spread_cycles"
 value = "bench_start_latency_max_cycles - bench_start_latency_min_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 11770000
