@@ -203,7 +203,34 @@ module sde_header_store #(
         word_last <= read_last;
     end
 
-    wire [63:0] word_data = word_bank ? captured_1 : captured_0;
+    // SELECTED WORD
+    // The word of the bank that was read is registered before the header
+    // check and the count sum, so that the bank select drives only this
+    // register's data inputs and the sum starts from flops. This is one
+    // more cycle in the header fetch, which runs ahead of the starts
+    // through the four-entry header FIFO. Sign-off's setup report on the
+    // routed top found the select, fanned out to every bit of the sum,
+    // on the worst path into fifo_total.
+    reg        pick_valid;
+    reg        pick_bank;
+    reg [1:0]  pick_index;
+    reg        pick_last;
+    reg [63:0] word_data;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            pick_valid <= 1'b0;
+        end else begin
+            pick_valid <= word_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        pick_bank <= word_bank;
+        pick_index <= word_index;
+        pick_last <= word_last;
+        word_data <= word_bank ? captured_1 : captured_0;
+    end
 
     // HEADER CHECK
     reg [11:0] length_field;
@@ -232,9 +259,9 @@ module sde_header_store #(
         end
     end
 
-    wire word_0 = word_valid && (word_index == 2'd0);
-    wire word_1 = word_valid && (word_index == 2'd1);
-    wire word_2 = word_valid && (word_index == 2'd2);
+    wire word_0 = pick_valid && (pick_index == 2'd0);
+    wire word_1 = pick_valid && (pick_index == 2'd1);
+    wire word_2 = pick_valid && (pick_index == 2'd2);
 
     always @(posedge clk) begin
         if (word_0) begin
@@ -262,8 +289,8 @@ module sde_header_store #(
     assign header_done = word_2;
     wire push = word_2 && !header_bad && !header_error;
 
-    assign release_bank = push && word_last;
-    assign release_index = word_bank;
+    assign release_bank = push && pick_last;
+    assign release_index = pick_bank;
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
