@@ -46,16 +46,33 @@ export GROUP_HEIGHT = $(word 2,$(GROUP_SIZE))
 export NORTH_CHANNEL = 30.24
 export WEST_SPINE = 99.96
 export EAST_SHIFT = 30.24
-# The global router's gcells (7.2 um) start at the die's lower left corner
-# and take each group pin at the gcell of its centre. With the SW group on
-# the die's origin, its notch edge lay 0.30 um above a gcell edge, so
-# every pin of that edge fell in a gcell wholly under the group, without
-# capacity, and global routing overflowed there. All four groups stand
-# SOUTH_MARGIN higher, which puts every notch edge at least 1.5 um inside
-# its pins' gcells.
-export SOUTH_MARGIN = 1.26
+# STRIPS
+# Every outer-edge port of every group gets its top buffer in the first
+# row outside the group's row halo, at the group pin (port_buffers.tcl), so
+# the group pin sees the same load in all four contexts. The NW and SW
+# groups therefore stand off the north and south die edges by a strip.
+# Each strip is as narrow as these rules allow:
+# - The global router's gcells (7.2 um) start at the die's lower left
+#   corner and take each group pin at the gcell of its centre; every group
+#   pin away from the die edge must keep a quarter of its gcell free of
+#   group outlines (gcell_check.tcl). SW's outer pins (1 um deep) then
+#   need their edge at least 1.8 um above a gcell edge.
+# - Rows stand on multiples of 3.78 um. The gap between a group's outer
+#   edge plus its row halo and its buffer row is 2.94 um in all four
+#   contexts when the south strip is 2.94 um above a multiple of the row
+#   (the east pair is moved by a whole number of rows, and the spine adds
+#   1.68 um to the north pair's phase).
+# - The north strip holds the halo and two rows. With one row (strips of
+#   11.34 to 13.44 um), pdngen found no TopMetal1 strap for that row's
+#   VDD rail and stopped with PDN-0179.
+# SOUTH_STRIP = 18.06 meets these rules (14.28 puts SW's pin centres in a
+# gcell wholly under the group), and NORTH_STRIP = 15.12 is the least that
+# the grid accepts. The die grows by 31.92 um in y over the floorplan with
+# NW flush with the north edge and SW 1.26 um above the south edge.
+export SOUTH_STRIP = 18.06
+export NORTH_STRIP = 15.12
 DIE_WIDTH = $(shell awk "BEGIN {printf \"%.2f\", 2 * $(GROUP_WIDTH) + $(NORTH_CHANNEL)}")
-DIE_HEIGHT = $(shell awk "BEGIN {printf \"%.2f\", 2 * $(GROUP_HEIGHT) + $(WEST_SPINE) + $(SOUTH_MARGIN)}")
+DIE_HEIGHT = $(shell awk "BEGIN {printf \"%.2f\", 2 * $(GROUP_HEIGHT) + $(WEST_SPINE) + $(SOUTH_STRIP) + $(NORTH_STRIP)}")
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = 0 0.84 $(DIE_WIDTH) $(shell awk "BEGIN {printf \"%.2f\", $(DIE_HEIGHT) - 0.84}")
 export POST_FLOORPLAN_TCL = $(TOP_HOOKS)/floorplan.tcl
@@ -93,6 +110,10 @@ export PRE_IO_PLACEMENT_TCL = $(TOP_HOOKS)/io_constraints.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+# The outer-edge ports' buffers, one cell for all four contexts
+# (port_buffers.tcl). It drives the strip's wire to the die edge, up to
+# 48 um at SE, and the port's 10 fF.
+export PORT_BUFFER_CELL = sg13g2_buf_2
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_HOOKS)/global_place_pre.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_HOOKS)/global_place_skip_io_post.tcl
 export PRE_GLOBAL_PLACE_TCL = $(TOP_HOOKS)/global_place_pre.tcl

@@ -10,8 +10,8 @@ foreach inst [$block getInsts] {
     break
   }
 }
-set spine_bottom [expr {$::env(SOUTH_MARGIN) + $group_height + 1.0}]
-set spine_top [expr {$::env(SOUTH_MARGIN) + $group_height + $::env(WEST_SPINE) - 1.0}]
+set spine_bottom [expr {$::env(SOUTH_STRIP) + $group_height + 1.0}]
+set spine_top [expr {$::env(SOUTH_STRIP) + $group_height + $::env(WEST_SPINE) - 1.0}]
 
 set west {}
 foreach bterm [$block getBTerms] {

@@ -16,9 +16,9 @@ proc place_fixed {inst orientation x y} {
 
 # GROUPS
 # The four copies surround the hub, each turned so that its notch faces the
-# middle of the die. The west pair stands around the spine, NW flush with
-# the north edge and SW SOUTH_MARGIN above the south edge, and the east
-# pair is moved in by EAST_SHIFT.
+# middle of the die. The west pair stands around the spine, SW SOUTH_STRIP
+# above the south edge and NW NORTH_STRIP below the north edge, and the
+# east pair is moved in by EAST_SHIFT.
 set groups [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::env(GROUP_MASTER)} {
@@ -37,7 +37,7 @@ set master [[dict get $groups nw] getMaster]
 set width [microns [$master getWidth]]
 set height [microns [$master getHeight]]
 set east [expr {$width + $::env(NORTH_CHANNEL)}]
-set lower $::env(SOUTH_MARGIN)
+set lower $::env(SOUTH_STRIP)
 set upper [expr {$lower + $height + $::env(WEST_SPINE)}]
 
 set places [list \

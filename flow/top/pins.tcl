@@ -6,11 +6,11 @@ set die_middle [expr {([$die yMin] + [$die yMax]) / 2}]
 # OUTER EDGE PORTS
 # Every top port that meets a group pin on the group's outer edge (channels
 # and the group's scan pins) is put on the die edge right across from that
-# pin, on the same layer and with the same width. The west groups' outer
-# edges lie on the die edge or less than a row from it, so their ports
-# reach from the die edge over the group pins, and those nets are kept free
-# of port buffers, which would find no row nearby. The east groups' ports
-# get their buffers in the strip between the group and the die edge.
+# pin, on the same layer and with the same width. Every group stands off
+# its die edge by a strip (config.mk), and each such port gets its buffer
+# in the strip's first row outside the group's halo, at the group pin
+# (port_buffers.tcl). A group pin less than the halo and a row from the
+# die edge stops the floorplan.
 set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 set placed 0
 foreach iterm [::group_signal_iterms $block] {
@@ -35,9 +35,9 @@ foreach iterm [::group_signal_iterms $block] {
   } else {
     set gap [ord::dbu_to_microns [expr {[$bounds yMin] - [$die yMin]}]]
   }
-  set on_edge [expr {$gap < $row_height}]
-  if {$on_edge} {
-    set pin_depth [expr {$pin_depth + $gap}]
+  set strip_least [expr {$row_height + $::env(GROUP_ROW_HALO)}]
+  if {$gap < $strip_least} {
+    error "pins: group pin [$iterm getName] stands $gap um from the die edge, less than a row and the halo ($strip_least um)"
   }
   if {[$bounds yMin] > $die_middle} {
     set y [expr {[ord::dbu_to_microns [$die yMax]] - $pin_depth / 2}]
@@ -47,9 +47,6 @@ foreach iterm [::group_signal_iterms $block] {
   set port [lindex $bterms 0]
   place_pin -pin_name [$port getName] -layer $layer -location [list $x $y] \
     -pin_size [list $pin_width $pin_depth]
-  if {$on_edge} {
-    $net setDoNotTouch 1
-  }
   incr placed
 }
 utl::info FLW 920 "$placed outer edge ports placed across from their group pins"
