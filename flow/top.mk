@@ -83,7 +83,8 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(TOP_STAGE) $(TOP_STAMPS)/top-place \
 	  $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_CONFIG) $(GROUP_VIEW_FILES) \
-	  $(addprefix $(TOP_HOOKS)/,io_constraints.tcl outline.tcl scan_stitch.tcl resize_pre.tcl buffer_chains.tcl) \
+	  $(addprefix $(TOP_HOOKS)/,io_constraints.tcl outline.tcl scan_stitch.tcl resize_pre.tcl buffer_chains.tcl \
+	    port_buffers.tcl) \
 	  $(wildcard $(TOP_HOOKS)/*_place_*.tcl) $(TOP_ROOT)/scripts/check_l_overlap.tcl -- \
 	  $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc -- \
 	  $(TOP_ORFS) do-place
@@ -116,7 +117,35 @@ TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/sde_top/base
 TOP_GRT_SETUP_LIMIT ?= -0.5
 TOP_GRT_HOLD_LIMIT ?= -0.1
 
-top-cts: top-place
+# FLOORPLAN CHECK
+# Pin sides, channel widths, strips and the outer-edge port buffers, on the
+# placed database. tests/cases/floorplan_top_bad moves the SW group flush
+# with the die edge, which the check must fail.
+TOP_FLOORPLAN_CHECK_ENV = GROUP_ROW_HALO=3.78 GROUP_MASTER=sde_group PORT_BUFFER_CELL=sg13g2_buf_2 \
+  WEST_SPINE=99.96 CHANNEL_LIMIT=40
+.PHONY: top-floorplan-check top-floorplan-check-bad
+top-floorplan-check: top-place
+	$(TOP_STAGE) $(TOP_STAMPS)/top-floorplan-check \
+	  $(TOP_RESULTS)/3_place.odb $(TOP_ROOT)/scripts/check_floorplan_top.tcl -- \
+	  $(TOP_BUILD)/reports/floorplan_check.txt -- \
+	  sh -c 'env $(TOP_FLOORPLAN_CHECK_ENV) CHECK_DB=$(TOP_RESULTS)/3_place.odb \
+	    openroad -no_init -no_splash -exit $(TOP_ROOT)/scripts/check_floorplan_top.tcl > $(TOP_BUILD)/reports/floorplan_check.log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL|check_floorplan_top)" $(TOP_BUILD)/reports/floorplan_check.log; \
+	    [ $$status -eq 0 ] && cp $(TOP_BUILD)/reports/floorplan_check.log $(TOP_BUILD)/reports/floorplan_check.txt'
+
+top-floorplan-check-bad: top-place
+	@mkdir -p $(TOP_BUILD)/reports
+	@CHECK_SOURCE_DB=$(TOP_RESULTS)/3_place.odb CHECK_BAD_DB=$(TOP_BUILD)/reports/floorplan_bad.odb \
+	  openroad -no_init -no_splash -exit $(TOP_ROOT)/tests/cases/floorplan_top_bad/flush_sw.tcl \
+	  > $(TOP_BUILD)/reports/floorplan_bad_make.log 2>&1 || { echo "top-floorplan-check-bad: no bad database"; exit 1; }
+	@if env $(TOP_FLOORPLAN_CHECK_ENV) CHECK_DB=$(TOP_BUILD)/reports/floorplan_bad.odb \
+	  openroad -no_init -no_splash -exit $(TOP_ROOT)/scripts/check_floorplan_top.tcl > $(TOP_BUILD)/reports/floorplan_bad.log 2>&1; then \
+	  grep -E "^(PASS|FAIL)" $(TOP_BUILD)/reports/floorplan_bad.log; echo "top-floorplan-check-bad: passed, but must fail"; exit 1; \
+	else \
+	  grep -E "^FAIL" $(TOP_BUILD)/reports/floorplan_bad.log; echo "top-floorplan-check-bad: failed, as expected"; \
+	fi
+
+top-cts: top-floorplan-check
 	$(TOP_STAGE) $(TOP_STAMPS)/top-cts \
 	  $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_CONFIG) $(GROUP_VIEW_FILES) \
 	  $(TOP_ROOT)/constraints/sde_top.sdc $(TOP_ROOT)/scripts/check_l_overlap.tcl \
@@ -138,7 +167,8 @@ top-grt: top-cts
 top-route: top-grt
 	$(TOP_STAGE) $(TOP_STAMPS)/top-route \
 	  $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_CONFIG) \
-	  $(addprefix $(TOP_HOOKS)/,route.mk detail_route_post.tcl fillcell_pre.tcl fillcell_post.tcl outline.tcl) \
+	  $(addprefix $(TOP_HOOKS)/,route.mk detail_route_pre.tcl detail_route_post.tcl fillcell_pre.tcl fillcell_post.tcl \
+	    outline.tcl) \
 	  $(TOP_ROOT)/scripts/check_l_overlap.tcl -- \
 	  $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc -- \
 	  $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -246,13 +276,39 @@ top-eco2: top-eco1-parasitics
 # its report and GDS are written again. The stage is keyed on the pass's
 # stamp, since it rewrites the pass's database.
 TOP_ECO2_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/sde_top/eco2
-top-eco: top-eco2
+.PHONY: top-eco-route-fix top-final-drc
+top-eco-route-fix: top-eco2
 	$(TOP_STAGE) $(TOP_STAMPS)/top-eco2-route-fix \
 	  $(TOP_STAMPS)/top-eco2 $(TOP_HOOKS)/eco_route_fix.tcl $(TOP_CONFIG) -- \
 	  $(addprefix $(TOP_ECO2_RESULTS)/,6_final.odb 6_final.spef 6_final.gds) \
 	  $(TOP_ECO2_REPORTS)/eco_route_fix_drc.rpt -- \
 	  $(TOP_ORFS) FLOW_VARIANT=eco2 RUN_SCRIPT=$(TOP_HOOKS)/eco_route_fix.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco_route_fix run do-6_report do-gds
+
+# DRC GATES
+# The route stage and the ECO end with sign-off's DRC on their GDS, each in
+# a folder of its own, so that a violation that the router does not count
+# stops the build ahead of a whole run. The base layout's gate runs beside
+# the ECO passes at TOP_DRC_CORES, since only the ECO's layout is signed
+# off. $(1) stamp, $(2) variant, $(3) folder, $(4) cores.
+TOP_BASE_DRC = $(TOP_ROOT)/build/eco/top-base-drc
+TOP_ECO_DRC = $(TOP_ROOT)/build/eco/top-eco2-drc
+TOP_DRC_CORES ?= 3
+define top_drc_gate
+$(TOP_STAGE) $(TOP_STAMPS)/$(1) \
+  $(TOP_WORK)/results/ihp-sg13g2/sde_top/$(2)/6_final.gds $(TOP_ROOT)/signoff/sde_top.toml \
+  $(TOP_ROOT)/scripts/drc_verdict.py -- \
+  $(3)/drc_verdict.txt -- \
+  sh -c 'signoff run signoff/sde_top.toml -D layout=$(2) --only drc -j $(4) --out $(3); \
+    python3 scripts/drc_verdict.py $(3)/report.json > $(3)/drc_verdict.log; status=$$?; \
+    cat $(3)/drc_verdict.log; [ $$status -eq 0 ] && mv $(3)/drc_verdict.log $(3)/drc_verdict.txt'
+endef
+
+top-final-drc: top-final
+	$(call top_drc_gate,top-final-drc,base,$(TOP_BASE_DRC),$(TOP_DRC_CORES))
+
+top-eco: top-eco-route-fix top-final-drc
+	$(call top_drc_gate,top-eco2-drc,eco2,$(TOP_ECO_DRC),$(SIGNOFF_CORES))
 
 # Each bad report must stop the route fix, run as an ORFS variant of its
 # own on a link to the final database.
@@ -272,6 +328,19 @@ top-eco-route-fix-bad: top-eco
 	    echo "top-eco-route-fix-bad: $$case failed, as expected: $$(grep -o 'top eco route fix:.*' $$reports/run.log | head -1)"; \
 	  else \
 	    echo "top-eco-route-fix-bad: $$case failed for another reason (see $$reports/run.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# Each bad sign-off report must fail the DRC verdict.
+.PHONY: top-drc-verdict-bad
+top-drc-verdict-bad:
+	@status=0; \
+	for case in tests/cases/drc_verdict_bad/*.json; do \
+	  if python3 scripts/drc_verdict.py $$case; then \
+	    echo "top-drc-verdict-bad: $$case passed, but must fail"; status=1; \
+	  else \
+	    echo "top-drc-verdict-bad: $$case failed, as expected"; \
 	  fi; \
 	done; \
 	exit $$status

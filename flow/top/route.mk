@@ -6,12 +6,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/global_route_post.tcl
 
 # DETAILED ROUTE
-# Antennas that remain after routing are repaired by the stock loop. Each
-# round reroutes. In top-route-7 three rounds went from 69 nets to 10, 13
-# and 2, so five are allowed. The west groups' port nets get
-# their wires in the hook, ahead of the flow's check for unrouted nets,
-# which stopped the first detailed route after 2.5 hours without writing
-# its database.
+# The router holds same-net TopMetal1 shapes to the layer's spacing
+# (detail_route_pre.tcl). Antennas that remain after routing are repaired
+# by the stock loop. Each round reroutes. In top-route-7 three rounds went
+# from 69 nets to 10, 13 and 2, so five are allowed. The hook after the
+# route keeps the routed database ahead of the flow's check for unrouted
+# nets, which writes none when it fails.
+export PRE_DETAIL_ROUTE_TCL = $(TOP_HOOKS)/detail_route_pre.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export POST_DETAIL_ROUTE_TCL = $(TOP_HOOKS)/detail_route_post.tcl
 
