@@ -1,38 +1,70 @@
 # HAND-OFF VIEWS
-# Both levels' views for chip integration, collected under build/handoff
-# from the final databases. The partition's LEF and Liberty are the views
-# that the top was built with. The top's Liberty is written one corner a
-# session, like the partition's.
-HANDOFF_DIR := $(SDE_TOP_DIR)/build/handoff
-HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
-HANDOFF_GROUP = $(HANDOFF_DIR)/sde_group
-HANDOFF_TOP = $(HANDOFF_DIR)/sde_top
+# Both levels' views for chip integration, from each level's database of
+# record and sign-off's extraction, with a manifest that gives each file's
+# sha256 and the run and commit that made it. The views are gathered in
+# HANDOFF_WORK and replace HANDOFF_DIR only when every one was written.
+HANDOFF_DIR ?= $(SDE_TOP_DIR)/build/handoff
+HANDOFF_WORK ?= $(HANDOFF_DIR)-work
+HANDOFF_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+HANDOFF_THREADS ?= 2
 
-# $(1) corner, $(2) stdcell corner, $(3) SRAM corner
-define handoff_top_lib
-	HANDOFF_DB=$(TOP_FINAL_RESULTS)/6_final.odb HANDOFF_SPEF=$(TOP_FINAL_RESULTS)/6_final.spef \
-	  HANDOFF_SDC=$(SDE_TOP_DIR)/constraints/sde_top.func.sdc HANDOFF_CORNER=$(1) HANDOFF_DIR=$(HANDOFF_TOP) \
-	  HANDOFF_LIBS="$(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_$(2).lib $(SRAM_VIEWS)/RM_IHPSG13_1P_256x64_c2_bm_bist_$(3).lib $(GROUP_VIEWS)/sde_group_$(1).lib" \
-	  openroad -no_init -no_splash -exit $(SDE_FLOW_DIR)/handoff/top_views.tcl > $(HANDOFF_TOP)/views_$(1).log 2>&1 || \
-	  { tail -20 $(HANDOFF_TOP)/views_$(1).log; exit 1; }
+# SOURCES
+# The target builds neither level. A rebuild would replace the layout that
+# the views are named after, so each source is taken as it stands and must
+# be the file that its level's sign-off run read.
+HANDOFF_GROUP_RESULTS ?= $(GROUP_FINAL_RESULTS)
+HANDOFF_GROUP_VIEWS ?= $(GROUP_VIEWS)
+HANDOFF_GROUP_SIGNOFF ?= $(SDE_TOP_DIR)/build/signoff/sde_group
+HANDOFF_GROUP_SPEF_DIR ?= $(HANDOFF_GROUP_SIGNOFF)/parasitics
+HANDOFF_TOP_RESULTS ?= $(TOP_WORK)/results/ihp-sg13g2/sde_top/eco2
+HANDOFF_TOP_SIGNOFF ?= $(SDE_TOP_DIR)/build/signoff/sde_top
+HANDOFF_TOP_SPEF_DIR ?= $(HANDOFF_TOP_SIGNOFF)/parasitics
+HANDOFF_SRAM_VIEWS ?= $(SRAM_VIEWS)
+HANDOFF_CONSTRAINTS ?= $(SDE_TOP_DIR)/constraints
+HANDOFF_FLAT_DIR ?= $(abspath $(OWN_DIR))/flat
+HANDOFF_FLAT_REPORTS ?= slow_func slow_shift fast_func fast_shift
+
+# RUNS
+# The run records name these. They follow the sources above and must be
+# changed with them. An empty HANDOFF_FLAT_COMMIT takes the commit that was
+# current when each flat report was written.
+HANDOFF_GROUP_RUN ?= group-eco-5
+HANDOFF_GROUP_COMMIT ?= 036e614
+HANDOFF_GROUP_SIGNOFF_COMMIT ?= 036e614
+HANDOFF_TOP_RUN ?= top-eco-4
+HANDOFF_TOP_COMMIT ?= f1d8aaa
+HANDOFF_TOP_SIGNOFF_COMMIT ?= 4bdf25a
+HANDOFF_FLAT_RUN ?= own-flat-timing on $(HANDOFF_TOP_RUN) and $(HANDOFF_GROUP_RUN)
+HANDOFF_FLAT_COMMIT ?=
+
+HANDOFF_EXPORTS = HANDOFF_DIR HANDOFF_WORK HANDOFF_PLATFORM HANDOFF_THREADS HANDOFF_GROUP_RESULTS \
+  HANDOFF_GROUP_VIEWS HANDOFF_GROUP_SIGNOFF HANDOFF_GROUP_SPEF_DIR HANDOFF_TOP_RESULTS HANDOFF_TOP_SIGNOFF \
+  HANDOFF_TOP_SPEF_DIR HANDOFF_SRAM_VIEWS HANDOFF_CONSTRAINTS HANDOFF_FLAT_DIR HANDOFF_FLAT_REPORTS \
+  HANDOFF_GROUP_RUN HANDOFF_GROUP_COMMIT HANDOFF_GROUP_SIGNOFF_COMMIT HANDOFF_TOP_RUN HANDOFF_TOP_COMMIT \
+  HANDOFF_TOP_SIGNOFF_COMMIT HANDOFF_FLAT_RUN HANDOFF_FLAT_COMMIT
+
+.PHONY: handoff handoff-bad
+handoff:
+	@$(foreach name,$(HANDOFF_EXPORTS),$(name)='$($(name))') $(SDE_FLOW_DIR)/handoff/collect.sh
+
+# BAD INPUTS
+# Passes only when the hand-off stops on each case with its message: a
+# missing SPEF folder, and SPEFs that OpenROAD cannot read.
+HANDOFF_BAD_DIR ?= $(HANDOFF_DIR)-bad
+HANDOFF_BAD_CASE := $(SDE_TOP_DIR)/tests/cases/handoff_bad
+
+# $(1) case, $(2) variables, $(3) expected line
+define handoff_expect_failure
+mkdir -p $(HANDOFF_BAD_DIR); \
+$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(HANDOFF_BAD_DIR)/$(1) $(2) > $(HANDOFF_BAD_DIR)/$(1).log 2>&1; \
+if [ $$? -eq 0 ]; then echo "handoff-bad $(1): the hand-off passed a bad input"; status=1; \
+elif grep -q '$(3)' $(HANDOFF_BAD_DIR)/$(1).log; then echo "handoff-bad $(1): stopped as expected"; \
+  grep -E '^(handoff: (missing|FAIL)|\[ERROR)' $(HANDOFF_BAD_DIR)/$(1).log; \
+else echo "handoff-bad $(1): stopped without '$(3)', see $(HANDOFF_BAD_DIR)/$(1).log"; status=1; fi
 endef
 
-.PHONY: handoff
-handoff: group-eco top-eco
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_GROUP) $(HANDOFF_TOP)
-	cp $(GROUP_FINAL_RESULTS)/6_final.gds $(GROUP_FINAL_RESULTS)/6_final.v $(GROUP_FINAL_RESULTS)/6_final.spef $(HANDOFF_GROUP)/
-	cp $(GROUP_VIEWS)/sde_group.lef $(GROUP_VIEWS)/sde_group_slow.lib $(GROUP_VIEWS)/sde_group_typ.lib \
-	  $(GROUP_VIEWS)/sde_group_fast.lib $(HANDOFF_GROUP)/
-	cp $(addprefix $(SDE_TOP_DIR)/constraints/sde_group,.func.sdc .shift.sdc) $(HANDOFF_GROUP)/
-	cp $(TOP_FINAL_RESULTS)/6_final.gds $(TOP_FINAL_RESULTS)/6_final.v $(TOP_FINAL_RESULTS)/6_final.spef $(HANDOFF_TOP)/
-	cp $(addprefix $(SDE_TOP_DIR)/constraints/sde_top,.func.sdc .shift.sdc) $(HANDOFF_TOP)/
-	$(call handoff_top_lib,slow,slow_1p08V_125C,slow_1p08V_125C)
-	$(call handoff_top_lib,typ,typ_1p20V_25C,typ_1p20V_25C)
-	$(call handoff_top_lib,fast,fast_1p32V_m40C,fast_1p32V_m55C)
-	rm -f $(HANDOFF_TOP)/views_*.log
-	cd $(HANDOFF_DIR) && for level in sde_group sde_top; do \
-	  for file in $$level/6_final.*; do mv $$file $$level/$$level.$${file##*.}; done; \
-	done
-	cd $(HANDOFF_DIR) && find . -type f | sort | xargs sha256sum > MANIFEST
-	@cat $(HANDOFF_DIR)/MANIFEST
+handoff-bad:
+	@status=0; \
+	$(call handoff_expect_failure,missing_spef,HANDOFF_TOP_SPEF_DIR=$(HANDOFF_BAD_DIR)/no_parasitics,missing sde_top SPEF folder); \
+	$(call handoff_expect_failure,unreadable_spef,HANDOFF_TOP_SPEF_DIR=$(HANDOFF_BAD_CASE),sde_top Liberty (slow) not written); \
+	exit $$status
