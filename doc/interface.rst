@@ -252,8 +252,8 @@ Bank ownership
 Both banks belong to software after a core reset. The header fetch visits
 the banks in the order 0, 1, 0, 1 and so on, starting with bank 0 after
 reset. It waits until the bank it visits is committed, reads its headers
-in order into the 4-entry header FIFO, and returns the bank to software in
-the cycle after it has read the last word of the bank's last header.
+in order into the 4-entry header FIFO, and returns the bank to software
+with the same clock edge at which the bank's last header enters the FIFO.
 Software therefore commits the banks alternately. A commit of the other
 bank while the fetch waits on one is held until the fetch gets there.
 

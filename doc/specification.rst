@@ -192,11 +192,24 @@ Verification
 RTL freeze
 ----------
 
-The RTL is frozen at commit 545d28b. Its last two changes were asked for
-by reports: the engine's assertions wait for the synchronized reset (a
-failing random-start bench run and the top's gate simulation), and the
-first stages of the core and ready reset synchronizers are kept apart
-(sign-off's crossings check on the routed top). Every later change to
-``rtl/`` needs a reason from a report, a review or a failing test, named in
-its commit. CI runs coverage from the freeze on, at 90% of lines and
-branches, with no exclusions.
+The RTL was first frozen at commit 545d28b. Its last two changes before
+that were asked for by reports: the engine's assertions wait for the
+synchronized reset (a failing random-start bench run and the top's gate
+simulation), and the first stages of the core and ready reset
+synchronizers are kept apart (sign-off's crossings check on the routed
+top).
+
+One change followed the freeze. Sign-off's setup report on the routed top
+(top-eco-4) put the header store's bank select on the worst path, through a
+buffer chain to every bit of the sixteen-count sum into ``fifo_total``
+(-0.074 ns after three ECO attempts). ``u_header_store`` now registers the
+selected header word before the header check and the sum (commit fc6b5d4),
+so the fetch takes one more cycle ahead of the header FIFO. The start
+latency (8 cycles on every channel), the 16-cycle start spacing and the
+throughput do not change. The twelve bench runs, the random-start runs,
+the mutants and coverage were run again on it.
+
+The RTL is frozen at commit fc6b5d4. Every later change to ``rtl/`` needs a
+reason from a report, a review or a failing test, named in its commit. CI
+runs coverage from the freeze on, at 90% of lines and branches, with no
+exclusions.
