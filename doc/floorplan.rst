@@ -76,8 +76,9 @@ L                                                                  2,143,294
 core rows                   y 3.78 to 1636.74 (432 rows)
 ==========================  =====================================  =============
 
-Standard cells and SRAMs take 52.0% of the L after scan replacement. The
-core keeps one row height from the bottom and top edges, and the notch's
+By the first synthesis, standard cells and SRAMs take 52.0% of the L after
+scan replacement. Utilization below gives the figure that the check holds.
+The core keeps one row height from the bottom and top edges, and the notch's
 top edge lies 0.84 um below a row boundary, so that no Metal1 rail reaches
 past the outline. The row above the notch runs the full width, with its
 rail clear of the notch by 0.62 um.
@@ -230,8 +231,9 @@ register tree to balance it against the gated branches and the SRAMs.
 * After the tree the flow SDC is read again with the tree flag set, so the
   port delays count from the mean arrival, and timing is repaired at both
   corners with a margin of 0.05 ns for setup and hold.
-* Hold at the SRAM inputs (0.97 to 1.05 ns of Liberty hold) takes about
-  1,000 delay buffers, most of them in the bands beside the SRAM pins.
+* Hold at the SRAM inputs (0.97 to 1.05 ns of Liberty hold at the slow
+  corner) takes most of the delay cells, which stand mostly in the bands
+  beside the SRAM pins. Utilization below counts them.
 
 Routing
 -------
@@ -245,6 +247,87 @@ Routing
   and again after detailed routing by the stock loop.
 * Fill uses filler cells only. Decap cells placed as fill break the Metal1
   rules.
+
+Utilization
+-----------
+
+The group is held to 52% of the L within one point, 51% to 53%, at global
+placement (``3_3_place_gp.odb``), before repair, the clock tree and hold
+cells. The figure counts the four SRAMs and every cell of that database
+that carries an instance name of the synthesized netlist (``1_2_yosys.v``),
+at the master that the database gives it, so that flops count as scan
+flops. It leaves out the netlist's 2,723 buffers and 2 ties, which the
+floorplan removes, and the 1,317 cells that the flow has added by then.
+These are 836 ties from the tie repair, 319 port buffers, and the 81 lockup
+latches with their 81 ties. The group has no tap cells. The placed and
+routed figures count every standard cell but fill.
+
+=====================  ===========================  ===============  ===========
+stage                  database                     standard cells   utilization
+                                                    (um2)
+=====================  ===========================  ===============  ===========
+global placement       ``base/3_3_place_gp.odb``    492,943          51.0%
+placement              ``base/3_place.odb``         590,317          55.6%
+route, group-eco-5     ``eco/6_final.odb``          704,305          60.9%
+=====================  ===========================  ===============  ===========
+
+The SRAMs add 600,410 um2 in each row, and the L is 2,143,291 um2. Only the
+first row is held. It lies 0.01 point above the lower limit, about 270 um2.
+The first synthesis gave 52.0% because it counted the synthesis buffers,
+and the netlist of group-eco-5 gives 52.1% with them.
+
+``scripts/area_growth.tcl`` breaks down the growth of the standard cells
+from the synthesized netlist to the routed database, and fails unless its
+classes add up to the routed standard cells within 0.1%::
+
+    GROWTH_RUN=group-eco-5 GROWTH_NETLIST=base/1_2_yosys.v \
+    GROWTH_FLOORPLAN=base/2_floorplan.odb GROWTH_ODB=eco/6_final.odb \
+    openroad -no_init -no_splash -exit scripts/area_growth.tcl
+
+On group-eco-5 it gives:
+
+===================================================  =======  ==========
+class                                                cells    area (um2)
+===================================================  =======  ==========
+synthesized standard cells (``1_2_yosys.v``)         17,936   443,621
+synthesis buffers and ties removed at the floorplan  -2,725   -22,789
+scan replacement of the flops                        4,968    72,112
+sizing of synthesized cells                          171      541
+synthesized cells removed by repair                  0        0
+tie cells added by the flow                          917      6,655
+port buffers                                         319      2,321
+repair buffers                                       5,481    91,874
+clock tree buffers, dummy loads and clock gates      2,327    88,193
+hold delay cells at the SRAM inputs                  796      12,998
+hold delay cells elsewhere                           235      3,837
+scan lockup latches                                  81       2,351
+tap cells                                            0        0
+antenna diodes                                       476      2,591
+routed standard cells, fill left out                 25,843   704,305
+===================================================  =======  ==========
+
+The rows of scan replacement and sizing count cells that changed master,
+the others cells added or removed. A hold cell counts at the SRAM inputs
+when an SRAM input lies in its fanout before any register. 396 of those sit
+on the inputs of the staging multiplexers in front of the SRAM data
+inputs. Most hold cells elsewhere lie between the group's input ports and
+their first registers. Repair buffers are named ``gain``, ``wire``,
+``max_cap``, ``load_slew``, ``rebuffer``, ``split``, ``half_buf`` and
+``eco_slew``, and clock tree cells ``clkbuf``, ``clkload`` and
+``delaybuf``.
+
+The repair buffers and the clock tree make up most of the growth. Of the
+repair buffers, the gain buffering at placement put in 4,577 cells of
+79,848 um2. They drive 7.5 loads on average against the kit's fanout limit
+of 8, so their trees are nearly full.
+
+The clock tree looks like a defect. The tree builder characterized
+``sg13g2_buf_16`` as its only buffer (CTS-0052 in ``4_1_cts.log``), so all
+1,836 tree buffers are the kit's largest, 83,281 um2, and they drive four
+loads on average. The hold cells are not beyond need. On the flow's
+extraction the fast corner binds at the SRAM data inputs, with 0.07 to 0.37
+ns of hold slack and a median of 0.21 ns, less than one delay cell above the
+hold margin of 0.1 ns that the repair after global routing uses.
 
 Results
 -------
@@ -260,7 +343,9 @@ Checks
 ``scripts/check_floorplan.tcl`` holds the database and the flow's settings
 to these rules, each reported as PASS or FAIL:
 
-* standard cells and SRAMs within 4 points of 52% of the L;
+* once placed, the utilization at global placement between 51% and 53%
+  (see Utilization), with every synthesized cell in that database except
+  the buffers and ties that the floorplan removes;
 * no row and no cell in the notch, with the placement blockage and the
   obstructions over it;
 * four SRAMs, at R0 or MX only, flush with the west edge in the column,
@@ -280,4 +365,7 @@ placement, this check, and ``flow/group/check_place.tcl``, which fails on a
 name in the SDC that matches nothing, an unconstrained port or endpoint, an
 illegal placement or macro, and a supply pin off its net.
 ``make group-place-bad`` shows that check failing on bad constraints
-(``tests/cases/place_bad``).
+(``tests/cases/place_bad``). ``make group-utilization-bad`` shows the
+utilization rule failing on a copy of the global placement with the box
+100 um taller (47.3%) and on an absent database
+(``tests/cases/utilization_bad``).

@@ -171,9 +171,38 @@ NUM_MAPS   logic cells
 
 NUM_MAPS is 3. The partition then stays about 17% under the planned 18,000
 cells, and nothing was added to close the gap. A map select of 3 is a
-malformed header. The top has about 17,000 cells of its own against the
-planned 10,000, most of them in the word-order select (7,840 cells), which
-compares all sixteen deficits in one cycle.
+malformed header.
+
+The top was planned at 10,000 cells of its own. Counted the same way, on
+the flow's flat synthesis of the top at fc6b5d4, it has 24,136, and that is
+now its planned size. The count takes in the two header SRAMs and leaves
+out the four partitions, 2,771 buffers and 2 ties. With those, the flat
+top has 26,913 synthesized cells (26,930 before the header store's change). Nearly half of the cells
+are in the word-order select, which compares all sixteen deficits in one
+cycle. The same synthesis with the hierarchy kept gives each unit apart:
+
+======================================  ======================  ===========  =====
+unit                                    instance                logic cells  flops
+======================================  ======================  ===========  =====
+word order                              ``u_router.u_order``    12,878       605
+header store, with its two SRAMs        ``u_header_store``      4,979        985
+router, without the word order          ``u_router``            3,205        802
+link FIFO                               ``u_link_fifo``         2,610        650
+core registers                          ``u_core_regs``         1,471        381
+AXI slave                               ``u_axi_slave``         692          149
+sequencer                               ``u_sequencer``         620          208
+three reset synchronizers               ``u_*_reset_sync``      18           6
+clock divider, with its clock gate      ``u_clock_div``         3            1
+top level                               ``sde_top``             7            0
+units apart                                                     26,483       3,787
+flat top                                                        24,136       3,786
+======================================  ======================  ===========  =====
+
+Apart, the units add up to 9.7% more than the flat top, because ABC then
+shares no logic across their boundaries. The word order holds most of the
+difference. With only the word order kept apart the top has 25,101 cells,
+12,476 of them outside the word order, so the word order takes about 11,660
+cells of the flat top.
 
 Verification
 ------------

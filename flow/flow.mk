@@ -134,25 +134,31 @@ group-image-route: group-final
 # The floorplan check takes the flow's own settings from ORFS.
 GROUP_CHECK_SETTINGS = NOTCH_WIDTH NOTCH_HEIGHT SRAM_HALO MAX_ROUTING_LAYER SLOW_LIB_FILES
 
-# $(1) database, $(2) stage, $(3) log. The check's exit status is left in
-# status.
+# Folder of the floorplan check's logs
+GROUP_CHECK_LOGS ?= $(GROUP_LOGS)
+
+# $(1) database, $(2) stage, $(3) log, $(4) global placement database if
+# not the flow's. The check's exit status is left in status. Utilization is
+# held at global placement, and the placed and routed figures are reported.
 define group_run_check
 mkdir -p $(dir $(3)) && \
 $(GROUP_ORFS) -s $(addprefix print-,$(GROUP_CHECK_SETTINGS)) | \
   sed -e 's/^SLOW_LIB_FILES:/CHECK_LIBS:/' -e 's/^\([A-Z_]*\): \(.*\)$$/export \1="\2"/' > $(3).env && \
 . $(3).env && CHECK_ODB=$(1) CHECK_STAGE=$(2) \
+  CHECK_NETLIST=$(GROUP_RESULTS)/1_2_yosys.v CHECK_GP_ODB=$(or $(4),$(GROUP_RESULTS)/3_3_place_gp.odb) \
+  CHECK_PLACED_ODB=$(GROUP_RESULTS)/3_place.odb CHECK_ROUTED_ODB=$(GROUP_FINAL_RESULTS)/6_final.odb \
   openroad -no_init -no_splash -exit $(SDE_TOP_DIR)/scripts/check_floorplan.tcl > $(3) 2>&1; \
-status=$$?; grep -E '^(PASS|FAIL|check_floorplan)' $(3)
+status=$$?; grep -E '^(PASS|FAIL|INFO|check_floorplan)' $(3)
 endef
 
 .PHONY: group-check-floorplan group-check-place ci-group-place group-floorplan-bad \
-  group-place-bad group-chain-bad
+  group-place-bad group-chain-bad group-utilization-bad
 group-check-floorplan: group-floorplan
-	@$(call group_run_check,$(GROUP_RESULTS)/2_floorplan.odb,floorplan,$(GROUP_LOGS)/check_floorplan.log); \
+	@$(call group_run_check,$(GROUP_RESULTS)/2_floorplan.odb,floorplan,$(GROUP_CHECK_LOGS)/check_floorplan.log); \
 	  exit $$status
 
 group-check-place: group-place
-	@$(call group_run_check,$(GROUP_RESULTS)/3_place.odb,place,$(GROUP_LOGS)/check_floorplan_place.log); \
+	@$(call group_run_check,$(GROUP_RESULTS)/3_place.odb,place,$(GROUP_CHECK_LOGS)/check_floorplan_place.log); \
 	  exit $$status
 
 # $(1) log name, $(2) further ORFS variables. Leaves 0 in status when every
@@ -165,7 +171,8 @@ grep -q '^check_place: 0 rules failed' $(GROUP_LOGS)/$(1).log; status=$$?
 endef
 
 # CI also proves that both checks still fail on their bad cases.
-ci-group-place: group-check-place group-floorplan-bad group-place-bad group-chain-bad
+ci-group-place: group-check-place group-floorplan-bad group-place-bad group-chain-bad \
+  group-utilization-bad
 	@$(call group_run_check_place,check_place,); exit $$status
 
 # The bad constraints name a port that the group lacks and leave every
@@ -217,3 +224,23 @@ group-chain-bad: group-place
 	  grep -q "without a lockup latch" $(GROUP_CHAIN_BAD)/check.log || \
 	    { echo "group-chain-bad: the bypassed lockup latch was not found"; exit 1; }; \
 	  echo "group-chain-bad: the check failed the broken chains, as expected"
+
+# The utilization rule must fail on a copy of the global placement with the
+# box 100 um taller, and on a global placement database that is absent.
+GROUP_UTILIZATION_BAD ?= $(GROUP_WORK)/utilization_bad
+GROUP_UTILIZATION_BAD_CASE := $(SDE_TOP_DIR)/tests/cases/utilization_bad
+group-utilization-bad: group-place
+	@mkdir -p $(GROUP_UTILIZATION_BAD)
+	@rm -f $(GROUP_UTILIZATION_BAD)/absent.odb
+	@CHECK_ODB=$(GROUP_RESULTS)/3_3_place_gp.odb BAD_ODB=$(GROUP_UTILIZATION_BAD)/taller.odb \
+	  openroad -no_init -no_splash -exit $(GROUP_UTILIZATION_BAD_CASE)/break.tcl \
+	  > $(GROUP_UTILIZATION_BAD)/break.log 2>&1 || { cat $(GROUP_UTILIZATION_BAD)/break.log; exit 1; }
+	@for case in taller absent; do \
+	  $(call group_run_check,$(GROUP_RESULTS)/3_place.odb,place,$(GROUP_UTILIZATION_BAD)/$$case.log,$(GROUP_UTILIZATION_BAD)/$$case.odb); \
+	  if [ $$status -eq 0 ]; then echo "group-utilization-bad: the check passed the $$case database"; exit 1; fi; \
+	  for rule in $$(cat $(GROUP_UTILIZATION_BAD_CASE)/expected_failures); do \
+	    grep -q "^FAIL $$rule:" $(GROUP_UTILIZATION_BAD)/$$case.log || \
+	    { echo "group-utilization-bad: rule $$rule did not fail on the $$case database"; exit 1; }; \
+	  done; \
+	done; \
+	echo "group-utilization-bad: the check failed the taller box and the absent database, as expected"

@@ -49,20 +49,79 @@ foreach inst [$block getInsts] {
 }
 
 # UTILIZATION
-# Standard cells and SRAMs over the area of the L, 52% planned. A deviation
-# above 4 points means the box must be derived again.
-set target 52.0
-set tolerance 4.0
-set cell_area 0.0
-foreach inst [concat $cells $srams] {
-  set master [$inst getMaster]
-  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+# Held at global placement, before repair, the tree and hold cells, and
+# reported once the design is placed. The placed and routed figures beside
+# it do not fail.
+source [file join [file dirname [info script]] partition_area.tcl]
+
+proc setting {name} {
+  expr {[info exists ::env($name)] ? $::env($name) : ""}
 }
-set outline_area [expr {double([$die dx]) * [$die dy] - double([$die xMax] - $notch_left) * ($notch_top - [$die yMin])}]
-set utilization [expr {100.0 * $cell_area / $outline_area}]
-verdict utilization [expr {abs($utilization - $target) <= $tolerance}] \
-  [format "%.1f%% of the L (%.0f um2 in %.0f um2), target %.0f%% within %.0f points" \
-    $utilization [expr {$cell_area / 1e6}] [expr {$outline_area / 1e6}] $target $tolerance]
+
+proc utilization_line {label file} {
+  if {![file isfile $file] || [catch {open_block $file} layout]} {
+    puts "INFO $label: no database at $file"
+    return
+  }
+  set outline [outline_area $layout]
+  set figures [layout_figures $layout]
+  if {$outline eq ""} {
+    puts "INFO $label: no notch in $file"
+    return
+  }
+  set used [expr {[dict get $figures cell_area] + [dict get $figures sram_area]}]
+  puts [format "INFO %s: %.1f%% of the L in %s (%s cells of %s um2 and %d SRAMs of %s um2 in %s um2, %s fill cells left out)" \
+    $label [expr {100.0 * $used / $outline}] [file tail $file] [grouped [dict get $figures cells]] \
+    [grouped [dict get $figures cell_area]] [dict get $figures srams] [grouped [dict get $figures sram_area]] \
+    [grouped $outline] [grouped [dict get $figures fill]]]
+}
+
+if {$stage eq "place"} {
+  set target 52.0
+  set tolerance 1.0
+  set netlist [setting CHECK_NETLIST]
+  set placement [setting CHECK_GP_ODB]
+  set missing {}
+  foreach file [list $netlist $placement] {
+    if {![file isfile $file]} {
+      lappend missing "'$file'"
+    }
+  }
+  if {[llength $missing]} {
+    verdict utilization 0 "[join $missing " and "] missing"
+  } elseif {[catch {open_block $placement} gp_block]} {
+    verdict utilization 0 "$placement unreadable: $gp_block"
+  } else {
+    set netlist_cells [synthesized_cells $netlist]
+    set outline [outline_area $gp_block]
+    set figures [placement_figures $gp_block $netlist_cells]
+    set synthesized [dict get $figures synthesized]
+    set synthesized_area [dict get $figures synthesized_area]
+    set sram_count [dict get $figures srams]
+    set sram_area [dict get $figures sram_area]
+    if {$outline eq ""} {
+      verdict utilization 0 "no notch in $placement, so the L is unknown"
+    } elseif {!$synthesized || $sram_count != 4} {
+      verdict utilization 0 "$synthesized synthesized cells and $sram_count SRAMs in $placement, 4 SRAMs expected"
+    } else {
+      set utilization [expr {100.0 * ($synthesized_area + $sram_area) / $outline}]
+      set counted [format "%s synthesized cells of %s um2 after scan replacement and %d SRAMs of %s um2" \
+        [grouped $synthesized] [grouped $synthesized_area] $sram_count [grouped $sram_area]]
+      set left_out [format "%s added cells of %s um2 left out" \
+        [grouped [dict get $figures added]] [grouped [dict get $figures added_area]]]
+      verdict utilization [expr {abs($utilization - $target) <= $tolerance}] \
+        [format "%.2f%% of the L at global placement (%s in %s um2, %s), target %.0f%% within %.0f point" \
+          $utilization $counted [grouped $outline] $left_out $target $tolerance]
+    }
+    set absent_other [dict get $figures absent_other]
+    set found "[grouped $synthesized] of them in the database"
+    set absent "[grouped [dict get $figures absent]] absent"
+    verdict utilization_netlist [expr {$synthesized && ![llength $absent_other]}] \
+      "[grouped [dict get $figures netlist]] standard cells in [file tail $netlist], $found, $absent, [llength $absent_other] of those neither buffer nor tie [lrange $absent_other 0 4]"
+  }
+  utilization_line utilization_placed [setting CHECK_PLACED_ODB]
+  utilization_line utilization_routed [setting CHECK_ROUTED_ODB]
+}
 
 # NOTCH
 set bad {}
