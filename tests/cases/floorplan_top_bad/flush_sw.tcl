@@ -4,5 +4,7 @@ read_db $::env(CHECK_SOURCE_DB)
 set block [ord::get_db_block]
 set group [$block findInst u_group_sw]
 lassign [$group getLocation] x y
+$group setPlacementStatus PLACED
 $group setLocation $x [[$block getDieArea] yMin]
+$group setPlacementStatus FIRM
 write_db $::env(CHECK_BAD_DB)
