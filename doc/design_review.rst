@@ -158,3 +158,75 @@ models (``make model``).
        The controller restarts at the first word of a newly committed
        pattern.
      - bench ``reset_core``.
+
+Closure changes
+---------------
+
+After the first full pass, the closure changes (header FIFO total, port
+buffers, TopMetal1 notch, flat timing on sign-off's extraction, utilization
+and size) were read against the budgets in one more round (rows C1 to C5).
+No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - C1
+     - Utilization measured at the floorplan cannot fail, since the L was
+       sized from it. Routed, the partition is at 60.9% ((704,305 +
+       600,410) / 2,143,291 um2), and a routed 52% would need an L 17%
+       larger, against both die-area goals.
+     - high
+     - Not taken as a fault of the plan. The 52% is a die-cost figure that
+       sizes the outline, as the flow's core utilization does. It is held
+       two-sided within one point at global placement, so a changed netlist
+       or outline fails it. The placed and routed figures are recorded
+       beside it, and their growth is broken down by class.
+     - utilization rule of ``scripts/check_floorplan.tcl`` at global
+       placement in CI (51.01% on group-eco-5's base run) and
+       ``make group-utilization-bad``; ``scripts/area_growth.tcl`` on the
+       routed partition; die-area goals in both whole runs.
+   * - C2
+     - Equal strips for all four groups cannot hold. With the east channel
+       at 39.48 um and the spine at 99.96 um, west strips of 31.5 um make
+       the NE and SE strips 61.74 um.
+     - medium
+     - Every outer-edge port's top buffer stands in the first row outside
+       the group's halo in all four contexts, so the group pin sees the same
+       load. The buffer-to-port wire is timed by the top. The west strips
+       are 18.06 and 15.12 um and the die is 31.92 um taller.
+     - ``make top-floorplan-check`` and its bad case; ``port_buffers`` item
+       of the top's whole run; flat timing of the channel group in all four
+       contexts.
+   * - C3
+     - Narrowing the spine: 250 ports fit a 54.5 um spine, but with the
+       routing reserves 125 tracks a layer carry only 193 wires to the hub.
+     - medium
+     - The spine is not narrowed.
+     - ``channel/spine`` rule of ``make top-floorplan-check``; global route
+       overflow of the top.
+   * - C4
+     - NUM_MAPS = 3 was chosen only to approach 18,000 cells and costs 1.5
+       points of the L.
+     - medium
+     - Not taken. One to four maps are allowed once trial synthesis reports
+       area, and three comes nearest the planned size at unchanged
+       throughput. The third map is a working map. The top's overshoot is
+       recorded with its cause.
+     - first-synthesis table and the top's table by unit in
+       :doc:`specification`.
+   * - C5
+     - A Metal2 to Metal5 range for the notch fix already stopped on other
+       nets' TopMetal1 guides, and over the header SRAM TopMetal1 is the
+       only vertical signal layer. A detour adds about 376 um.
+     - medium
+     - The layer range stays. The router holds same-net TopMetal1 shapes to
+       the layer's spacing (``flow/top/detail_route_pre.tcl``), and the
+       route and ECO stages end with sign-off's DRC.
+     - ``make top-final-drc`` and the DRC gate of ``make top-eco``; DRC and
+       routing items of the top's whole run.

@@ -130,6 +130,11 @@ foreach corner {nw ne sw se} {
     if {[$buffer getPlacementStatus] ne "FIRM" || ![$buffer isDoNotTouch] || ![$net isDoNotTouch]} {
       lappend problems "not fixed and dont_touch"
     }
+    foreach supply [$buffer getITerms] {
+      if {[$supply getSigType] in {POWER GROUND} && [$supply getNet] eq "NULL"} {
+        lappend problems "[[$supply getMTerm] getName] unconnected"
+      }
+    }
     if {$gap < $halo || $gap >= $halo + $row_height} {
       lappend problems "row [microns $gap] um from the group edge"
     }

@@ -45,6 +45,7 @@ proc ::port_buffer_of {iterm} {
 }
 
 set fixed 0
+set kept {}
 set offsets [dict create]
 foreach iterm [::group_signal_iterms $block] {
   set name [[$iterm getMTerm] getName]
@@ -98,8 +99,7 @@ foreach iterm [::group_signal_iterms $block] {
   $buffer setOrient [$row getOrient]
   $buffer setLocation $x $y
   $buffer setPlacementStatus FIRM
-  $buffer setDoNotTouch 1
-  [$iterm getNet] setDoNotTouch 1
+  lappend kept $buffer [$iterm getNet]
   incr fixed
 
   # The pin-to-buffer geometry, which must be the same in every context:
@@ -115,6 +115,15 @@ foreach iterm [::group_signal_iterms $block] {
   set buffer_y [expr {$north ? [$box yMin] - [$outline yMax] : [$outline yMin] - [$box yMax]}]
   dict lappend offsets [list $distance [[$near getMTerm] getName] $buffer_y] [$group getName]
 }
+# SUPPLY, THEN DONT_TOUCH
+# global_connect skips dont_touch instances (ODB-0383), so the buffers get
+# their supply pins first.
+global_connect
+foreach {buffer net} $kept {
+  $buffer setDoNotTouch 1
+  $net setDoNotTouch 1
+}
+
 if {$fixed != 4 * (64 + 2 + 8)} {
   error "port_buffers: expected [expr {4 * (64 + 2 + 8)}] outer edge buffers, fixed $fixed"
 }
