@@ -199,11 +199,12 @@ top-image-route: top-eco
 # TOP ECO
 # Timing repair of the routed top on the parasitics that sign-off extracts
 # from it (eco.tcl), in two passes, each an ORFS variant of its own: eco on
-# the base layout, then eco2 on eco's result. The repair's own session
-# reads setup better than sign-off once it has edited the layout (top-eco-2:
-# +0.117 ns there, -0.193 ns at sign-off), so the second pass starts again
-# from sign-off's extraction of the first. Sign-off, the hand-off and the
-# own checks take the second pass's layout.
+# the base layout, then eco2 on eco's result. The repair times the nets
+# that it changes on their placement estimate, and each pass ends by
+# extracting and timing its routed result as sign-off does (eco.tcl,
+# TIMING OF THE RESULT). The second pass starts again from sign-off's
+# extraction of the first. Sign-off, the hand-off and the own checks take
+# the second pass's layout.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/sde_top/eco
 TOP_ECO2_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/sde_top/eco2
 TOP_FINAL_RESULTS = $(TOP_ECO2_RESULTS)
@@ -220,11 +221,6 @@ TOP_SPEF_NAMES = slow_1p08V_125C.spef fast_1p32V_m40C.spef
 # place of its extracted wires.
 TOP_ECO_SETUP_MARGIN = 0.1
 TOP_ECO_HOLD_MARGIN = 0.1
-# The repair's own session read setup 0.31 ns (top-eco-2) and 0.27 ns
-# (top-eco-3) better than sign-off after its edits, so single-size drivers
-# on 60 fF of wire or more are buffered on paths up to 0.3 ns above the
-# setup margin too (eco.tcl, WEAK DRIVERS).
-TOP_ECO_WEAK_WINDOW = 0.3
 
 .PHONY: top-base-parasitics top-eco1 top-eco1-parasitics top-eco2 top-eco
 
@@ -254,7 +250,6 @@ $(TOP_STAGE) $(TOP_STAMPS)/$(4) \
     ECO_BASE_ODB=$(2)/6_final.odb ECO_BASE_SDC=$(2)/6_final.sdc \
     'ECO_SPEFS=slow $(3)/parasitics/$(word 1,$(TOP_SPEF_NAMES)) fast $(3)/parasitics/$(word 2,$(TOP_SPEF_NAMES))' \
     ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-    ECO_WEAK_WINDOW=$(TOP_ECO_WEAK_WINDOW) \
     RUN_SCRIPT=$(TOP_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run do-6_report do-gds
 endef
 

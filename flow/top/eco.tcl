@@ -46,14 +46,20 @@ dict for {corner spef} $::env(ECO_SPEFS) {
   }
 }
 # A port net keeps its name. Once its pins change (a hold buffer after an
-# input port), its extraction is left out of the SPEFs that are read, so
-# that it keeps the estimate.
+# input port), its extraction is left out of the SPEFs that are read.
+# Each read_spef replaces a corner's placement estimate whole, so such a
+# net, and every net that the repair creates or renames, would be read as
+# bare pins. The copy of each SPEF therefore takes their placement
+# estimate in its place, from the estimate's kohm and pF into the SPEF's
+# own units.
 set ::eco_skip [dict create]
-proc ::eco_filtered_spef {spef out} {
+proc ::eco_filtered_spef {spef estimate out} {
   set in [open $spef]
   set copy [open $out w]
   fconfigure $in -buffersize 1048576
   fconfigure $copy -buffersize 1048576
+  set names [dict create]
+  set named [dict create]
   set ids [dict create]
   set drop 0
   while {[gets $in line] >= 0} {
@@ -63,31 +69,71 @@ proc ::eco_filtered_spef {spef out} {
       }
       continue
     }
-    if {[regexp {^\*D_NET (\S+)} $line -> id] && [dict exists $ids $id]} {
-      set drop 1
-      continue
+    regexp {^\*C_UNIT (\S+) PF} $line -> farads
+    regexp {^\*R_UNIT (\S+) OHM} $line -> ohms
+    if {[regexp {^\*D_NET (\S+)} $line -> id]} {
+      if {[dict exists $ids $id]} {
+        set drop 1
+        continue
+      }
+      dict set named [expr {[dict exists $names $id] ? [dict get $names $id] : [string map {\\ {}} $id]}] 1
     }
-    if {[regexp {^(\*[0-9]+) (.*)$} $line -> id name] && [dict exists $::eco_skip [string map {\\ {}} $name]]} {
-      dict set ids $id 1
+    if {[regexp {^(\*[0-9]+) (.*)$} $line -> id name]} {
+      set name [string map {\\ {}} $name]
+      dict set names $id $name
+      if {[dict exists $::eco_skip $name]} {
+        dict set ids $id 1
+      }
     }
     puts $copy $line
   }
   close $in
-  close $copy
   if {[dict size $ids] != [dict size $::eco_skip]} {
     error "top eco: $spef names [dict size $ids] of the [dict size $::eco_skip] port nets to leave out"
   }
-}
-proc ::eco_read_parasitics {} {
-  dict for {corner spef} $::env(ECO_SPEFS) {
-    if {[dict size $::eco_skip]} {
-      set copy [file join $::env(RESULTS_DIR) eco_$corner.spef]
-      ::eco_filtered_spef $spef $copy
-      read_spef -corner $corner $copy
+
+  # ESTIMATED NETS
+  set in [open $estimate]
+  fconfigure $in -buffersize 1048576
+  set keep 0
+  set section ""
+  set added 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*D_NET (\S+) (\S+)} $line -> name total]} {
+      set keep [expr {![dict exists $named [string map {\\ {}} $name]]}]
+      if {$keep} {
+        puts $copy "*D_NET $name [expr {$total / $farads}]"
+        incr added
+      }
+    } elseif {[regexp {^\*([CR]_UNIT) (.*)$} $line -> key unit]
+              && $unit ne [dict get {C_UNIT {1 PF} R_UNIT {1 KOHM}} $key]} {
+      error "top eco: $estimate gives $key $unit"
+    } elseif {!$keep} {
+      continue
+    } elseif {[regexp {^\*(CONN|CAP|RES|END)} $line -> section]} {
+      puts $copy $line
+    } elseif {$section eq "CAP" && [regexp {^(\S+) (\S+) (\S+)$} $line -> index node value]} {
+      puts $copy "$index $node [expr {$value / $farads}]"
+    } elseif {$section eq "RES" && [regexp {^(\S+) (\S+) (\S+) (\S+)$} $line -> index from to value]} {
+      puts $copy "$index $from $to [expr {$value * 1000 / $ohms}]"
     } else {
-      read_spef -corner $corner $spef
+      puts $copy $line
     }
   }
+  close $in
+  close $copy
+  return $added
+}
+# estimate_parasitics writes one file a corner, named after the corner.
+proc ::eco_read_parasitics {} {
+  set estimate [file join $::env(RESULTS_DIR) eco_estimate.spef]
+  estimate_parasitics -placement -spef_file $estimate
+  dict for {corner spef} $::env(ECO_SPEFS) {
+    set copy [file join $::env(RESULTS_DIR) eco_$corner.spef]
+    set added [::eco_filtered_spef $spef [file rootname $estimate]_$corner.spef $copy]
+    read_spef -corner $corner $copy
+  }
+  puts "top eco: $added nets take their placement estimate"
 }
 
 # CONSTRAINTS
@@ -148,9 +194,9 @@ global_route -start_incremental
 # After each edit a net whose pins changed (a buffer at its driver or
 # loads, swapped pins) is renamed, every net is estimated from placement,
 # and the SPEFs are read again. A resized cell's nets so get their
-# extracted wires back, and a changed net keeps the estimate, since no
-# extraction names it any more. Port nets keep their names and are left
-# out of the SPEFs instead.
+# extracted wires back, and a changed net takes its placement estimate,
+# since no extraction names it any more. Port nets keep their names and
+# are left out of the SPEFs instead.
 set ::eco_prefix $::env(ECO_PREFIX)
 set ::eco_renamed 0
 proc ::eco_refresh {block connections} {
@@ -167,7 +213,6 @@ proc ::eco_refresh {block connections} {
       incr ::eco_renamed
     }
   }
-  estimate_parasitics -placement
   eco_read_parasitics
 }
 
@@ -188,13 +233,6 @@ proc ::eco_insert_begin {} {
 # header FIFO's. The five worst paths to each endpoint below the setup
 # margin are read, and the pass repeats after each sizing round, since the
 # worst path then moves to another bit of the same logic.
-# This session reads setup better than sign-off once it has edited the
-# layout (top-eco-2: +0.117 ns here, -0.193 ns at sign-off; top-eco-3:
-# +0.124 and -0.142 ns), so a path that it reads as met may still fail.
-# On top-eco-3 the path that failed then ran through a nor2b_2 on 125 fF
-# of wire, which no round had buffered. A weak driver on 60 fF of wire or
-# more is therefore buffered on any path within ECO_WEAK_WINDOW above the
-# margin as well.
 proc ::eco_path_slack {end} {
   expr {[$end slack] * 1e9}
 }
@@ -210,11 +248,10 @@ proc ::eco_strongest {master} {
   return 1
 }
 set ::eco_weak 0
-proc ::eco_buffer_weak {min_cap_ff slack_max wide_cap_ff wide_slack_max} {
+proc ::eco_buffer_weak {min_cap_ff slack_max} {
   set nets [dict create]
   foreach end [sta::find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 5 \
-                 -slack_max $wide_slack_max] {
-    set limit [expr {[::eco_path_slack $end] < $slack_max ? $min_cap_ff : $wide_cap_ff}]
+                 -slack_max $slack_max] {
     foreach pin [[$end path] pins] {
       if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output" || [sta::is_clock $pin]} {
         continue
@@ -230,7 +267,7 @@ proc ::eco_buffer_weak {min_cap_ff slack_max wide_cap_ff wide_slack_max} {
       foreach corner [dict keys $::env(ECO_SPEFS)] {
         set cap [expr {max($cap, [$net wire_capacitance [sta::find_scene $corner] max] * 1e15)}]
       }
-      if {$cap >= $limit && ![[sta::sta_to_db_net $net] isDoNotTouch]} {
+      if {$cap >= $min_cap_ff && ![[sta::sta_to_db_net $net] isDoNotTouch]} {
         dict set nets [sta::get_full_name $net] [list $net $inst $cap]
       }
     }
@@ -253,9 +290,9 @@ proc ::eco_buffer_weak {min_cap_ff slack_max wide_cap_ff wide_slack_max} {
 # SETUP
 # Rounds of weak-driver buffers, then sizing and pin swaps, while the worst
 # setup slack over both corners lies below the margin and still improves.
-# This session reads better than sign-off once it has edited the layout
-# (top-eco-2: +0.117 ns here, -0.193 ns at sign-off), so a second pass
-# starts from sign-off's extraction of the first. The resizer's own
+# Changed nets are timed on their placement estimate, which reads shorter
+# than their routed wires, so a second pass starts from sign-off's
+# extraction of the first. The resizer's own
 # buffering is left out: it rebuilds a net from global routes, which a
 # routed database read back does not have (RSZ-0074).
 proc ::eco_setup_wns {} {
@@ -263,8 +300,7 @@ proc ::eco_setup_wns {} {
 }
 set wns [::eco_setup_wns]
 for {set round 1} {$round <= 8 && $wns < $::env(ECO_SETUP_MARGIN)} {incr round} {
-  set weak [::eco_buffer_weak 20 $::env(ECO_SETUP_MARGIN) \
-    60 [expr {$::env(ECO_SETUP_MARGIN) + $::env(ECO_WEAK_WINDOW)}]]
+  set weak [::eco_buffer_weak 20 $::env(ECO_SETUP_MARGIN)]
   ::eco_refresh $block $connections
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap" \
     -skip_last_gasp -verbose
@@ -499,3 +535,51 @@ write_db $::env(RESULTS_DIR)/6_1_fill.odb
 foreach name {6_1_fill.sdc 6_final.sdc} {
   file copy -force $::env(ECO_BASE_SDC) $::env(RESULTS_DIR)/$name
 }
+
+# TIMING OF THE RESULT
+# The figures above read every net that the repair created or renamed as
+# bare pins, since each read_spef replaces a corner's estimate whole
+# (top-eco-4: +0.107 ns here after eco2, -0.074 ns at sign-off). The routed
+# result is therefore extracted and timed again as sign-off does, after
+# write_db, so that the database keeps its own cut resistances.
+# Sign-off takes the cut resistances from the tech LEF (20 ohm for Via1 to
+# Via4, ten times the database's) and scales the nominal rules'
+# capacitance by 1.12 at the slow corner and 0.88 at the fast one.
+set stream [open $::env(TECH_LEF)]
+set lef [read $stream]
+close $stream
+set layer ""
+foreach line [split $lef \n] {
+  regsub {#.*} $line {} line
+  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+    set layer $name
+  } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+    set layer ""
+  } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+    set cut [[ord::get_db_tech] findLayer $layer]
+    if {$cut ne "NULL" && [$cut getType] eq "CUT"} {
+      $cut setResistance $ohms
+    }
+  }
+}
+
+# EXTRACTION
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set extracted [file join $::env(RESULTS_DIR) eco_routed.spef]
+write_spef $extracted
+set stream [open $extracted]
+set text [read $stream]
+close $stream
+
+# CORNERS
+foreach corner [dict keys $::env(ECO_SPEFS)] {
+  set copy [file join $::env(RESULTS_DIR) eco_routed_$corner.spef]
+  set stream [open $copy w]
+  puts -nonewline $stream [string map \
+    [list "*C_UNIT 1 PF" "*C_UNIT [dict get {slow 1.12 fast 0.88} $corner] PF"] $text]
+  close $stream
+  read_spef -corner $corner $copy
+}
+eco_report routed
+report_checks -path_delay max -group_path_count 3 -format end -digits 3
