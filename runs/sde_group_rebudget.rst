@@ -393,3 +393,235 @@ control     in   removal   fast    SE       0.00    0.685    0.685    0.559     
 ==========  ===  ========  ======  =======  ======  =======  =======  =========  ======
 
 ``test`` is held by case analysis in mode func and has no timed path.
+
+
+Flat timing on sign-off's extraction: top-eco-4 and group-eco-5
+----------------------------------------------------------------
+
+``make own-flat-timing`` now reads sign-off's own SPEFs of both levels at
+each corner, with the netlists that sign-off writes from the same
+databases. It read the flow's ``6_final.v`` and ``6_final.spef`` of each
+level before. This run times top-eco-4 (``runs/sde_top_route.rst``) flat
+with four copies of group-eco-5. The budgets stay as frozen, and this
+section only records the slack against them.
+
+=================  =============================================================
+input              source
+=================  =============================================================
+top netlist        ``layout/final.v`` of sign-off's whole run on top-eco-4
+                   (4bdf25a), a copy kept from that run
+partition netlist  ``build/signoff/sde_group/layout/final.v``, sign-off's run on
+                   group-eco-5 (036e614)
+top SPEFs          ``parasitics`` of the same kept run
+partition SPEFs    ``build/signoff/sde_group/parasitics``, read once for each
+                   instance with ``read_spef -path``
+constraints        ``constraints/sde_top.func.sdc`` and
+                   ``constraints/sde_top.shift.sdc`` as at fc6b5d4
+scripts            ``flat_timing.sh``, ``flat_timing.tcl`` and
+                   ``flat_design.tcl`` as first committed with this
+                   section
+=================  =============================================================
+
+The command was::
+
+    make own-flat-timing OWN_DIR=build/own-flat2/eco4 FLAT_THREADS=3 \
+      OWN_TOP_PARASITICS=<kept top-eco-4 sign-off run>/parasitics
+
+Each corner and mode ran in an OpenSTA 3.1.0 session of its own, with the
+Liberty and SPEF that sign-off's timing scripts of both levels use at that
+corner:
+
+======  ==================================  ======================  ========================
+corner  standard cells                      SRAMs (256x64, 512x64)  SPEF of both levels
+======  ==================================  ======================  ========================
+slow    ``sg13g2_stdcell_slow_1p08V_125C``  ``slow_1p08V_125C``     ``slow_1p08V_125C.spef``
+fast    ``sg13g2_stdcell_fast_1p32V_m40C``  ``fast_1p32V_m55C``     ``fast_1p32V_m40C.spef``
+======  ==================================  ======================  ========================
+
+The SRAM views are copies with ``max_capacitance`` set to 0.064 pF, as are
+sign-off's. The sessions use on-chip variation with recovery, removal and
+clock gating checks, as sign-off does. Sign-off's three SPEFs of each level
+hold the values of the flow's ``6_final.spef`` unchanged and differ only in
+``*C_UNIT``, which is 1.12 pF at the slow corner, 1 pF at the typical
+corner and 0.88 pF at the fast corner.
+
+Worst slack of the whole flat design, against sign-off's worst on the top
+alone, where each group is a Liberty view (ns):
+
+======  =====  ======  =====  ========  =======  ============  ============
+corner  mode   setup   hold   recovery  removal  sign-off max  sign-off min
+======  =====  ======  =====  ========  =======  ============  ============
+slow    func   -0.074  0.188  2.192     2.147    -0.074        0.255
+slow    shift  17.311  0.188  17.499    2.060    17.311        0.255
+fast    func   2.720   0.050  5.812     0.724    2.693         0.085
+fast    shift  18.857  0.050  21.333    0.677    21.321        0.085
+======  =====  ======  =====  ========  =======  ============  ============
+
+The flat run fails on one item. In mode func at the slow corner, setup
+misses by -0.074 ns on 6 of 48,983 endpoints (TNS -0.279 ns), all of them
+``u_header_store.fifo_total`` from ``u_header_store.word_bank``. These are
+sign-off's six endpoints and its figures, and on the worst path to
+``fifo_total[0][10]`` every slew, delay and time equals sign-off's setup
+report. The flat run on the flow's SPEFs read +0.173 ns on the same layout
+because it timed the slow corner with the nominal capacitance, 12% below
+sign-off's maximum RC. Excerpts of the worst paths at each corner are in
+``runs/flat_timing_top_eco4.txt``.
+
+Sign-off's netlists are the flow's ``6_final.v`` with the antenna diodes of
+the database added (1,563 in the top, 476 in the group). The SPEFs name
+those diodes inside the nets' trees. OpenSTA skips each node on a cell
+that the netlist lacks, and the resistors to it, so with ``6_final.v`` the
+loads past a diode lose their wire to the driver in 318 nets. The same run
+on the flow's netlists (``build/own-flat2/eco4-flow-netlists``) reads the
+same -0.074 ns on ``fifo_total``, but its recovery into ``u_group_sw``
+comes out 0.29 ns better (+3.284 against +2.994 ns, slow, func), since the
+reset wire past a diode is missing. The check now fails such a run on its
+parasitics item.
+
+Every other item passes. No driver with a load lacks a wire and no net is
+partly annotated. The worst hold is inside each group, +0.188 ns at the
+slow corner and +0.050 ns at the fast corner, from
+``u_engine2.stage_entry0[127]`` to the SRAM's ``A_DIN[63]``. Sign-off on
+the partition alone reads the same on the same path.
+
+Paths that start or end at the top's ports can read differently from
+sign-off. The SDC counts the port budgets from the mean clock arrival of
+the design's registers. In the flat design these include the groups', so
+the input delays of ``link_data`` count from a register in a group, where
+sign-off's count from ``u_router.wr_data[14]$_DFFE_PP_`` at the fast
+corner. Sign-off also times the channel outputs through the groups'
+Liberty views. Setup on ``link_data[46]`` at the fast corner is +2.720 ns
+flat against +2.693 ns at sign-off, and hold on ``ch_shift[0]`` at the slow
+corner +0.409 ns against +0.255 ns. The ``clk_axi`` paths agree with
+sign-off in mode shift (+17.311 and +21.321 ns).
+
+Port groups of the partition, worst slack through each instance's pins.
+The budget is the max budget of ``constraints/sde_group.sdc`` in mode func.
+In mode shift every group has 16.0 ns, and every min budget is 0.0 in both
+modes. For ``control`` (``rst_n``), setup is recovery and hold is removal.
+
+Slow corner (ns):
+
+==========  =======  ======  ==========  =========  ===========  ==========
+port group  context  budget  func setup  func hold  shift setup  shift hold
+==========  =======  ======  ==========  =========  ===========  ==========
+write       NW       3.75    5.208       0.680      36.875       0.680
+write       NE       3.75    5.096       0.781      36.763       0.782
+write       SW       3.75    5.191       0.596      36.858       0.596
+write       SE       3.75    4.407       0.823      36.074       0.823
+credit      NW       4.25    5.606       0.799      37.273       0.799
+credit      NE       4.25    5.499       0.682      37.166       0.682
+credit      SW       4.25    5.356       0.838      37.023       0.838
+credit      SE       4.25    5.483       0.595      37.150       0.595
+sequencer   NW       4.50    3.662       0.914      35.329       0.914
+sequencer   NE       4.50    3.367       1.428      35.034       1.428
+sequencer   SW       4.50    3.922       1.239      35.589       1.239
+sequencer   SE       4.50    3.580       1.250      35.247       1.250
+config_in   NW       3.95    5.477       0.781      37.144       0.780
+config_in   NE       3.95    5.348       0.936      37.015       0.936
+config_in   SW       3.95    5.028       0.822      36.695       0.822
+config_in   SE       3.95    4.648       1.015      36.315       1.015
+config_out  NW       4.85    5.463       0.835      37.130       0.835
+config_out  NE       4.85    5.396       0.701      37.063       0.701
+config_out  SW       4.85    4.874       0.789      36.541       0.789
+config_out  SE       4.85    5.459       0.542      37.126       0.542
+status      NW       4.10    5.327       0.890      36.994       0.890
+status      NE       4.10    5.644       0.551      37.311       0.551
+status      SW       4.10    5.561       0.849      37.228       0.849
+status      SE       4.10    5.340       0.621      37.008       0.621
+channel     NW       5.70    3.960       0.409      22.927       0.409
+channel     NE       5.70    3.474       0.838      22.441       0.838
+channel     SW       5.70    3.945       0.422      22.912       0.422
+channel     SE       5.70    3.463       0.845      22.430       0.845
+scan_in     NW       5.50    2.314       0.372      21.981       0.372
+scan_in     NE       5.50    1.974       0.723      21.641       0.723
+scan_in     SW       5.50    2.326       0.358      21.993       0.358
+scan_in     SE       5.50    1.978       0.713      21.645       0.713
+scan_out    NW       5.50    2.466       1.065      22.133       1.065
+scan_out    NE       5.50    2.572       0.954      22.239       0.954
+scan_out    SW       5.50    2.450       1.079      22.118       1.078
+scan_out    SE       5.50    2.560       0.961      22.227       0.961
+control     NW       3.80    2.545       3.077      17.852       3.363
+control     NE       3.80    2.192       3.441      17.499       3.727
+control     SW       3.80    2.994       2.668      18.301       2.955
+control     SE       3.80    2.593       3.077      17.899       3.363
+==========  =======  ======  ==========  =========  ===========  ==========
+
+Fast corner (ns):
+
+==========  =======  ======  ==========  =========  ===========  ==========
+port group  context  budget  func setup  func hold  shift setup  shift hold
+==========  =======  ======  ==========  =========  ===========  ==========
+write       NW       3.75    6.976       0.186      38.643       0.186
+write       NE       3.75    6.958       0.231      38.625       0.231
+write       SW       3.75    6.978       0.179      38.645       0.179
+write       SE       3.75    6.745       0.248      38.411       0.248
+credit      NW       4.25    7.104       0.239      38.771       0.239
+credit      NE       4.25    7.056       0.191      38.723       0.191
+credit      SW       4.25    7.026       0.240      38.694       0.240
+credit      SE       4.25    7.115       0.161      38.782       0.161
+sequencer   NW       4.50    6.390       0.270      38.057       0.270
+sequencer   NE       4.50    6.260       0.446      37.927       0.446
+sequencer   SW       4.50    6.314       0.414      37.981       0.414
+sequencer   SE       4.50    6.165       0.396      37.832       0.396
+config_in   NW       3.95    7.014       0.278      38.681       0.278
+config_in   NE       3.95    6.991       0.318      38.658       0.318
+config_in   SW       3.95    6.847       0.315      38.514       0.315
+config_in   SE       3.95    6.726       0.360      38.393       0.360
+config_out  NW       4.85    7.078       0.217      38.745       0.217
+config_out  NE       4.85    7.049       0.194      38.716       0.194
+config_out  SW       4.85    6.908       0.195      38.575       0.195
+config_out  SE       4.85    7.027       0.146      38.694       0.146
+status      NW       4.10    7.066       0.233      38.733       0.233
+status      NE       4.10    7.171       0.170      38.838       0.170
+status      SW       4.10    7.173       0.216      38.840       0.216
+status      SE       4.10    7.061       0.167      38.728       0.167
+channel     NW       5.70    4.461       0.128      23.428       0.128
+channel     NE       5.70    4.238       0.330      23.205       0.330
+channel     SW       5.70    4.467       0.123      23.434       0.123
+channel     SE       5.70    4.233       0.334      23.200       0.334
+scan_in     NW       5.50    3.426       0.062      23.093       0.062
+scan_in     NE       5.50    3.303       0.188      22.970       0.188
+scan_in     SW       5.50    3.420       0.068      23.087       0.068
+scan_in     SE       5.50    3.304       0.183      22.971       0.183
+scan_out    NW       5.50    3.471       0.367      23.137       0.367
+scan_out    NE       5.50    3.502       0.337      23.169       0.337
+scan_out    SW       5.50    3.476       0.362      23.143       0.362
+scan_out    SE       5.50    3.497       0.341      23.164       0.341
+control     NW       3.80    5.989       1.090      21.509       1.208
+control     NE       3.80    5.812       1.265      21.333       1.383
+control     SW       3.80    6.075       1.013      21.595       1.131
+control     SE       3.80    5.895       1.189      21.416       1.307
+==========  =======  ======  ==========  =========  ===========  ==========
+
+Every port group passes in every context at both corners and in both
+modes. The least setup slack is +1.974 ns (``scan_in`` at NE, slow, func)
+and the least hold slack +0.062 ns (``scan_in`` at NW, fast). Except for
+``control``, hold through the ports is the same in both modes within
+0.001 ns. ``test`` (``test_mode`` and ``scan_en``) is held by case analysis
+in both modes and has no timed path.
+
+The check was also seen to fail on bad inputs. ``make own-flat-timing-bad
+OWN_DIR=build/own-flat2`` runs the three-cell netlist of
+``tests/cases/flat_timing_bad`` with both SPEFs missing loaded nets and a
+0.1 ns clock, then with the fast corner's SPEF absent, and last with a
+stand-in ``sta`` (``tests/cases/flat_timing_bad/report``) whose reports have
+a clock line cut short and no port groups. It printed:
+
+::
+
+    FAIL flat-timing slow_func parasitics: 4 drivers with loads and no wire (clk wr_data buffer/X tie/L_HI), 1 without loads or wire, 0 partially annotated
+    FAIL flat-timing slow_func setup clk: WNS -0.494 ns, TNS -0.707 ns, 3 of 3 endpoints failing
+    FAIL flat-timing slow_shift parasitics: 4 drivers with loads and no wire (clk wr_data buffer/X tie/L_HI), 1 without loads or wire, 0 partially annotated
+    FAIL flat-timing slow_shift setup clk: WNS -0.494 ns, TNS -0.707 ns, 3 of 3 endpoints failing
+    FAIL flat-timing fast_func parasitics: 4 drivers with loads and no wire (clk wr_data buffer/X tie/L_HI), 1 without loads or wire, 0 partially annotated
+    FAIL flat-timing fast_func setup clk: WNS -0.140 ns, TNS -0.140 ns, 1 of 3 endpoints failing
+    FAIL flat-timing fast_shift parasitics: 4 drivers with loads and no wire (clk wr_data buffer/X tie/L_HI), 1 without loads or wire, 0 partially annotated
+    FAIL flat-timing fast_shift setup clk: WNS -0.140 ns, TNS -0.140 ns, 1 of 3 endpoints failing
+    FAIL flat-timing input: build/own-flat2/bad/flat/slow_only/fast_1p32V_m40C.spef (for the top) is missing
+    own-flat-timing-bad: the check failed the bad input on every expected item
+    FAIL flat-timing slow_func report: build/own-flat2/bad/flat/report/slow_func.rpt line 3 cannot be parsed: clock setup clk 0.500
+    FAIL flat-timing slow_func report: no clock line
+    FAIL flat-timing slow_func report: no setup line for write at ports
+    FAIL flat-timing slow_func report: no hold line for write at ports
+    own-flat-timing-bad: the check failed the bad input on every expected item

@@ -1,35 +1,34 @@
-set failures 0
 set label $::env(FLAT_LABEL)
 set report [open $::env(FLAT_REPORT) w]
-file delete -force $::env(FLAT_REPORT).paths
+set failures 0
 
-proc verdict {item ok detail} {
-  global failures label report
-  set line "[expr {$ok ? "PASS" : "FAIL"}] flat-timing $label $item: $detail"
-  puts $line
-  puts $report $line
-  if {!$ok} {
-    incr failures
-  }
+proc record {args} {
+  global report
+  puts $report [join $args \t]
 }
 
-proc slack_of {paths} {
-  if {![llength $paths]} {
-    return ""
-  }
-  return [sta::time_sta_ui [[lindex $paths 0] slack]]
+proc fail {item detail} {
+  global failures label
+  puts "FAIL flat-timing $label $item: $detail"
+  incr failures
 }
 
+record label $label
 source [file join [file dirname [info script]] flat_design.tcl]
 
+# PARASITICS
 # A driver without any wire in the SPEF counts only when it has a load, since
-# unused inputs and the tree's dummy loads have no wire. Partial annotation is
-# counted and not judged, because the final netlist leaves out the antenna
-# diodes that the SPEF still names on those nets.
+# unused inputs and the tree's dummy loads have no wire. An open output, whose
+# net is NULL, has no load. Partial annotation fails in the report. It means
+# that the netlist lacks cells that the SPEF names, such as the antenna
+# diodes that the flow's 6_final.v leaves out, and the loads past them then
+# have no wire to their driver.
 set annotation [sta::redirect_string_begin; report_parasitic_annotation -report_unannotated; sta::redirect_string_end]
-puts $report $annotation
+set listing [open $::env(FLAT_REPORT).annotation w]
+puts $listing $annotation
+close $listing
 if {![regexp {Found (\d+) unannotated drivers.(.*)Found (\d+) partially} $annotation -> unannotated listed partial]} {
-  verdict parasitics 0 "no annotation summary from report_parasitic_annotation"
+  fail parasitics "no annotation summary from report_parasitic_annotation"
 } else {
   set loaded {}
   foreach name [regexp -all -inline {\S+} $listed] {
@@ -38,20 +37,22 @@ if {![regexp {Found (\d+) unannotated drivers.(.*)Found (\d+) partially} $annota
     } else {
       set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
     }
-    if {![llength $net] || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    if {$net ne "NULL" && (![llength $net] || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]])} {
       lappend loaded $name
     }
   }
-  verdict parasitics [expr {![llength $loaded]}] \
-    "[llength $loaded] drivers with loads and no wire[expr {[llength $loaded] ? " ([lrange $loaded 0 4])" : ""}], [expr {$unannotated - [llength $loaded]}] without loads or wire, $partial partially annotated"
+  record parasitics [llength $loaded] [expr {$unannotated - [llength $loaded]}] $partial [lrange $loaded 0 4]
 }
 
 # CONSTRAINTS
 # The trees are built, so the SDC's port budgets count from the mean
-# arrival of propagated clocks.
+# arrival of propagated clocks. The analysis settings are sign-off's.
 set clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
+set_operating_conditions -analysis_type on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
 
 # CLOCKS
 # Every constrained endpoint once, by check and capture clock. Recovery and
@@ -75,54 +76,64 @@ foreach delay {max min} {
     dict set totals $key [list [expr {min($worst, $slack)}] $total $failing [incr endpoints]]
   }
 }
-if {![dict size $totals]} {
-  verdict clocks 0 "no constrained endpoint"
-}
 foreach key [lsort [dict keys $totals]] {
   lassign [dict get $totals $key] worst total failing endpoints
-  verdict [join $key " "] [expr {$worst >= 0}] \
-    [format "WNS %.3f ns, TNS %.3f ns, %d of %d endpoints failing" $worst $total $failing $endpoints]
+  record clock {*}$key [format %.3f $worst] [format %.3f $total] $failing $endpoints
 }
 
 # PARTITION BOUNDARY
-# Worst slack of every path through a port group of the partition, over all
-# its instances, or through the ports when the partition stands alone.
+# The worst path through each port group of the partition in each of its
+# instances, or through the ports when the partition stands alone. A group
+# without a timed path is held or untimed.
 set instances $::env(FLAT_BOUNDARY)
-foreach prefix {wr_ cr_ seq_ cfg_ st_ ch_ scan_} {
-  foreach {check delay} {setup max hold min} {
-    set worst ""
-    set where ""
-    set found 0
-    foreach instance [expr {[llength $instances] ? $instances : {{}}}] {
+foreach {name budget direction patterns} $port_groups {
+  foreach instance [expr {[llength $instances] ? $instances : {{}}}] {
+    set context [expr {$instance eq "" ? "ports" : $instance}]
+    set pins {}
+    foreach pattern $patterns {
+      # OpenSTA stops with "stoi" on a bus pattern such as foo[*] when no
+      # bus foo exists. Take that as no match.
       if {$instance eq ""} {
-        set pins [get_ports -quiet ${prefix}*]
+        set command [list get_ports -quiet $pattern]
       } else {
-        set pins [get_pins -quiet $instance/${prefix}*]
+        set command [list get_pins -quiet $instance/$pattern]
       }
-      incr found [llength $pins]
-      if {![llength $pins]} {
+      if {[catch $command found]} {
+        set found {}
+      }
+      if {![llength $found]} {
+        fail "$name $context" "$pattern matches no pin"
+      }
+      lappend pins {*}$found
+    }
+    if {![llength $pins]} {
+      continue
+    }
+
+    foreach {side delay} {setup max hold min} {
+      set ends [find_timing_paths -through $pins -path_delay $delay -sort_by_slack -group_path_count 1]
+      if {[llength $ends]} {
+        set end [lindex $ends 0]
+        record port $name $direction $context $side [$end check_role] [format %.3f [sta::time_sta_ui [$end slack]]] \
+          [get_full_name [[[$end path] start_path] pin]] [get_full_name [$end pin]]
         continue
       }
-      set slack [slack_of [find_timing_paths -through $pins -path_delay $delay -group_path_count 1]]
-      puts $report "$prefix $check [expr {$instance eq "" ? "ports" : $instance}]: [expr {$slack eq "" ? "no timed path" : $slack}]"
-      if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
-        set worst $slack
-        set where [expr {$instance eq "" ? "ports" : $instance}]
+      set all_held 1
+      foreach pin $pins {
+        if {![held $pin [expr {$instance eq ""}]]} {
+          set all_held 0
+        }
       }
-    }
-    if {!$found} {
-      verdict "$check ${prefix}*" 0 "no pins match ${prefix}* on [expr {[llength $instances] ? $instances : "the ports"}]"
-    } elseif {$worst eq ""} {
-      verdict "$check ${prefix}*" 0 "no timed path through $found pins"
-    } else {
-      verdict "$check ${prefix}*" [expr {$worst >= 0}] [format "worst slack %.3f ns at %s" $worst $where]
+      record port $name $direction $context $side - [expr {$all_held ? "held" : "untimed"}] - -
     }
   }
 }
 
 # WORST PATHS
-report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} >> $::env(FLAT_REPORT).paths
-report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} >> $::env(FLAT_REPORT).paths
+set paths $::env(FLAT_REPORT).paths
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 4 > $paths
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 4 >> $paths
 
+record done $label
 close $report
 puts "FLAT DONE $label with $failures failures"

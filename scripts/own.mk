@@ -45,20 +45,37 @@ own-four-state:
 	  --work $(OWN_DIR)/four_state/netlist || status=1; \
 	exit $$status
 
+# Flat timing reads sign-off's own extraction of each level at each corner,
+# from the folders where its runs write their SPEFs.
+OWN_TOP_PARASITICS ?= build/signoff/sde_top/parasitics
+OWN_GROUP_PARASITICS ?= build/signoff/sde_group/parasitics
+
+# The netlists are the ones that the same sign-off runs write beside their
+# SPEFs. They hold the antenna diodes, which the flow's 6_final.v leaves out.
+# Without them the SPEF reader drops each diode node with its resistors,
+# which on top-eco-4 hid 0.29 ns of the reset wire into u_group_sw.
+OWN_FLAT_TOP_NETLIST ?= $(patsubst %/parasitics,%/layout/final.v,$(OWN_TOP_PARASITICS))
+OWN_FLAT_GROUP_NETLIST ?= $(patsubst %/parasitics,%/layout/final.v,$(OWN_GROUP_PARASITICS))
+
 own-flat-timing:
-	@scripts/flat_timing.sh $(OWN_DIR)/flat sde_top "$(OWN_TOP_NETLIST) $(OWN_GROUP_NETLIST)" \
-	  "- $(OWN_TOP_SPEF) $(foreach group,$(OWN_GROUPS),$(group) $(OWN_GROUP_SPEF))" "$(OWN_GROUPS)" \
+	@scripts/flat_timing.sh $(OWN_DIR)/flat sde_top "$(OWN_FLAT_TOP_NETLIST) $(OWN_FLAT_GROUP_NETLIST)" \
+	  "- $(OWN_TOP_PARASITICS) $(foreach group,$(OWN_GROUPS),$(group) $(OWN_GROUP_PARASITICS))" "$(OWN_GROUPS)" \
 	  constraints/sde_top.func.sdc constraints/sde_top.shift.sdc
 
 # $(1) script, $(2) database, $(3) log
 define own_layout_target
 mkdir -p $(OWN_DIR)/targets; \
 TARGETS_DB=$(2) timeout 1800 openroad -no_init -no_splash -exit scripts/$(1) > $(3) 2>&1; \
-code=$$?; grep -E '^(PASS|FAIL) ' $(3); grep -q '^FAIL ' $(3) && status=1; \
+code=$$?; grep -E '^(PASS|FAIL|INFO) ' $(3); grep -q '^FAIL ' $(3) && status=1; \
 grep -q '^TARGETS DONE' $(3) && [ $$code -eq 0 ] || \
   { echo "FAIL targets $(1): openroad exited with $$code before the end, see $(3)"; status=1; }
 endef
 
+# The partition's utilization is held at global placement, in the base run
+# that the ECO repaired.
+OWN_GROUP_BASE_RESULTS ?= build/flow/group/results/ihp-sg13g2/sde_group/base
+own-targets: export TARGETS_NETLIST = $(OWN_GROUP_BASE_RESULTS)/1_2_yosys.v
+own-targets: export TARGETS_GP_DB = $(OWN_GROUP_BASE_RESULTS)/3_3_place_gp.odb
 own-targets:
 	@status=0; \
 	$(call own_layout_target,target_utilization.tcl,$(OWN_GROUP_DB),$(OWN_DIR)/targets/utilization.log); \
@@ -122,19 +139,28 @@ own-four-state-bad:
 	status=$$?; grep -E '^FAIL ' $(OWN_DIR)/bad/four_state/check.log; \
 	$(call own_expect_failures,$(OWN_DIR)/bad/four_state/check.log,$(OWN_CASES)/four_state_bad,$@)
 
-# A small netlist with a SPEF that misses loaded nets and a clock far too
-# fast, then the same netlist with its SPEF absent.
+# A small netlist with SPEFs that miss loaded nets and a clock far too
+# fast, then the same netlist without its fast corner's SPEF. Last, a
+# stand-in timer on the path writes reports with a line cut short and no
+# port groups.
 OWN_FLAT_BAD := $(OWN_CASES)/flat_timing_bad
 own-flat-timing-bad:
-	@mkdir -p $(OWN_DIR)/bad/flat
-	@$(OWN_FLAT_BAD)/write_spef.sh $(OWN_DIR)/bad/flat/tiny.spef
+	@mkdir -p $(OWN_DIR)/bad/flat/spef $(OWN_DIR)/bad/flat/slow_only
+	@for spef in spef/slow_1p08V_125C spef/fast_1p32V_m40C slow_only/slow_1p08V_125C; do \
+	  $(OWN_FLAT_BAD)/write_spef.sh $(OWN_DIR)/bad/flat/$$spef.spef || exit 1; \
+	done
 	@status=0; \
-	for spef in tiny.spef absent.spef; do \
-	  scripts/flat_timing.sh $(OWN_DIR)/bad/flat tiny $(OWN_FLAT_BAD)/tiny.v "- $(OWN_DIR)/bad/flat/$$spef" "" \
+	for folder in spef slow_only; do \
+	  scripts/flat_timing.sh $(OWN_DIR)/bad/flat tiny $(OWN_FLAT_BAD)/tiny.v "- $(OWN_DIR)/bad/flat/$$folder" "" \
 	    $(OWN_FLAT_BAD)/tiny.sdc $(OWN_FLAT_BAD)/tiny.sdc || status=1; \
 	done > $(OWN_DIR)/bad/flat/check.log 2>&1; \
 	grep -E '^FAIL flat-timing (input|[a-z]+_[a-z]+ (parasitics|setup clk))' $(OWN_DIR)/bad/flat/check.log; \
 	$(call own_expect_failures,$(OWN_DIR)/bad/flat/check.log,$(OWN_FLAT_BAD),$@)
+	@PATH=$(CURDIR)/$(OWN_FLAT_BAD)/report:$$PATH scripts/flat_timing.sh $(OWN_DIR)/bad/flat/report tiny \
+	  $(OWN_FLAT_BAD)/tiny.v "- $(OWN_DIR)/bad/flat/spef" "" $(OWN_FLAT_BAD)/tiny.sdc $(OWN_FLAT_BAD)/tiny.sdc \
+	  > $(OWN_DIR)/bad/flat/report.log 2>&1; \
+	status=$$?; grep -E '^FAIL flat-timing slow_func report' $(OWN_DIR)/bad/flat/report.log | head -4; \
+	$(call own_expect_failures,$(OWN_DIR)/bad/flat/report.log,$(OWN_FLAT_BAD)/report,$@)
 
 # The top's placed database with u_group_ne moved east, and sign-off
 # reports with a late and uneven start and too much drop in all.
