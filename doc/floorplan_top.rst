@@ -31,39 +31,59 @@ W is 3,516 pitches and H 3,906.
 channel               symbol   width               pitches
 ====================  =======  ==================  ========================
 north and south       c        30.24               63 x 0.48
-west spine            s        99.96               238 x 0.42
-east pair moved in    e        30.24               72 x 0.42
-south margin          m        1.26                3 x 0.42
+west spine            s        100.38              239 x 0.42
+east pair moved in    e        34.02               81 x 0.42
+south strip           t        19.32               46 x 0.42
+north strip           u        15.12               36 x 0.42
 ====================  =======  ==================  ========================
 
-The south margin sets the groups off the global router's gcell grid,
-which starts at the die's lower left corner in steps of 7.2. With SW on
-the die's origin, its horizontal notch edge lay 0.30 above a gcell edge.
-Each of that edge's pins then fell in a gcell wholly under the group, with
-no capacity, and the first global route of the top overflowed there (see
-runs/sde_top_route.rst). ``flow/top/gcell_check.tcl`` stops global routing
-when any group pin away from the die edge keeps less than a quarter of its
-gcell free.
+Every outer-edge port of every group has its top buffer in the first row
+outside the group's row halo, right at the group pin (see Pins), so the
+west pair stands off the die edges by a strip. The strips, the spine and
+the east shift are set together by three rules:
 
-The die is (2W + c) x (2H + s + m) = 3,405.60 x 3,382.26. The groups are
-placed as follows, each by its lower left corner after the turn.
+* The global router's gcells (7.2 um) start at the die's lower left corner,
+  and a pin lies in the gcell of its centre. A group pin whose gcell lies
+  wholly under the group has no capacity, and the first global route of
+  the top overflowed at such pins (``runs/sde_top_route.rst``).
+  ``flow/top/gcell_check.tcl`` stops global routing when any group pin
+  keeps less than a quarter of its gcell free. The outer and the notch
+  edges of all four groups must meet this at once. With the spine at
+  99.96 um and e at 30.24 um, no south strip does (the best leaves 0.21 of
+  a gcell, and a strip of 18.06 um left 0.05 at NW's notch on the first
+  try of this floorplan). With s = 100.38 and e = 34.02, a south strip of
+  19.32 um leaves at least 0.28.
+* pdngen needs 14.28 um or more between a group's outer edge and the
+  core's edge. With less (strips of 11.34 to 13.44 um, or a south strip of
+  12.18 um) it found no TopMetal1 strap for the strip's rails and stopped
+  with PDN-0179.
+* Rows stand on multiples of 3.78. The buffer row then lies 0.42 um beyond
+  the halo of SW and SE and 1.26 um beyond that of NW and NE, since e is a
+  whole number of rows. No south strip between 15 and 40 um that meets the
+  gcell rule brings the two pairs closer, and no shift of an even number
+  of rows meets it at all.
+
+The spine is 0.42 um wider than before, and the channel between NE and SE
+is s - 2e = 32.34, within the 40 um that a plain channel may take. The die
+is (2W + c) x (2H + s + t + u) = 3,405.60 x 3,415.86, or 11.63 mm2, 33.60 um
+taller than the floorplan of top-eco-4, where NW stood flush with the north
+edge and SW 1.26 um above the south edge. The groups are placed as follows,
+each by its lower left corner after the turn.
 
 ==============  ======  ===========================  ======================
 instance        turn    lower left corner            value
 ==============  ======  ===========================  ======================
-``u_group_nw``  R0      (0, m + H + s)               (0, 1,741.74)
-``u_group_ne``  MY      (W + c, m + H + s - e)       (1,717.92, 1,711.50)
-``u_group_sw``  MX      (0, m)                       (0, 1.26)
-``u_group_se``  R180    (W + c, m + e)               (1,717.92, 31.50)
+``u_group_nw``  R0      (0, t + H + s)               (0, 1,760.22)
+``u_group_ne``  MY      (W + c, t + H + s - e)       (1,717.92, 1,726.20)
+``u_group_sw``  MX      (0, t)                       (0, 19.32)
+``u_group_se``  R180    (W + c, t + e)               (1,717.92, 53.34)
 ==============  ======  ===========================  ======================
 
-The west pair stands flush with the west edge, NW flush with the north
-edge and SW m above the south edge. The channel between NE and SE is s - 2e = 39.48, within the 40 um that a plain
-channel may take, and the strips between NE and the north edge and between
-SE and the south edge are e = 30.24 and m + e = 31.50 wide.
+The strips between NE and the north edge and between SE and the south edge
+are u + e = 49.14 and t + e = 53.34 wide.
 
 The hub runs from W - w = 924.48 to W + c + w = 2,481.12 in x and from
-m + H - h = 822.36 to m + H + s + h = 2,561.16 in y, 1,556.64 x 1,738.80 or
+t + H - h = 840.42 to t + H + s + h = 2,579.64 in y, 1,556.64 x 1,739.22 or
 2.71 mm2 with the channels that cross it. We record this as the cost of the
 quarter-notch outline, since the hub's content (0.50 mm2 of cells and
 0.19 mm2 of SRAM) takes about a quarter of it.
@@ -72,16 +92,16 @@ Header SRAMs
 ------------
 
 Both RM_IHPSG13_1P_256x64_c2_bm_bist (784.48 x 118.78) are stacked across
-the middle of the hub, on the spine's centre line y = m + H + s / 2 =
-1,691.76. The upper SRAM is R0 and the lower one MX, so that their
+the middle of the hub, on the spine's centre line y = t + H + s / 2 =
+1,710.03, rounded to the track pitch (1,710.24). The upper SRAM is R0 and the lower one MX, so that their
 bottom-edge pins face a shared band of 120.96 um (32 rows) for the header
 store and the router's order logic.
 
 ==========================================  ======  ======================
 instance                                    turn    lower left corner
 ==========================================  ======  ======================
-``u_header_store.u_bank_0.u_macro``         R0      (1,310.40, 1,752.24)
-``u_header_store.u_bank_1.u_macro``         MX      (1,310.40, 1,512.50)
+``u_header_store.u_bank_0.u_macro``         R0      (1,310.40, 1,770.72)
+``u_header_store.u_bank_1.u_macro``         MX      (1,310.40, 1,530.98)
 ==========================================  ======  ======================
 
 The x position centres the pair on the die, rounded to the site width.
@@ -90,7 +110,7 @@ Rows
 ----
 
 The core keeps clear of the bottom and top edges (rows from 3.78 to
-3,379.32), so that no Metal1 rail reaches past the die. Rows are cut around
+3,413.34), so that no Metal1 rail reaches past the die. Rows are cut around
 each group's L outline with a halo of 3.78 (one row). pdngen draws no
 followpin rail at a height where the rows stop at a header SRAM, even with
 the SRAM taken out of a trial copy, while rows that cross the hub's full
@@ -120,20 +140,55 @@ on the die edge across from that pin, on the same layer (Metal4) and with
 the same width. These are 296 ports, 64 ``ch_out``, ``ch_shift``,
 ``ch_first`` and 8 scan pins for each group.
 
-* NW has its outer edge on the die edge and SW lies m = 1.26 above it,
-  less than a row. Each port is drawn from the die edge over the group pin,
-  so the group's own output buffer drives the port through the overlap. The
-  net is marked dont-touch, because a port buffer would find no row within
-  the group's width.
-* NE and SE drive their ports across the 30.24 um strip. The port buffers
-  are placed in the strip's rows.
+Each of them gets the buffer that the placer's port buffering inserts, made
+``sg13g2_buf_2`` and fixed by ``flow/top/port_buffers.tcl`` in the first
+row outside the group's halo, centred on the group pin as far as the sites
+allow, in the row's orientation. The row lies 4.20 um beyond the group edge
+at SW and SE and 5.04 um beyond it at NW and NE, and the buffer and the net
+to the group pin are dont-touch. Since e is an odd number of rows, the
+buffer rows of the two groups of a pair have opposite orientations, and
+the buffer's pin on the group net lies 5.69 to 6.95 um beyond the edge for
+A and 4.81 to 6.48 um for X, depending on the context. The group pin
+therefore sees the same cell and within 1.7 um the same wire in every
+context, about 0.3 fF of Metal4. The wire from the
+buffer to the port differs by context (the strips are t, u, t + e and
+u + e) and is timed by the top against the channel budget of 3.3 ns. The
+hook connects the buffers' supply pins before it marks them, since
+``global_connect`` skips dont-touch cells (ODB-0383), and it stops the
+placement when a buffer finds no row or when the two groups of a pair
+differ.
 
 The other 250 ports (link, AXI4-Lite, ``clk``, both resets, ``axi_phase``,
 ``test_mode``, ``scan_en`` and the top's own ``scan_in[3:0]`` and
-``scan_out[3:0]``) are held to the spine, from m + H + 1 to m + H + s - 1
-(1,642.78 to 1,740.74), on Metal3 and Metal5 one track apart. That gives
-233 tracks a layer. ``place_pins`` orders them after the first global
+``scan_out[3:0]``) are held to the spine, from t + H + 1 to t + H + s - 1
+(1,660.84 to 1,759.22), on Metal3 and Metal5 one track apart. That gives
+234 tracks a layer. ``place_pins`` orders them after the first global
 placement, so that each lands near its logic.
+
+Floorplan check
+---------------
+
+``make top-floorplan-check`` runs ``scripts/check_floorplan_top.tcl`` on
+the placed top before the clock tree, and the tree waits for it. Each rule
+prints PASS or FAIL:
+
+* ``channel/north``, ``channel/south`` and ``channel/east`` hold the plain
+  channels to 40 um, and ``channel/spine`` holds the spine to at least
+  its planned width.
+* ``strip/*`` holds each group's outer edge a halo and a row or more off
+  its die edge.
+* ``ports/side`` puts each of the 296 outer-edge ports on the die edge
+  across from its group pin, at the pin's x and on its layer.
+* ``ports/buffers`` wants ``sg13g2_buf_2`` fixed, dont-touch and supplied,
+  in the first row outside the halo and within half its width of the pin,
+  and ``ports/contexts`` one row gap for each pair, the two gaps less than
+  a row apart.
+
+``make top-floorplan-check-bad`` moves SW flush with the die edge in a copy
+of the placed database, and passes only if the check fails. It failed
+``strip/sw`` and ``ports/buffers``. The check also failed ``ports/buffers``
+on a placed top whose port buffers had been made dont-touch before
+``global_connect`` (592 supply pins open).
 
 Power grid
 ----------
@@ -178,7 +233,7 @@ work around both without changing the design:
 
 Two soft blockages keep the global placer out of areas that the wires
 need. One covers the west spine, which carries about 250 link and AXI
-wires on 233 tracks a layer. The other covers the hub under the header
+wires on 234 tracks a layer. The other covers the hub under the header
 SRAM stack, from 80 um inside the south groups' notch edges up to the
 lower SRAM. The stack is 784 um wide and 358 um tall and blocks Metal1 to
 Metal4, so logic split across it is joined only round its ends. With the

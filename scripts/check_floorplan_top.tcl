@@ -145,7 +145,7 @@ foreach corner {nw ne sw se} {
       lappend buffer_misses "[$buffer getName] at [$group getName]/$name: [join $problems {, }]"
       continue
     }
-    dict lappend geometry [list [[$buffer getMaster] getName] $gap] $corner
+    dict lappend geometry [list [[$buffer getMaster] getName] [expr {$north ? "north" : "south"}] $gap] $corner
   }
 }
 set expected [expr {4 * (64 + 2 + 8)}]
@@ -154,11 +154,22 @@ verdict ports/side [expr {$side_misses eq ""}] \
   "[expr {$ports - [llength $side_misses]}] of $ports ports on the die edge across from their group pins[expr {$side_misses eq "" ? "" : ", first miss [lindex $side_misses 0]"}]"
 verdict ports/buffers [expr {$buffer_misses eq ""}] \
   "[expr {$ports - [llength $buffer_misses]}] of $ports ports buffered at the pin[expr {$buffer_misses eq "" ? "" : ", first miss [lindex $buffer_misses 0]"}]"
+# One buffer cell and one row gap for each pair; the pairs' gaps differ by
+# less than a row.
 set contexts {}
+set gaps {}
+set pairs_even 1
 dict for {key corners} $geometry {
-  lappend contexts "[lindex $key 0] [microns [lindex $key 1]] um from the edge in [lsort -unique $corners]"
+  lassign $key master pair gap
+  lappend gaps $gap
+  if {[llength [lsort -unique $corners]] != 2} {
+    set pairs_even 0
+  }
+  lappend contexts "$master [microns $gap] um from the edge in [lsort -unique $corners]"
 }
-verdict ports/contexts [expr {[dict size $geometry] == 1}] "[join $contexts {; }]"
+set spread [expr {$gaps eq "" ? $row_height : [tcl::mathfunc::max {*}$gaps] - [tcl::mathfunc::min {*}$gaps]}]
+verdict ports/contexts [expr {[dict size $geometry] == 2 && $pairs_even && $spread < $row_height}] \
+  "[join $contexts {; }]"
 
 puts "check_floorplan_top: $failures rules failed"
 exit [expr {$failures > 0}]

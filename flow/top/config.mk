@@ -44,32 +44,33 @@ GROUP_SIZE = $(shell awk '/^MACRO sde_group/ {found = 1} found && $$1 == "SIZE" 
 export GROUP_WIDTH = $(word 1,$(GROUP_SIZE))
 export GROUP_HEIGHT = $(word 2,$(GROUP_SIZE))
 export NORTH_CHANNEL = 30.24
-export WEST_SPINE = 99.96
-export EAST_SHIFT = 30.24
+export WEST_SPINE = 100.38
+export EAST_SHIFT = 34.02
 # STRIPS
 # Every outer-edge port of every group gets its top buffer in the first
 # row outside the group's row halo, at the group pin (port_buffers.tcl), so
 # the group pin sees the same load in all four contexts. The NW and SW
 # groups therefore stand off the north and south die edges by a strip.
-# Each strip is as narrow as these rules allow:
+# The strips, the spine and the east pair's shift are set together by
+# three rules:
 # - The global router's gcells (7.2 um) start at the die's lower left
-#   corner and take each group pin at the gcell of its centre; every group
-#   pin away from the die edge must keep a quarter of its gcell free of
-#   group outlines (gcell_check.tcl). SW's outer pins (1 um deep) then
-#   need their edge at least 1.8 um above a gcell edge.
-# - Rows stand on multiples of 3.78 um. The gap between a group's outer
-#   edge plus its row halo and its buffer row is 2.94 um in all four
-#   contexts when the south strip is 2.94 um above a multiple of the row
-#   (the east pair is moved by a whole number of rows, and the spine adds
-#   1.68 um to the north pair's phase).
-# - The north strip holds the halo and two rows. With one row (strips of
-#   11.34 to 13.44 um), pdngen found no TopMetal1 strap for that row's
-#   VDD rail and stopped with PDN-0179.
-# SOUTH_STRIP = 18.06 meets these rules (14.28 puts SW's pin centres in a
-# gcell wholly under the group), and NORTH_STRIP = 15.12 is the least that
-# the grid accepts. The die grows by 31.92 um in y over the floorplan with
-# NW flush with the north edge and SW 1.26 um above the south edge.
-export SOUTH_STRIP = 18.06
+#   corner and take each group pin at the gcell of its centre. Every group
+#   pin must keep a quarter of its gcell free of group outlines
+#   (gcell_check.tcl). With the spine at 99.96 um and the east pair moved
+#   in by 30.24 um, no south strip meets this for the outer and the notch
+#   edges at once (best 0.21). A spine of 100.38 um and a shift of 34.02
+#   um do, with a south strip of 19.32 um (least free fraction 0.28).
+# - pdngen needs 14.28 um or more between a group's outer edge and the
+#   core's edge. With less (strips of 11.34 to 13.44 um) it found no
+#   TopMetal1 strap for the strip's rails and stopped with PDN-0179.
+# - Rows stand on multiples of 3.78 um, so the buffer row lies 0.42 um
+#   beyond the halo of the south pair and 1.26 um beyond that of the north
+#   pair. No south strip between 15 and 40 um that meets the gcell rule
+#   puts the two closer.
+# The die grows by 33.60 um in y over the floorplan with NW flush with the
+# north edge and SW 1.26 um above the south edge, and the east channel is
+# 32.34 um.
+export SOUTH_STRIP = 19.32
 export NORTH_STRIP = 15.12
 DIE_WIDTH = $(shell awk "BEGIN {printf \"%.2f\", 2 * $(GROUP_WIDTH) + $(NORTH_CHANNEL)}")
 DIE_HEIGHT = $(shell awk "BEGIN {printf \"%.2f\", 2 * $(GROUP_HEIGHT) + $(WEST_SPINE) + $(SOUTH_STRIP) + $(NORTH_STRIP)}")

@@ -67,7 +67,7 @@ set sram_master [[lindex $srams 0] getMaster]
 set sram_width [microns [$sram_master getWidth]]
 set sram_height [microns [$sram_master getHeight]]
 set middle_x [expr {[microns [$die xMax]] / 2}]
-set middle_y [expr {$lower + $height + $::env(WEST_SPINE) / 2}]
+set middle_y [expr {round(($lower + $height + $::env(WEST_SPINE) / 2) / 0.42) * 0.42}]
 set x [expr {round(($middle_x - $sram_width / 2) / 0.48) * 0.48}]
 set band_half [expr {$::env(HEADER_BAND) / 2}]
 

@@ -3,9 +3,8 @@
 # scan_out) has the buffer that buffer_ports gave it. Each such buffer is
 # made PORT_BUFFER_CELL and fixed in the first row outside the group's row
 # halo, centred on the group pin as far as the sites allow, in the row's
-# orientation. The rows stand on a whole number of rows from each other in
-# all four contexts (config.mk, STRIPS), so every group pin sees the same
-# buffer at the same distance. The buffer and the net between it and the
+# orientation. Every group pin so sees the same cell within about a micron
+# of wire (config.mk, STRIPS). The buffer and the net between it and the
 # group pin are dont_touch, so no later repair changes that load in one
 # context only; the wire between buffer and port is the top's to time.
 source [file join [file dirname [info script]] outline.tcl]
@@ -102,9 +101,9 @@ foreach iterm [::group_signal_iterms $block] {
   lappend kept $buffer [$iterm getNet]
   incr fixed
 
-  # The pin-to-buffer geometry, which must be the same in every context:
-  # the row's gap from the group edge and the depth of the buffer pin (A
-  # or X) on the group pin's net beyond that edge.
+  # The depth of the buffer pin (A or X) on the group pin's net beyond the
+  # group edge. It differs between contexts by the rows' phase (config.mk,
+  # STRIPS) and their orientation, since e is an odd number of rows.
   set near ""
   foreach other [$buffer getITerms] {
     if {[$other getNet] eq [$iterm getNet]} {
@@ -113,7 +112,8 @@ foreach iterm [::group_signal_iterms $block] {
   }
   set box [$near getBBox]
   set buffer_y [expr {$north ? [$box yMin] - [$outline yMax] : [$outline yMin] - [$box yMax]}]
-  dict lappend offsets [list $distance [[$near getMTerm] getName] $buffer_y] [$group getName]
+  dict lappend offsets [list [expr {$north ? "north" : "south"}] $distance [[$near getMTerm] getName] $buffer_y] \
+    [$group getName]
 }
 # SUPPLY, THEN DONT_TOUCH
 # global_connect skips dont_touch instances (ODB-0383), so the buffers get
@@ -128,17 +128,16 @@ if {$fixed != 4 * (64 + 2 + 8)} {
   error "port_buffers: expected [expr {4 * (64 + 2 + 8)}] outer edge buffers, fixed $fixed"
 }
 set contexts {}
-set pin_names {}
-set uneven 0
+set depths [dict create]
 dict for {key groups} $offsets {
-  lassign $key distance pin_name depth
-  lappend pin_names $pin_name
-  if {[llength [lsort -unique $groups]] != 4} {
-    set uneven 1
-  }
-  lappend contexts "row [ord::dbu_to_microns $distance] um and pin $pin_name [ord::dbu_to_microns $depth] um from the group edge: [llength $groups] buffers of [lsort -unique $groups]"
+  lassign $key pair distance pin_name depth
+  dict lappend depths $pin_name $depth
+  lappend contexts "$pair row [ord::dbu_to_microns $distance] um, pin $pin_name [ord::dbu_to_microns $depth] um from the group edge: [llength $groups] buffers of [lsort -unique $groups]"
 }
-if {$uneven || [llength $pin_names] != [llength [lsort -unique $pin_names]]} {
-  error "port_buffers: buffer rows differ between contexts: [join $contexts {; }]"
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+dict for {pin_name values} $depths {
+  if {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values] >= $row_height / 2} {
+    error "port_buffers: pin $pin_name of the buffers lies more than half a row deeper in one context than in another: [join $contexts {; }]"
+  }
 }
 utl::info FLW 956 "$fixed outer edge port buffers ($::env(PORT_BUFFER_CELL)) fixed at their group pins: [join $contexts {; }]"
