@@ -43,7 +43,12 @@ the count limit, and random bits in every header bit that is not a field.
 It orders the link words by the deficit rule of the specification
 (section *Word order on the link*), so the design's router is checked
 against an order that was computed apart from it. Maps are random lane
-selects with random bits in the unused bits of each CFG word.
+selects with random bits in the unused bits of each CFG word. A run can fix
+an engine's count, or ask for a quiet stream of repeats and a few fills
+that fits in one link word.
+
+For a case, the bench applies the same rule to the header counts, so it
+knows the engine of every link word in every program.
 
 NUM_MAPS is a parameter that the bench cannot read. It is taken from
 ``tests/cases/maps/size.hex``, and every case must agree with it.
@@ -96,6 +101,32 @@ A program whose last pattern is shorter prints a NOTE and skips the read.
 IDLE must also be clear while committed headers wait for START or after a
 STOP (latency and axi runs).
 
+Checks at every link transfer
+-----------------------------
+
+The link FIFO holds four words, so the edge that takes link word ``w`` has
+seen word ``w - 4`` leave for its engine. From the edges at which the
+words were taken, the bench bounds when each word can have left, and it
+checks two rules of the specification on word ``w - 4``:
+
+==========  ===================================================================
+rule        check when word ``w`` is taken
+==========  ===================================================================
+spacing     A word leaves no sooner than it is taken and no sooner than four
+            cycles after the previous word of its engine, across patterns
+            too. Word ``w - 4`` must be able to have left by this edge.
+credits     An engine has 256 slots, and no slot of a pattern that has not
+            started is credited. The engine of word ``w - 4`` may hold at most
+            256 words of patterns that surely have not started.
+==========  ===================================================================
+
+A pattern surely has not started when it lies two beyond the last pattern
+seen shifting. Its predecessor would have had to start 16 cycles before it
+and would have reached the channels 6 cycles after its own start. While
+RUN is clear and no START has been written since, the pattern one beyond
+the last one seen has not started either. Every bound leans towards
+passing, so a design that keeps the rules never fails these checks.
+
 Runs
 ----
 
@@ -117,10 +148,11 @@ maps         case maps          map writes with the byte strobes off, read-back
                                 16 x NUM_MAPS to 63 of every group written
                                 with all select bits set, read as zero, and
                                 every map word read back again
-short        case short         back-to-back L = 16 patterns, counts that exceed
-                                the tokens, headers that reach the fallback of
-                                the word order, an engine whose buffer stays
-                                full and waits on credits
+short        case short, then   back-to-back L = 16 patterns, counts that exceed
+             16 credit rounds   the tokens, headers that reach the fallback of
+             of 3 patterns      the word order, an engine whose buffer stays
+                                full and waits on credits, then a core reset
+                                and the credit rounds below
 late128      case late128       counts of 128, 30% random gaps on ``link_valid``
 underrun     case underrun      ERROR engine bits as the case gives them, later
                                 patterns exact
@@ -151,6 +183,22 @@ malformed    generated, 4 x 4   L = 15, a count of 0, a count of 129, a map
                                 for 100 cycles, a core reset clears it all
 ===========  =================  =================================================
 
+The credit rounds take every engine in turn to the end of its credits.
+Round ``k`` has two patterns in which engine ``k`` has a count of 128 and
+every other engine a few words, so each ends with over a hundred words to
+engine ``k`` alone in the fallback of the word order, which the router must
+space four cycles apart. The round's third pattern has quiet streams with a
+count of 1, and 2 for engine ``k``, so its first word is engine ``k``'s
+257th of the round. The round is committed with RUN clear. The link must
+then take that word, which shows that the router sent every word before it,
+and the credit check stops it from taking four more. No pattern of the
+round may start before START. After START the bench waits for the third
+pattern to shift, writes STOP and only then commits the next round, so
+that round too is routed with RUN clear. Engine ``k`` regains all its
+credits before its round, since the patterns before it have all started
+and every slot of theirs that engine ``k`` holds has been switched away
+from or is a head slot.
+
 Every run also starts from both resets held for 10 cycles. A watchdog ends
 a run that has not finished within its budget of cycles, and an AXI access
 with no response after 400 clk_axi cycles ends the run too.
@@ -175,7 +223,8 @@ Figures
 Results
 -------
 
-``make bench`` on the RTL as it stands (all runs together take about 16 s):
+``make bench`` on the RTL as it stands (all runs together take about 13 s,
+of which ``short`` takes 3 s):
 
 ===========  ======  ================================================
 run          result  figures or first mismatch
@@ -216,11 +265,14 @@ Not covered
 
 * The timing of a map write within a running pattern (3 cycles after
   ``cfg_valid``), which the ports do not show.
-* Credits, staging overruns and the four-cycle spacing are seen only
-  through the channel bits and the ERROR engine bits.
-* A fault that only costs buffer room or speed is not seen. An engine that
-  keeps some credits back for good leaves the router fewer than 256 slots,
-  which only delays the link, and the bench sets no throughput bound.
+* Credits and the four-cycle spacing are seen at the link only as far as
+  the link FIFO lets the bench infer when a word left. Staging overruns are
+  seen through the channel bits and the ERROR engine bits.
+* A fault that only costs buffer room or speed is mostly not seen. An
+  engine that keeps a few credits back leaves the router fewer than 256
+  slots, which only delays the link. The credit rounds see it only when the
+  router stops at least as many words early as the link FIFO holds, and the
+  bench sets no throughput bound.
 * Reset values of registers that are always loaded before they are read,
   and clock gate enables whose extra loads are overwritten before use, do
   not reach the ports.
@@ -231,3 +283,70 @@ Not covered
 * ``link_ready`` is checked low only where the specification requires it.
   A design that lowers it for a cycle too early after a malformed header,
   while earlier patterns are still being ordered, passes.
+
+Mutants
+-------
+
+Sign-off's mutants check draws its own sample of mutants of the RTL and
+runs the twelve runs against each, with the RTL's assertions left out.
+Four mutants of a draw survived the bench without the link checks and the
+credit rounds. Applied to a copy of the RTL and run with
+``+verilator+noassert``, they now give:
+
+======  ========================================================  ============================
+number  mutant                                                    now
+======  ========================================================  ============================
+2       ``rtl/sde_router.v:142``, ``u_router.recent[11]`` stuck   ``short`` fails in credit
+        at 0                                                      round 11 (spacing)
+17      ``rtl/sde_sram_256x64.v:25``, ``A_REN`` of                not observable at the ports
+        ``u_header_store.u_bank_0`` stuck at 1
+24      ``rtl/sde_engine.v:87``, bit 6 of ``write_pointer -       equivalent
+        read_pointer - 10'd1`` stuck at 0 in
+        ``u_group_sw.u_engine0.read_ready``
+100     ``rtl/sde_router.v:116``, bit 8 of the next value of      ``short`` fails in credit
+        ``u_router.credit[10]`` stuck at 1                        round 10 (credits)
+======  ========================================================  ============================
+
+``recent`` is the router's spacing mask, the engines sent to in the last
+three cycles. With bit 11 held low, the router sends to engine 11 in
+consecutive cycles wherever the order gives it consecutive words, which
+happens only in the fallback of the word order. No case left engine 11
+alone there. With the mutant, ``short`` now fails from link word 4045 on,
+whose word 4041 could not yet have left for engine 11, with 610
+mismatches in all. The bench before the change passed all twelve runs.
+
+``credit[10]`` is engine 10's credit counter. With bit 8 of its next value
+held high it never falls below 256, so engine 10 never runs out. Only
+engine 6 was taken to the end of its credits before, in case ``short``.
+With the mutant, ``short`` now fails at link word 3963, which shows that
+engine 10 holds 257 words of patterns that have not started, and then on
+the channels and on ERROR. The bench before the change passed all twelve
+runs.
+
+Mutant 24 is equivalent. ``read_ready`` compares the 10-bit difference with
+512 and so reads only its bit 9. A stuck bit 6 leaves it unchanged for every
+pair of pointers, and no test can show it.
+
+Mutant 17 changes no port either. With ``A_REN`` high during a write, the
+kit's SRAM model writes through, so after a header write the bank's read
+data is the word written instead of the last word read. The memory itself
+is unchanged. The read data reaches two places only:
+
+* The answer to a HEADER read uses the data of its own access, three cycles
+  after the SRAM read. The core takes one access at a time, and the fetch
+  does not touch a bank that software owns, so no write to that bank comes
+  between. A write is answered without read data.
+* A fetched header word is used two cycles after its read, while the
+  hardware owns the bank. Software can write the bank only after its
+  release, which follows the use of word 2 of its last header. Word 3 is
+  read but never used.
+
+Every later use of the bank's data follows a new read. Sign-off did not
+set this mutant aside as a read that no output uses, so it stays a
+survivor with mutant 24 whenever a draw holds them. Both are open items of
+the bench.
+
+In the same draw, the mutants check of ``sde_top`` now catches 28 of 30
+mutants over all modules and 20 of 20 in control logic. The partition's
+check, which runs this bench too, stays at 27 of 30 and 18 of 20, with
+survivors of its own.

@@ -12,6 +12,11 @@ module sde_tb;
   localparam int AXI_TIMEOUT = 400;
   localparam int REPORT_LIMIT = 30;
 
+  // LINK RULES
+  localparam int ENGINE_SLOTS = 256;
+  localparam int ENGINE_SPACING = 4;
+  localparam int LINK_DEPTH = 4;
+
   // REGISTER MAP
   localparam [11:0] ADDR_CTRL = 12'h000;
   localparam [11:0] ADDR_STATUS = 12'h004;
@@ -159,6 +164,8 @@ module sde_tb;
   int          first_shift_cycle;
   int          last_shift_cycle;
   int          shift_run_start;       // first cycle of the current shift run, -1 if none
+  int          shown_pattern;         // last pattern seen on the channels, -1 if none
+  bit          starts_held;           // RUN clear, no START asked for since
   int          stray_shifts;
   bit          latency_armed;
   bit          latency_seen [0:255];
@@ -277,6 +284,16 @@ module sde_tb;
   int           set_first [0:MAX_SETS];
   int           pattern_shift [0:MAX_PATTERNS];
 
+  // Engine of every link word, computed from the header counts, for the
+  // link checks. engine_rank numbers an engine's words across the program,
+  // and rank_base gives the number of its words before each pattern.
+  int           pattern_count [0:MAX_PATTERNS-1][0:15];
+  int           pattern_link [0:MAX_PATTERNS];
+  logic [3:0]   link_engine [0:MAX_LINK-1];
+  int           link_pattern [0:MAX_LINK-1];
+  int           engine_rank [0:MAX_LINK-1];
+  int           rank_base [0:MAX_PATTERNS][0:15];
+
   function automatic bit file_exists(input string path);
     int handle;
     handle = $fopen(path, "r");
@@ -284,6 +301,53 @@ module sde_tb;
       return 1'b0;
     $fclose(handle);
     return 1'b1;
+  endfunction
+
+  // WORD ORDER
+  // The deficit rule of the specification, applied to pattern_count of one
+  // pattern whose first link word is pattern_link[pattern]. Returns T.
+  function automatic int order_words(input int pattern);
+    int total;
+    int chosen;
+    int first;
+    int deficit [0:15];
+    int sent [0:15];
+    int recent [0:2];
+    first = pattern_link[pattern];
+    total = 0;
+    for (int e = 0; e < 16; e++) begin
+      total = total + pattern_count[pattern][e];
+      deficit[e] = 0;
+      sent[e] = 0;
+    end
+    if (first + total > MAX_LINK)
+      return -1;
+    recent = '{-1, -1, -1};
+    for (int w = 0; w < total; w++) begin
+      for (int e = 0; e < 16; e++)
+        deficit[e] = deficit[e] + pattern_count[pattern][e];
+      chosen = -1;
+      for (int e = 0; e < 16; e++)
+        if (sent[e] < pattern_count[pattern][e] && e != recent[0] && e != recent[1] && e != recent[2]
+            && (chosen < 0 || deficit[e] > deficit[chosen]))
+          chosen = e;
+      if (chosen < 0)
+        for (int e = 0; e < 16; e++)
+          if (sent[e] < pattern_count[pattern][e] && (chosen < 0 || deficit[e] > deficit[chosen]))
+            chosen = e;
+      link_engine[first + w] = 4'(chosen);
+      link_pattern[first + w] = pattern;
+      engine_rank[first + w] = rank_base[pattern][chosen] + sent[chosen];
+      deficit[chosen] = deficit[chosen] - total;
+      sent[chosen] = sent[chosen] + 1;
+      recent[2] = recent[1];
+      recent[1] = recent[0];
+      recent[0] = chosen;
+    end
+    for (int e = 0; e < 16; e++)
+      rank_base[pattern + 1][e] = rank_base[pattern][e] + pattern_count[pattern][e];
+    pattern_link[pattern + 1] = first + total;
+    return total;
   endfunction
 
   function automatic void index_sets();
@@ -350,6 +414,20 @@ module sde_tb;
     pattern_shift[pattern_total] = total;
     if (total != shift_count)
       abort_run($sformatf("case %s: shift lengths add to %0d, size.hex gives %0d", name, total, shift_count));
+
+    // engine of every link word
+    pattern_link[0] = 0;
+    for (int e = 0; e < 16; e++)
+      rank_base[0][e] = 0;
+    for (int p = 0; p < pattern_total; p++) begin
+      for (int e = 0; e < 16; e++)
+        pattern_count[p][e] = int'(header_mem[4 * p + 1 + e / 8][8 * (e % 8) +: 8]);
+      if (order_words(p) < 0)
+        abort_run($sformatf("case %s: link words out of range at pattern %0d", name, p));
+    end
+    if (pattern_link[pattern_total] != link_count)
+      abort_run($sformatf("case %s: header counts add to %0d link words, size.hex gives %0d", name,
+                          pattern_link[pattern_total], link_count));
     $display("CASE %s patterns %0d sets %0d link words %0d shift cycles %0d", name, pattern_total,
              set_count, link_count, shift_count);
   endtask
@@ -363,6 +441,18 @@ module sde_tb;
   logic [127:0] engine_words [0:15][0:127];
   int           engine_count [0:15];
 
+  // A run may fix an engine's count, or ask for a quiet stream that fits in
+  // one link word (repeats and a few fills). Both are cleared by gen_begin.
+  int           plan_count [0:15];
+  bit           plan_quiet [0:15];
+
+  function automatic void plan_clear();
+    for (int e = 0; e < 16; e++) begin
+      plan_count[e] = 0;
+      plan_quiet[e] = 1'b0;
+    end
+  endfunction
+
   task automatic build_start();
     logic [31:0] data;
     pattern_total = 0;
@@ -371,6 +461,10 @@ module sde_tb;
     link_count = 0;
     shift_count = 0;
     error_mask = 16'd0;
+    pattern_link[0] = 0;
+    for (int e = 0; e < 16; e++)
+      rank_base[0][e] = 0;
+    plan_clear();
     for (int index = 0; index < 4 * num_maps * 64; index++)
       lane_select[index / (64 * num_maps)][(index / 64) % num_maps][index % 64] = 6'(random_below(64));
     for (int index = 0; index < 4 * num_maps * 16; index++) begin
@@ -403,9 +497,7 @@ module sde_tb;
     int          total;
     int          chosen;
     int          lane;
-    int          deficit [0:15];
     int          sent [0:15];
-    int          recent [0:2];
     bit          underrun;
 
     if (length > MAX_LENGTH || pattern_total >= MAX_PATTERNS)
@@ -427,6 +519,9 @@ module sde_tb;
         kind = random_below(10);
         if (e == short_engine)
           kind = 9;
+        // a quiet stream takes a fill only while the rest still fits one link word
+        if (plan_quiet[e])
+          kind = (kind < 3 && position + length - t + 2 <= 128) ? 3 : 0;
         if (marker && t == 0)
           kind = 3;
         if (kind < 3) begin
@@ -463,6 +558,10 @@ module sde_tb;
         end
         if (underrun)
           error_mask[e] = 1'b1;
+      end else if (plan_count[e] > 0) begin
+        if (words > plan_count[e])
+          abort_run($sformatf("generator: engine %0d needs %0d link words, planned %0d", e, words, plan_count[e]));
+        engine_count[e] = plan_count[e];
       end else begin
         engine_count[e] = words + random_below(3);
         if (engine_count[e] > 128)
@@ -483,34 +582,19 @@ module sde_tb;
     header_mem[4 * pattern_total + 3] = {random32(), random32()};
 
     // link order
-    total = 0;
     for (int e = 0; e < 16; e++) begin
-      total = total + engine_count[e];
-      deficit[e] = 0;
+      pattern_count[pattern_total][e] = engine_count[e];
       sent[e] = 0;
     end
-    recent = '{-1, -1, -1};
+    pattern_link[pattern_total] = link_count;
+    total = order_words(pattern_total);
+    if (total < 0)
+      abort_run("generator: link words out of range");
     for (int w = 0; w < total; w++) begin
-      for (int e = 0; e < 16; e++)
-        deficit[e] = deficit[e] + engine_count[e];
-      chosen = -1;
-      for (int e = 0; e < 16; e++)
-        if (sent[e] < engine_count[e] && e != recent[0] && e != recent[1] && e != recent[2]
-            && (chosen < 0 || deficit[e] > deficit[chosen]))
-          chosen = e;
-      if (chosen < 0)
-        for (int e = 0; e < 16; e++)
-          if (sent[e] < engine_count[e] && (chosen < 0 || deficit[e] > deficit[chosen]))
-            chosen = e;
-      if (link_count >= MAX_LINK)
-        abort_run("generator: link words out of range");
+      chosen = int'(link_engine[link_count]);
       link_mem[link_count] = engine_words[chosen][sent[chosen]];
       link_count = link_count + 1;
-      deficit[chosen] = deficit[chosen] - total;
       sent[chosen] = sent[chosen] + 1;
-      recent[2] = recent[1];
-      recent[1] = recent[0];
-      recent[0] = chosen;
     end
 
     // channel bits
@@ -583,6 +667,48 @@ module sde_tb;
   int link_limit;
   int link_gap_pct;
   int link_accepted;
+  int send_bound [0:MAX_LINK-1];
+  int last_word [0:15];
+
+  // LINK CHECKS
+  // The link FIFO holds four words, so the edge that takes word w has seen
+  // word w - 4 leave for its engine. That word must keep the four-cycle
+  // spacing, and its engine may then hold at most 256 words of patterns that
+  // have surely not started, since no slot of such a pattern is credited.
+  function automatic void link_taken(input int word);
+    int engine;
+    int earlier;
+    int earlier_engine;
+    int settled;
+    int held;
+
+    // earliest send of this word
+    engine = int'(link_engine[word]);
+    send_bound[word] = cycle;
+    if (last_word[engine] >= 0 && send_bound[last_word[engine]] + ENGINE_SPACING > cycle)
+      send_bound[word] = send_bound[last_word[engine]] + ENGINE_SPACING;
+    last_word[engine] = word;
+    if (word < LINK_DEPTH)
+      return;
+
+    // spacing
+    earlier = word - LINK_DEPTH;
+    earlier_engine = int'(link_engine[earlier]);
+    if (send_bound[earlier] > cycle)
+      report_error($sformatf("link word %0d taken at cycle %0d, but word %0d (engine %0d) leaves at cycle %0d or later",
+                             word, cycle, earlier, earlier_engine, send_bound[earlier]));
+
+    // credits
+    // A pattern two beyond the last one seen shifting cannot have started,
+    // nor one beyond it while RUN is held.
+    settled = shown_pattern + (starts_held ? 1 : 2);
+    if (settled <= link_pattern[earlier]) begin
+      held = engine_rank[earlier] + 1 - rank_base[settled][earlier_engine];
+      if (held > ENGINE_SLOTS)
+        report_error($sformatf("link word %0d taken, so engine %0d holds %0d words of patterns %0d on, none started",
+                               word, earlier_engine, held, settled));
+    end
+  endfunction
 
   initial begin
     link_valid = 1'b0;
@@ -596,6 +722,7 @@ module sde_tb;
       @(posedge clk);
       #(link_delay);
       if (link_valid && seen_link_ready) begin
+        link_taken(link_next);
         link_next = link_next + 1;
         link_accepted = link_accepted + 1;
         link_valid = 1'b0;
@@ -610,6 +737,8 @@ module sde_tb;
   end
 
   task automatic link_start(input int gap_pct);
+    for (int e = 0; e < 16; e++)
+      last_word[e] = -1;
     link_next = 0;
     link_limit = link_count;
     link_accepted = 0;
@@ -628,6 +757,7 @@ module sde_tb;
     check_pattern = 0;
     while (check_pattern + 1 < pattern_total && expect_next >= pattern_shift[check_pattern + 1])
       check_pattern = check_pattern + 1;
+    shown_pattern = -1;
   endfunction
 
   function automatic void check_channels();
@@ -673,6 +803,7 @@ module sde_tb;
     if (expect_next == 0)
       first_shift_cycle = cycle;
     last_shift_cycle = cycle;
+    shown_pattern = check_pattern;
     expect_next = expect_next + 1;
   endfunction
 
@@ -884,6 +1015,8 @@ module sde_tb;
 
   task automatic axi_write(input [11:0] address, input [31:0] data, input [3:0] strobe, input int address_lag,
                            input int data_lag, output [1:0] response, output bit dropped);
+    if (address == ADDR_CTRL && data[0])
+      starts_held = 1'b0;
     request_write_address = address;
     request_write_data = data;
     request_write_strobe = strobe;
@@ -996,6 +1129,7 @@ module sde_tb;
       core_fall = cycle;
       link_run = 1'b0;
       link_valid = 1'b0;
+      starts_held = 1'b1;
     end
     if (axi) begin
       axi_rst_n = 1'b0;
@@ -1253,6 +1387,86 @@ module sde_tb;
     ratio = (256.0 * real'(shift_count)) / (128.0 * real'(link_accepted));
     $display("FIGURE shift_pct %0.2f", shift_pct);
     $display("FIGURE compression_ratio %0.3f", ratio);
+  endtask
+
+  // Round k of sixteen is for engine k. Its first two patterns give engine k
+  // a count of 128 and the others a few words, so both end in the fallback
+  // of the word order with engine k alone. The third has quiet streams with
+  // a count of 1, and 2 for engine k, whose first word opens the pattern as
+  // engine k's 257th of the round. With RUN clear the router must send every
+  // word before that one and then wait for a credit.
+  task automatic run_credits();
+    int first;
+    int stall_word;
+    int deadline;
+    bit dropped;
+    watchdog_limit = cycle + 40000;
+    gen_begin();
+    for (int k = 0; k < 16; k++) begin
+      for (int p = 0; p < 2; p++) begin
+        plan_clear();
+        plan_count[k] = 128;
+        gen_pattern(random_between(16, 32), random_below(4) == 0, 1'b0, -1);
+      end
+      plan_clear();
+      for (int e = 0; e < 16; e++) begin
+        plan_count[e] = (e == k) ? 2 : 1;
+        plan_quiet[e] = 1'b1;
+      end
+      gen_pattern(64, 1'b0, 1'b0, -1);
+      gen_set(3);
+    end
+    plan_clear();
+
+    write_maps();
+    fill_and_commit(0);
+    write_set(1, dropped);
+    if (dropped)
+      report_error("set 1: header write dropped");
+    expect_from(0, shift_count);
+    link_start(0);
+    for (int k = 0; k < 16; k++) begin
+      first = 3 * k;
+      stall_word = pattern_link[first + 2];
+
+      // stop at the first word without a credit
+      deadline = cycle + 4000;
+      while (link_next <= stall_word && cycle < deadline)
+        step();
+      step_cycles(40);
+      if (link_next <= stall_word)
+        report_error($sformatf("round %0d: the link stopped at word %0d, short of word %0d, the first without a credit",
+                               k, link_next, stall_word));
+      if (expect_next != pattern_shift[first])
+        report_error($sformatf("round %0d: pattern %0d started before START", k, first));
+
+      // run the round
+      write_register(ADDR_CTRL, CTRL_START, OKAY, "START of a round");
+      wait_shifts(pattern_shift[first + 2] + 1, 4000);
+      if (k == 15)
+        break;
+
+      // hold the next round
+      // STOP lands while the round's last pattern shifts, before the next
+      // set is committed, so no later pattern can start until START.
+      write_register(ADDR_CTRL, CTRL_STOP, OKAY, "STOP in the last pattern of a round");
+      starts_held = 1'b1;
+      commit_set(k + 1);
+      if (k + 2 < set_count) begin
+        write_set(k + 2, dropped);
+        if (dropped)
+          report_error($sformatf("set %0d: header write dropped", k + 2));
+      end
+    end
+    wait_shifts(shift_count, 4000);
+    final_checks(pattern_total, 16'd0);
+  endtask
+
+  task automatic run_short();
+    run_case("short", 0);
+    core_reset_pulse(4);
+    expect_from(0, 0);
+    run_credits();
   endtask
 
   task automatic run_maps();
@@ -1704,6 +1918,8 @@ module sde_tb;
     first_shift_cycle = 0;
     last_shift_cycle = 0;
     shift_run_start = -1;
+    shown_pattern = -1;
+    starts_held = 1'b1;
     latency_armed = 1'b0;
     write_open = 1'b0;
     write_waiting = 1'b0;
@@ -1750,7 +1966,7 @@ module sde_tb;
     else if (test_name == "maps")
       run_maps();
     else if (test_name == "short")
-      run_case("short", 0);
+      run_short();
     else if (test_name == "late128")
       run_case("late128", 30);
     else if (test_name == "underrun")
