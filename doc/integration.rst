@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``sde_top`` is a hard block of 3,405.60 x 3,414.18 um that the chip places
+``sde_top`` is a hard block of 3,405.60 x 3,415.86 um that the chip places
 whole. It holds four copies of the partition ``sde_group``, each an L
 outline turned so that its notch faces the middle of the die, and a hub in
 the four notches with the top's logic and the two header SRAMs. The link,
@@ -11,7 +11,7 @@ cycle rules are given in :doc:`interface`, the floorplans in
 :doc:`floorplan` and :doc:`floorplan_top`.
 
 These notes describe the floorplan now being built, in which the NW and SW
-groups stand 15.12 um below the north edge and 18.06 um above the south
+groups stand 15.12 um below the north edge and 19.32 um above the south
 edge, and every outer-edge port of every group has a top buffer. The
 layout of record is still top-eco-4 on the partition's group-eco-5, with
 the die 3,382.26 um tall and the west groups on the die edges. Its views
@@ -39,19 +39,19 @@ origin at the SW corner).
 ==============  ====  ==========================  ===========================
 instance        turn  bounding box                notch
 ==============  ====  ==========================  ===========================
-``u_group_nw``  R0    (0, 1,758.54) to            (924.48, 1,758.54) to
-                      (1,687.68, 3,399.06)        (1,687.68, 2,577.96)
-``u_group_ne``  MY    (1,717.92, 1,728.30) to     (1,717.92, 1,728.30) to
-                      (3,405.60, 3,368.82)        (2,481.12, 2,547.72)
-``u_group_sw``  MX    (0, 18.06) to               (924.48, 839.16) to
-                      (1,687.68, 1,658.58)        (1,687.68, 1,658.58)
-``u_group_se``  R180  (1,717.92, 48.30) to        (1,717.92, 869.40) to
-                      (3,405.60, 1,688.82)        (2,481.12, 1,688.82)
+``u_group_nw``  R0    (0, 1,760.22) to            (924.48, 1,760.22) to
+                      (1,687.68, 3,400.74)        (1,687.68, 2,579.64)
+``u_group_ne``  MY    (1,717.92, 1,726.20) to     (1,717.92, 1,726.20) to
+                      (3,405.60, 3,366.72)        (2,481.12, 2,545.62)
+``u_group_sw``  MX    (0, 19.32) to               (924.48, 840.42) to
+                      (1,687.68, 1,659.84)        (1,687.68, 1,659.84)
+``u_group_se``  R180  (1,717.92, 53.34) to        (1,717.92, 874.44) to
+                      (3,405.60, 1,693.86)        (2,481.12, 1,693.86)
 ==============  ====  ==========================  ===========================
 
 The strips between the groups' outer edges and the die edges are 15.12 um
-(NW), 45.36 um (NE), 18.06 um (SW) and 48.30 um (SE). The header SRAMs
-stand at (1,310.40, 1,769.04), R0, and (1,310.40, 1,529.30), MX.
+(NW), 49.14 um (NE), 19.32 um (SW) and 53.34 um (SE). The header SRAMs
+stand at (1,310.40, 1,770.72), R0, and (1,310.40, 1,530.98), MX.
 
 Pins
 ----
@@ -59,7 +59,7 @@ Pins
 ==============  ============================================  ==========  ===========  ==================================
 edge            ports                                         layer       shape (um)   place (um)
 ==============  ============================================  ==========  ===========  ==================================
-west            ``link_*``, ``s_axi_*``, ``clk``, ``rst_n``,  Metal3,     0.72 x 0.20  y 1,659.58 to 1,757.54, 0.42
+west            ``link_*``, ``s_axi_*``, ``clk``, ``rst_n``,  Metal3,     0.72 x 0.20  y 1,660.84 to 1,759.22, 0.42
                 ``axi_rst_n``, ``axi_phase``, ``test_mode``,  Metal5                   apart on each layer
                 ``scan_en``, ``scan_in[3:0]``,
                 ``scan_out[3:0]`` (250)
@@ -87,11 +87,12 @@ west, east      ``VDD``, ``VSS``                              TopMetal2   2.0 x 
   pin and has the group pin's layer and width. Its top buffer
   (``sg13g2_buf_2``) is fixed in the first row outside the group's 3.78 um
   row halo, at the group pin, in all four groups, so each group pin sees
-  the same load. In top-eco-4 the NW and SW ports were instead drawn from
+  the same cell within 1.7 um of the same wire. In top-eco-4 the NW and SW ports were instead drawn from
   the die edge over their group pins, without a buffer.
 * The west ports are ordered by ``place_pins`` after global placement, so
-  their order changes with each layout. In top-eco-4 they lay at y
-  1,643.04 to 1,740.48, 217 on Metal3 and 33 on Metal5. The LEF of the
+  their order changes with each layout. On the placed top of the present
+  floorplan they lie at y 1,661.00 to 1,758.86, 234 on Metal3 and 16 on
+  Metal5. The LEF of the
   hand-off gives the order.
 
 Power
