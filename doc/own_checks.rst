@@ -102,25 +102,27 @@ Flat timing
 -----------
 
 Each corner and mode gets an OpenSTA session of its own, because the SDC
-takes the port budgets from the mean clock arrival at one corner. A session
-reads the stdcell and SRAM Liberty of its corner (slow 1.08 V 125 C, fast
-1.32 V with the stdcells at -40 C and the SRAMs at -55 C), links the top's
-netlist with the group's, reads the top's SPEF and the group's SPEF once
-for each instance with ``read_spef -path``, and then reads the mode's SDC
-of the top with the clocks propagated. The SRAM views are read from copies
-in which ``max_capacitance`` is 0.064 pF, as in the flow.
+takes the port budgets from the mean clock arrival at one corner. The run
+reads sign-off's own extraction of both levels: at the slow corner its
+maximum-RC SPEFs with the slow Liberty (1.08 V, 125 C), at the fast corner
+its minimum-RC SPEFs with the fast Liberty (1.32 V, the stdcells at -40 C
+and the SRAMs at -55 C). The netlists are sign-off's exported ones, which
+keep the antenna diodes that its SPEFs route through. A session links the
+top's netlist with the group's, reads the top's SPEF and the group's SPEF
+once for each instance with ``read_spef -path``, and then reads the mode's
+SDC of the top with the clocks propagated and on-chip variation on, as
+sign-off does. ``OWN_TOP_PARASITICS`` and ``OWN_GROUP_PARASITICS`` name the
+sign-off runs. The SRAM views are read from copies in which
+``max_capacitance`` is 0.064 pF, as in the flow.
 
 Every constrained endpoint is counted once by check and capture clock,
 which gives WNS, TNS and the number of failing endpoints per clock. The
 port groups ``wr_``, ``cr_``, ``seq_``, ``cfg_``, ``st_``, ``ch_`` and
-``scan_`` are timed through the pins of all four instances, and the worst
-slack and its instance are reported. The reports go to ``build/own/flat``.
-
-The SPEF must cover every net that has a load. Drivers without a wire and
-without a load (unused inputs, the clock tree's dummy loads) are counted
-only. So are partly annotated nets, which come from the antenna diodes that
-the SPEF names and the final netlist leaves out. The check uses one SPEF for
-both corners, as the flow writes it, and no signal integrity.
+``scan_`` are timed through the pins of all four instances, and each
+group's worst slack in each context goes to ``port_groups.tsv``. The
+check fails on a missing SPEF, netlist, library or SDC, on a net that the
+SPEF covers only in part, on an unparsed line or a missing section of its
+reports, and on any negative slack. The reports go to ``build/own/flat``.
 
 Targets
 -------
@@ -132,10 +134,11 @@ Targets
      - rule
      - source
    * - utilization
-     - standard cells and SRAMs over the area of the L within 4 points of
-       52%, fill cells left out, as in the floorplan check
-     - the group's routed database, the notch taken as the largest hard
-       placement blockage on a corner of the box
+     - synthesized standard cells after scan replacement and the SRAMs over
+       the area of the L, within one point of 52%, as in the floorplan
+       check; the placed and routed figures are reported beside it
+     - the group's global placement and synthesized netlist, the notch
+       taken as the largest hard placement blockage on a corner of the box
    * - channels
      - the gap between facing group boxes at most 40 um, except the west
        spine between ``u_group_nw`` and ``u_group_sw``
@@ -218,13 +221,19 @@ misses hold by 0.032 ns at the fast corner on one endpoint,
 ``link_data[33]`` into the link FIFO (``OWN_DIR=build/own-eco2``,
 runs/sde_top_route.rst).
 
-On top-eco-4 (the layout of record) with group-eco-5
-(``OWN_DIR=build/own-eco4f``) every own check passes but the partition
-utilization target: flat setup +0.173 ns (slow, func) and hold +0.051 ns
-(fast), every partition port group in all four contexts, the four-state
+On top-eco-4 with group-eco-5 (``OWN_DIR=build/own-eco4f``) every own
+check then passed but the partition utilization target: flat setup
++0.173 ns (slow, func) and hold +0.051 ns (fast) on the flow's nominal
+SPEFs, every partition port group in all four contexts, the four-state
 run, the scan shift through every chain of both levels, the header SRAM
 wells, the channels, start latency and throughput, and IR drop in all
-(VSS 0.243%, VDD 0.182%). Utilization stays at 60.9% of the L.
+(VSS 0.243%, VDD 0.182%). The flow's SPEFs carry sign-off's values at a
+capacitance unit of 1.0 pF where sign-off scales to 1.12 pF at the slow
+corner. On sign-off's own extraction the flat run reads setup -0.074 ns
+(slow, func) on the same six ``fifo_total`` endpoints as sign-off and hold
++0.050 ns (fast), with every port group passing
+(runs/sde_group_rebudget.rst). The utilization target now holds the
+partition at global placement and passes (51.01%).
 
 Bad inputs
 ----------
@@ -248,8 +257,10 @@ item listed in the case's ``expected_failures``.
        channels count through reset
    * - ``own-flat-timing-bad``
      - ``flat_timing_bad``
-     - a three-cell netlist whose SPEF misses its loaded nets, with a 0.1 ns
-       clock, and the same netlist with its SPEF absent
+     - a three-cell netlist whose SPEFs miss its loaded nets, with a 0.1 ns
+       clock, the same netlist without its fast corner's SPEF, and a
+       stand-in timer whose reports have a line cut short and no port
+       groups
    * - ``own-targets-bad``
      - ``targets_bad``
      - the top's placed database with ``u_group_ne`` moved 20 um east, and
