@@ -14,54 +14,64 @@ placed four times in L outlines around the hub.
 
 ![sde_group routed: the L outline with its four SRAMs](runs/sde_group_route.png)
 
-The design is **not signed off**. The partition was implemented again on
-the frozen budgets and RTL, with an ECO on its routed database, and its
-whole sign-off run gives **SIGNOFF PASS sde_group** (28 checks passed,
-setup +0.117 ns, run group-eco-5, runs/sde_group_route5.rst).
+The design is **not signed off**.
 
-The top's layout of record is top-eco-4: the top placed with each scan
-chain ending on a register with a reset (top-route-11, routed to no router
-violation), then two ECO passes on sign-off's parasitics, the second on
-the first one's extracted result, that buffer the hub's single-size
-drivers on long wires, size cells, and put a delay cell before each flop
-input that hold repair leaves below zero, and a last stage that routes
-again the one net that the second pass's route left shorted
-(runs/sde_top_route.rst). Its whole sign-off run (commit 4bdf25a, with the
-route fix of f1d8aaa) gives **SIGNOFF FAIL sde_top** (24 checks passed):
-grid, IR drop, crossings, antennas, LVS, gate-level simulation and the
-rest pass; setup misses by 0.074 ns on 6 endpoints of the header FIFO's
-total (top-eco-1: -0.598 ns on 376), hold is met (+0.085 ns), routing and
-DRC each find one TopMetal1 notch on the rerouted net, and the unbuffered
-ports of the west groups' outer edges and the two checks that take each
-group as its bounding box stay open. The four-state run, the scan shift through
-every chain and the flat run (setup +0.173 ns, hold +0.051 ns) pass on it.
+- The partition's whole sign-off run gives **SIGNOFF PASS sde_group** (28
+  checks passed, setup +0.117 ns, run group-eco-5 at 036e614,
+  runs/sde_group_route5.rst). Its design has not changed since.
+- The top's last whole sign-off run, on top-eco-4 (4bdf25a, the previous
+  RTL and floorplan), gave **SIGNOFF FAIL sde_top** with 24 checks passed:
+  setup -0.074 ns on six endpoints of the header FIFO's total, one
+  TopMetal1 notch at routing and DRC, 148 unbuffered outer-edge ports of
+  the west groups, and the two tool rows (runs/sde_top_route.rst).
+- Each of those misses has since been addressed at its cause, and none of
+  the fixes has yet been judged by a whole run of the top:
+  - The RTL registers the selected header word before the sum (fc6b5d4,
+    the new freeze). The bench, random starts, mutants and coverage pass
+    on it.
+  - The west groups stand off the die edges, and every outer-edge port has
+    a buffer fixed at its group pin in all four contexts (die 3,405.60 x
+    3,415.86 um, doc/floorplan_top.rst). `make top-floorplan-check` passes
+    on the placed top and fails on a group moved flush with the die edge.
+  - The router holds same-net TopMetal1 shapes to the layer's spacing, and
+    the route and ECO stages end with sign-off's DRC.
+  - The ECO times the nets that it changes on their placement estimate and
+    re-times its routed result as sign-off does. On the kept top-eco-4
+    layouts that reading equals sign-off's (runs/sde_top_eco_timer.rst).
+- The top is being rebuilt on these changes. Its first global route
+  (top-grt-12) has no overflow and reads setup -0.783 ns on the word
+  order's select and hold -0.028 ns. Its detailed route (top-route-12), the
+  ECO passes and the whole sign-off run are still to come.
+
 The partition's port budgets were rebudgeted once from the first flat run
-and are frozen (doc/constraints.rst). Measured again on the final layouts,
-every port group passes flat in all four contexts
-(runs/sde_group_rebudget.rst). The RTL is frozen at commit 545d28b.
-Each open item stands in `signoff/pending` with its figure.
+and are frozen (doc/constraints.rst). The own flat run now reads sign-off's
+extraction of both levels at each corner, and on top-eco-4 it gives
+sign-off's setup figure (-0.074 ns) with every port group passing in all
+four contexts (runs/sde_group_rebudget.rst). Each open item stands in
+`signoff/pending` with its figure.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner with OCV | 8.333 ns, WNS >= 0 | partition: +0.117 ns at sign-off; top: -0.074 ns at sign-off (maximum RC, 6 endpoints, all `u_header_store.fifo_total`; top-eco-1: -0.598 ns); flat on the flow's nominal SPEFs: +0.173 ns | `signoff run` on group-eco-5 (036e614) and on top-eco-4 (4bdf25a), `make own-flat-timing` on both |
-| hold, fast corner | >= 0 | partition +0.050 ns, top +0.085 ns at sign-off; flat +0.051 ns | same runs |
+| core clock, slow corner with OCV | 8.333 ns, WNS >= 0 | partition +0.117 ns at sign-off; top -0.074 ns at sign-off on top-eco-4 (6 endpoints, `u_header_store.fifo_total`), the same in the own flat run on sign-off's extraction; new top at global route -0.783 ns | `signoff run` on group-eco-5 (036e614) and top-eco-4 (4bdf25a); `make own-flat-timing` (17731f4); top-grt-12 (426077e) |
+| hold, fast corner | >= 0 | partition +0.050 ns, top +0.085 ns at sign-off (top-eco-4); flat +0.050 ns | same runs |
 | AXI4-Lite clock | 16.666 ns, divided from `clk` | top placed: clk_axi +2.134 ns | top-grt-6, placement report |
-| link input, channel output, AXI delays | 4.2, 3.3, 7.5 ns | in the SDC; checked by `signoff --early` | `make ci-early` |
-| shift_pct (sustained workload) | >= 99 | 99.54 | bench `workload`, commit 5553bb6 |
-| compression_ratio | <= 2.0 | 1.996 | bench `workload`, commit 5553bb6 |
-| start to first bit | <= 12 cycles, spread 0 | 8 cycles on all 256 channels | bench `latency`, commit 5553bb6 |
-| mutants | 26 of 30, 14 of 20 in control | top 27 and 19, partition 27 and 18 | `signoff run --only bench,coverage,mutants,gatesim` with the mended bench, on the frozen RTL (545d28b) |
-| coverage | 90% lines and branches | partition 100% lines, 100% branches; top 100% lines, 99.72% branches | same runs, on the frozen RTL (545d28b) |
-| partition utilization | 52% over the L | 55.4% placed, 60.9% routed (miss) | `make ci-group-place`, `make own-targets` on group-eco-5 |
-| plain channels | <= 40 um | 30.24 um north and south, 39.48 um east (placed) | `make own-targets` on the placed top |
+| link input, channel output, AXI delays | 4.2, 3.3, 7.5 ns | every port group passes flat in all four contexts at both corners (least setup +1.974 ns, least hold +0.062 ns) | `make own-flat-timing` on top-eco-4 and group-eco-5 (17731f4) |
+| shift_pct (sustained workload) | >= 99 | 99.54 | bench `workload`, commit fc6b5d4 |
+| compression_ratio | <= 2.0 | 1.996 | bench `workload`, commit fc6b5d4 |
+| start to first bit | <= 12 cycles, spread 0 | 8 cycles on all 256 channels | bench `latency`, commit fc6b5d4 |
+| mutants | 26 of 30, 14 of 20 in control | top 28 and 20 (the two survivors argued unobservable or equivalent in doc/testbench.rst), partition 27 and 18 | `signoff run --only lock,design,bench,coverage,mutants` on fc6b5d4 with the bench of 5900656 |
+| coverage | 90% lines and branches | top 100% lines, 99.7% branches; partition 100% and 100% | same runs |
+| partition utilization | 52% over the L | 51.01% at global placement (synthesized cells after scan replacement and the SRAMs); placed 55.6%, routed 60.9% | `make ci-group-place` on group-eco-5's base run (acd785d) |
+| die area | sde_group at most 2,780,000 um2, sde_top at most 11,770,000 um2 | 2,768,673 um2; top 11,633,053 um2 (3,405.60 x 3,415.86) | group-eco-5; top floorplan of top-grt-12 |
+| plain channels | <= 40 um | 30.24 um north and south, 32.34 um east; spine 100.38 um | `make top-floorplan-check` on the placed top of top-grt-12 |
 | static IR drop | 1.5% per level, 3% in all | partition VSS 0.114%, VDD 0.081%; top VSS 0.129%, VDD 0.101%; in all VSS 0.243%, VDD 0.182% | sign-off runs of group-eco-5 and top-eco-4, `make own-targets` on them |
-| DRC, LVS, antennas | clean | partition: pass at sign-off (862 rules); top: LVS and antennas pass, DRC one TM1.b notch (miss) | sign-off runs of both levels |
-| partition size | about 18,000 cells | 15,004 logic cells at first synthesis with three maps | `make group-synth`, doc/floorplan.rst |
-| top size | about 10,000 cells | about 17,000 cells (word order 7,840 of them) | yosys, typical Liberty |
+| DRC, LVS, antennas | clean | partition pass at sign-off (862 rules); top-eco-4 LVS and antennas pass, DRC one TM1.b notch (miss) | sign-off runs of both levels |
+| partition size | about 18,000 cells | 17,936 cells at synthesis with three maps (15,004 logic cells) | `make group-synth`, doc/specification.rst |
+| top size | about 10,000 cells | 24,136 logic cells, 26,913 with buffers and ties; the word order 12,878 of them when synthesized apart | top synthesis at fc6b5d4, doc/specification.rst |
 
-Figures from placement rest on estimated wires and ideal clocks, and the
+Figures from placement and global route rest on estimated wires, and the
 top's rest on abstract views of the partition, so they are estimates.
 
 Sign-off's placement check and its macro overlap item take each group as
@@ -72,15 +82,19 @@ flow runs after placement, the tree, global routing, fill and the ECO,
 stands in for them. The top's runs leave out the extra DRC rules
 (`signoff/sde_top.toml`), as a release does above 10,000 cells.
 
-`make signoff` builds both levels with their ECOs. The top's route gate
-takes -0.5 ns of setup and -0.1 ns of hold at global route (top-grt-11:
--0.280 and -0.094 ns), since the top is repaired again on sign-off's
-parasitics (flow/top.mk). The top's ECO reads setup 0.2 to 0.3 ns better
-in its own session after its edits than sign-off does on the result
-(top-eco-2: +0.117 against -0.193 ns), while a session that starts from
-sign-off's SPEFs reads as sign-off does; hence the second pass, and the
-wider window for buffering single-size drivers. The cause of the gap is
-not settled.
+The partition's routed area grew from 514,000 um2 at synthesis to 704,305
+um2, and its clock tree stands out: the tree builder used `sg13g2_buf_16`
+for every one of its 1,836 buffers (88,193 um2 with the gates), about four
+loads each (doc/floorplan.rst). The partition has not been built again
+since, so this is still open.
+
+`make signoff` builds both levels with their ECOs, runs the command on both
+and the own checks. A rebuild from an empty build folder takes longer than
+one working session here: the top's detailed route alone took 3 h 14 min on
+top-route-11, and the partition, the ECO passes, the DRC gates and both
+whole runs come on top of it. The top's route gate takes -0.8 ns of setup
+and -0.1 ns of hold at global route (flow/top.mk), since the top is
+repaired again on sign-off's parasitics.
 
 The project's own checks (`make own-checks`, doc/own_checks.rst) cover scan
 shift, the four-state reset run, flat timing, the targets above that the
@@ -110,10 +124,12 @@ clock slew, so there is no clock slew script.
     make top-final           # top to GDS
     make top-eco1            # first top ECO pass on sign-off's parasitics of the routed top
     make top-eco2            # second pass on sign-off's parasitics of the first
-    make top-eco             # the second pass's violating nets routed again (the final top)
+    make top-floorplan-check # pin sides, channels, strips and port buffers of the placed top
+    make top-final-drc       # sign-off's DRC on the routed top (base)
+    make top-eco             # route fix of the second pass and sign-off's DRC on it (the final top)
     make top-eco-route-fix-bad  # the route fix must stop on two bad router reports
     make signoff             # both levels, the command and the own checks
-    make handoff             # GDS, LEF, Liberty, netlist, SPEF, SDC
+    make handoff             # GDS, LEF, Liberty, netlist, SPEF, SDC of both levels, with a manifest
     make own-checks          # scan shift, four-state reset, flat timing, targets, SRAM wells
     make rebudget            # the partition's port budgets from a flat run
     make ci                  # what CI runs (.ci/run)
@@ -121,8 +137,9 @@ clock slew, so there is no clock slew script.
 The test command that CI runs is `make ci`: model tests, the bench from
 random start values, `signoff run --only lock,design,bench,coverage,mutants`
 on both levels, the partition flow through global placement with the
-floorplan and placement checks (each also run on its bad case, which must
-fail), and `signoff run --early` on both levels.
+floorplan, utilization and placement checks (each also run on its bad case,
+which must fail), `signoff run --early` on both levels, and the DRC
+verdict's bad reports.
 
 ## Layout of the repository
 
