@@ -270,6 +270,15 @@ standard-cell area without the SRAMs.
      - 0
      - DRC: 1 TM1.b; routing: 1 TopMetal1 spacing (``_05520_``); LVS pass
      - 600,646 (sign-off's cell area)
+   * - top-grt-12
+     - sde_top, fc6b5d4 with the west strips, 426077e
+     - global route
+     - -0.783
+     - -4.72
+     - -0.028
+     - 0
+     - not run
+     - not kept
 
 * group-place-1 to 2: the stock repair had strung 23 buffers on the start
   broadcast. Removing the synthesis buffers, buffering high-fanout nets by
@@ -368,6 +377,11 @@ standard-cell area without the SRAMs.
   -0.142 ns on 9 endpoints of the header FIFO's total; the hold miss on
   ``link_data[33]`` stayed, since the resizer's hold repair read it as
   mended.
+* top-grt-12 (sde_top_route.rst): the top from synthesis on the header
+  store change, with the west groups off the die edges and a fixed buffer
+  at every outer-edge group pin. The gcell rule set the south strip, the
+  spine and the east shift together; pdngen set the north strip. No
+  overflow, -0.783 ns on the word order's select at global route.
 * top-eco-4 (sde_top_route.rst): both passes with weak drivers on 60 fF
   or more buffered up to 0.3 ns above the setup margin and a delay cell
   before each D pin that hold repair leaves below zero. Hold is met
