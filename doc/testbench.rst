@@ -349,4 +349,102 @@ the bench.
 In the same draw, the mutants check of ``sde_top`` now catches 28 of 30
 mutants over all modules and 20 of 20 in control logic. The partition's
 check, which runs this bench too, stays at 27 of 30 and 18 of 20, with
-survivors of its own.
+the five survivors below.
+
+Survivors of the partition's check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's check mutates ``sde_group``, and the bench runs the
+mutated group in all four places, so a mutant of ``u_engine3`` acts in
+engines 3, 7, 11 and 15. None of the five survivors of its draw changes a
+port of ``sde_top`` while the design keeps the rules of the specification,
+so no better test of this bench can catch them.
+
+======  ====================================================  =================================
+number  mutant                                                result
+======  ====================================================  =================================
+4       ``rtl/sde_clock_gate.v:9``, clock of                  not observable without a
+        ``u_engine0.u_prefetch_gate3`` inverted               starving read
+16      ``rtl/sde_engine.v:162``, ``!start`` stuck at 1 in    equivalent under the start rule
+        the enable of ``u_engine3.u_head_gate_high``
+22      ``rtl/sde_engine.v:167``, ``u_engine1.head_low``      equivalent under the start rule
+        never reset
+93      ``rtl/sde_engine.v:89``, ``u_engine3.start_ready``    changes only ``cr_return`` timing,
+        stuck at 0                                            which the router never waits for
+104     ``rtl/sde_engine.v:87``, ``u_engine2.read_ready``     equivalent under the start and
+        stuck at 1                                            credit rules
+======  ====================================================  =================================
+
+``head_high`` is loaded when the head buffer's read of the high word lands
+and no start is present. Mutant 16 loads it at a start too. The read that
+lands in a start cycle was issued for the head slot of the pattern that is
+starting, so that pattern's head buffer is not yet full. By the start rule
+(specification, *Start rule and D*) every start finds the head buffer
+full, so the mutant's enable equals the original's in every cycle.
+
+``head_low`` feeds only the decoder's window, at a start. A reset clears
+the head buffer's valid bits, and the valid bit of the low word is set at
+the edge that loads ``head_low``. Since every start finds the head buffer
+full, ``head_low`` has been loaded since the last reset, and the value that
+mutant 22 keeps through a reset never reaches the window.
+
+``read_ready`` keeps the prefetch from reading a word that staging has not
+written yet. The prefetch reads only words of the running pattern. The
+last word of a pattern is in the SRAM 9 cycles after the router sends it
+(the first five steps of the table in *Start rule and D*), its start
+reaches the engine at least 16 cycles after the send, and the
+credits keep the write pointer within 512 words of the read pointer. The
+term is therefore true in every cycle in which the prefetch asks for a
+word, and mutant 104 changes nothing.
+
+The clock gate of prefetch entry 3 runs on the inverted clock in mutant 4.
+Its latch is then open while ``clk`` is high, and the entry takes the SRAM
+data at the falling edge inside the cycle in which the read lands, instead
+of at the rising edge that ends that cycle. The SRAM data and the gate's
+enable change only at rising edges, so the entry holds the same word from
+that rising edge on. The window's high word, the entry's only reader,
+could see the word half a cycle early only at a window shift onto entry 3
+in the cycle in which entry 3 is loaded. The prefetch would then be empty
+with a read in flight, so the decoder would be starving, which the read
+budget of the specification (*Port arbitration*) rules out.
+
+``start_ready`` lets an engine read its pattern's second link word in the
+start cycle. With it stuck at 0 in mutant 93, the engine writes a staged
+word in that cycle if it holds one, and its reads of the new pattern come
+up to two cycles later, never sooner. The decoder needs the first prefetch
+word no sooner than the fourth cycle after the start, and it has it by
+then, so the channel bits do not change. Full staging holds reads back in
+at most two of any four cycles, so the engine still reads the pattern's
+second and third slots within three and seven cycles of the start and
+queues their credits at once. The router spends at most one credit of an engine every four
+cycles, so it cannot spend these two sooner than four and eight cycles
+after the first credit of the start. It never waits for them, and every
+word leaves it in the same cycle. Only a bench of the partition alone,
+timing each credit at ``cr_return``, could see this mutant.
+
+Each survivor was applied by hand to a copy of the RTL, in all four
+groups as the check applies it. The twelve runs were repeated on each with
+``+verilator+noassert`` from all-ones start values, as the check runs
+them, and latency, short, late128, axi, reset_core and reset_both also
+with seeds 2 to 5 from random start values. Every run passed, and from the
+first reset on every port of ``sde_top`` matched the RTL as it stands in
+every cycle. Only mutant 93 changed ``cr_return``, where a credit of
+engines 3, 7, 11 or 15 came at most one cycle late and never early.
+
+The arguments for mutants 4, 16, 22 and 104 were also proved by
+k-induction with SymbiYosys on ``sde_engine`` alone. The proof models the
+gated registers as registers with an enable and leaves the SRAM's read
+data free in every cycle. It assumes the engine's side of the
+specification. Link words arrive at least four cycles apart and never
+more than 256 ahead of the returned credits, and a start comes only with
+the head buffer full and every word of its pattern written. For mutant 4
+it also assumes the pattern timing, with L tokens after each start and
+the next start no sooner than the last of them and 16 cycles on. Under
+these assumptions the terms that mutants 16 and 104 change equal the
+original in every cycle, ``head_low`` without its reset holds the
+original's word at every start, and the window never shifts onto prefetch
+entry 3 in the cycle in which that entry is loaded.
+
+Sign-off's own proof takes the group with free inputs at its pins, where
+a start may come before its pattern is written, so it cannot set these
+mutants aside. They stay survivors whenever a draw holds them.
