@@ -144,6 +144,32 @@ date line, on both layouts and at both corners. On eco2 it counts six
 setup endpoints below zero, as sign-off does. Hold reads 0.250 and 0.082 ns
 (slow, fast) against 0.255 and 0.085 ns at sign-off.
 
+Trial pass: ecotest
+-------------------
+
+With both changes in ``eco.tcl`` (commit cad3824), one pass ran on the base
+layout of top-eco-4 (top-route-11) and sign-off's SPEFs of it, as ORFS
+variant ``ecotest`` at 3 threads, outside ``make``. Its own log, slow
+corner, worst over both modes:
+
+=============================  ===========  =================================
+step                           setup (ns)   endpoints below zero
+=============================  ===========  =================================
+before                         -0.705       688 setup, 34 hold
+setup round 1 (50 buffered)    -0.214       16 setup
+setup round 2 (2 buffered)     -0.032       4 setup
+setup round 3 (2 buffered)     +0.093       0 setup
+setup round 4 (1 buffered)     +0.105       0 setup
+hold repair and delay cells    +0.105       0 setup, 0 hold
+routed result, re-extracted    -0.024       2 setup, 0 hold (+0.040 ns, fast)
+=============================  ===========  =================================
+
+The old pass 1 on the same layout read +0.117 ns in its own session and
+-0.240 ns at sign-off. With the changed nets on their estimate, the pass
+now reads its routed result 0.13 ns below its last estimate, and that
+last reading is the one that sign-off's extraction gives on the kept
+layouts. Sign-off itself was not run on the ecotest result.
+
 What was run and what was not
 -----------------------------
 
