@@ -13,6 +13,7 @@ include flow/top.mk
 include flow/handoff.mk
 include flow/eco.mk
 include scripts/own.mk
+include tb/formal/formal.mk
 
 # SIGN-OFF WHILE WORKING
 # Each partial run gets its own folder, since a run empties its folder.

@@ -431,20 +431,68 @@ first reset on every port of ``sde_top`` matched the RTL as it stands in
 every cycle. Only mutant 93 changed ``cr_return``, where a credit of
 engines 3, 7, 11 or 15 came at most one cycle late and never early.
 
-The arguments for mutants 4, 16, 22 and 104 were also proved by
-k-induction with SymbiYosys on ``sde_engine`` alone. The proof models the
-gated registers as registers with an enable and leaves the SRAM's read
-data free in every cycle. It assumes the engine's side of the
-specification. Link words arrive at least four cycles apart and never
-more than 256 ahead of the returned credits, and a start comes only with
-the head buffer full and every word of its pattern written. For mutant 4
-it also assumes the pattern timing, with L tokens after each start and
-the next start no sooner than the last of them and 16 cycles on. Under
-these assumptions the terms that mutants 16 and 104 change equal the
-original in every cycle, ``head_low`` without its reset holds the
-original's word at every start, and the window never shifts onto prefetch
-entry 3 in the cycle in which that entry is loaded.
+The arguments for mutants 4, 16, 22 and 104 are also proved by
+k-induction on the engine alone, as the next section describes.
 
 Sign-off's own proof takes the group with free inputs at its pins, where
 a start may come before its pattern is written, so it cannot set these
 mutants aside. They stay survivors whenever a draw holds them.
+
+Proofs of the survivors
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make mutant-proofs`` runs the proofs of mutants 24, 4, 16, 22 and 104
+from a clean checkout. ``tb/formal/generate.py`` writes their sources
+from ``rtl/`` into ``build/formal/`` on every run, where each proof also
+leaves its folder and log. The target fails if Yosys with its slang
+frontend, SymbiYosys or Yices is missing, if a proof ends in anything but
+PASS, and if a cover run leaves a cover unreached. An undecided induction
+and the one-hour time-out of each run count as failures. At two threads,
+the default of ``FORMAL_THREADS``, the whole target took 21 minutes 33
+seconds on a machine that was also running the physical flow. The base
+cases of mutants 4 and 104 take almost all of it, 21.5 and 17.5 minutes,
+and every other run ends within 20 seconds.
+
+Mutant 24 is checked with Yosys's equivalence passes
+(``tb/formal/equivalence.ys``) on ``sde_engine`` with and without the
+mutant. The decoder, the SRAM and the clock gates are black boxes, and
+nothing is assumed of the inputs, so the mutant is equivalent for any
+traffic.
+
+The other four are proved with SymbiYosys on ``sde_engine`` alone
+(``tb/formal/engine.sby``, one task per mutant, and the environment in
+``tb/formal/harness.sv``). The generator turns each gated register into a
+register with an enable on ``clk`` and leaves out the engine's own
+checks, whose starving check needs the read budget. The SRAM's read data
+is free in every cycle. Every task assumes the engine's side of the
+specification. Link words arrive at least four cycles apart and never
+more than 256 ahead of the returned credits, and a start comes only with
+the head buffer full and every word of its pattern written. The task of
+mutant 4 also assumes the pattern timing, with L tokens after each start
+and the next start no sooner than the last of them and 16 cycles on.
+Each task proves the assertion below, labelled with the task's name,
+together with invariants of the head buffer and, for mutants 4 and 104,
+of the buffer pointers and credits, which the induction needs.
+
+=========  ==============================================================
+task       assertion
+=========  ==============================================================
+mutant16   no start comes in a cycle in which the head buffer's read of
+           the high word lands
+mutant22   at every start ``head_low`` equals a copy loaded at the same
+           enable that is never reset
+mutant104  ``read_ready`` is true in every cycle in which the prefetch
+           asks for a word
+mutant4    the window never shifts onto prefetch entry 3 in the cycle in
+           which that entry is loaded
+=========  ==============================================================
+
+The cover tasks ``covers`` and ``covers_timing`` run under the same
+assumptions, the second with the pattern timing too. Each reaches all
+eight of its covers, from a second start of a pattern longer than one
+word to a load of prefetch entry 3 and a window shift onto it, so the
+assumptions leave the engine real traffic.
+
+``make mutant-proofs-bad`` runs the equivalence check on mutant 2 of the
+top's draw, the router's spacing mask, which the bench catches in
+``short``. It passes only when the check fails on ``sent_to[11]``.

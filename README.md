@@ -117,6 +117,7 @@ clock slew, so there is no clock slew script.
     make bench               # the twelve bench runs on the RTL
     make bench-random-start  # the same runs from random start values
     make model               # Murphi models (outside CI)
+    make mutant-proofs       # proofs that the surviving mutants cannot change the engine (outside CI, about 20 minutes)
     make group-place         # partition through placement
     make top-place           # top through placement
     make group-final         # partition to GDS
