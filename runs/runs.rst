@@ -279,6 +279,15 @@ standard-cell area without the SRAMs.
      - 0
      - not run
      - not kept
+   * - top-route-12
+     - sde_top, top-grt-12 routed (426077e)
+     - GDS
+     - -1.29 (flow's final report)
+     - -13.73
+     - not kept
+     - 0
+     - router 0; sign-off's DRC gate running
+     - not kept
 
 * group-place-1 to 2: the stock repair had strung 23 buffers on the start
   broadcast. Removing the synthesis buffers, buffering high-fanout nets by
