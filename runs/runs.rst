@@ -286,7 +286,7 @@ standard-cell area without the SRAMs.
      - -13.73
      - not kept
      - 0
-     - router 0; sign-off's DRC gate running
+     - router 0; DRC gate: 3 TM2.bR (grid), no TopMetal1 notch
      - not kept
 
 * group-place-1 to 2: the stock repair had strung 23 buffers on the start
