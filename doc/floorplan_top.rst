@@ -199,7 +199,7 @@ grid                   layer      width   pitch   where
 rails                  Metal1     0.44    3.78    every row
 core straps            TopMetal1  2.2     37.8    hub and channels, cut back where a
                                                   group obstructs TopMetal1
-core straps            TopMetal2  8.0     50.4    whole die, pins on the die edges
+core straps            TopMetal2  2.2     9.0     whole die, pins on the die edges
 group                  vias only                  TopMetal1 pins to TopMetal2 straps
 header SRAMs           Metal5     2.4     15.12   over each SRAM, crossing its Metal4
                                                   supply pins, via to TopMetal1
@@ -209,10 +209,21 @@ The TopMetal1 offset puts a strap down the middle of each 30.24 um channel
 between the north and the south pairs, whose rails would otherwise have no
 strap to reach.
 
-Where a TopMetal2 strap crosses the edge of the north strip, it overlaps the
-end of a TopMetal1 strap by less than a via, and pdngen reports
-``PDN-0110 No via inserted`` there (90 places). Those strap ends are joined
-by the next crossing.
+Where a TopMetal2 strap crosses the end of a TopMetal1 strap by less than
+a via, pdngen reports ``PDN-0110 No via inserted``. Those strap ends are
+joined by the next crossing.
+
+The TopMetal2 straps were 8 um wide every 50.4 um until top-route-12. That
+left the two strips and the east channel without a strap of one net, and
+pdngen's channel repair put narrower stripes there, which it does not
+report. Sign-off's DRC found them 4.18 to 4.78 um from the 8 um straps,
+against the 5.0 um that TM2.bR asks beside a line wider than 2.5 um. The
+straps are now 2.2 um wide, with one of each net every 9 um and 2.3 um
+between them, so no line is wide and every strip and channel is crossed by
+both nets. ``flow/top/grid_check.tcl`` stops the floorplan on any
+TopMetal2 stripe that is not a strap of the grid. On the floorplan of
+top-route-12 it found 139 such stripes, and on the new grid none among
+758 straps (trial floorplan).
 
 Placement
 ---------

@@ -76,7 +76,7 @@ top-floorplan: top-synth
 	  $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(TOP_CONFIG) $(GROUP_VIEW_FILES) \
 	  $(TOP_ROOT)/flow/common/make_tracks.tcl $(TOP_ROOT)/flow/common/fastroute.tcl \
 	  $(addprefix $(TOP_HOOKS)/,floorplan.tcl macro_place.tcl macro_place_pre.tcl macro_place_post.tcl \
-	    pins.tcl outline.tcl cut_rows.tcl pdn.tcl sram_rows.tcl rail_check.tcl) -- \
+	    pins.tcl outline.tcl cut_rows.tcl pdn.tcl sram_rows.tcl rail_check.tcl grid_check.tcl) -- \
 	  $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc -- \
 	  $(TOP_ORFS) do-floorplan
 

@@ -12,6 +12,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # group's abstract obstructs TopMetal1, which leaves them in the hub and the
 # channels. Their offset puts one strap down the middle of the 30 um
 # channels between the north and the south pairs.
+# TopMetal2 straps of 8 um every 50.4 um left the strips and the east
+# channel without a strap of one net, and pdngen's channel repair then put
+# narrower stripes there, 4.18 to 4.78 um from the 8 um straps, against
+# the 5.0 um that TM2.bR asks beside a line wider than 2.5 um (top-route-12).
+# Straps of 2.2 um with one of each net every 9 um stay under that width,
+# 2.3 um apart, and cross every strip and channel, so none is repaired
+# (grid_check.tcl).
 set pitch 37.8
 set strap_width 2.2
 set die [[ord::get_db_block] getDieArea]
@@ -21,7 +28,7 @@ set offset [expr {fmod($middle, $pitch) - $strap_width / 2}]
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $pitch -offset $offset
-add_pdn_stripe -grid core -layer TopMetal2 -width 8.0 -pitch 50.4 -offset 20.0
+add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch 9.0 -offset 2.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

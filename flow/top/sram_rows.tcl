@@ -94,3 +94,4 @@ set sites [::cut_rows $block $keepouts]
 utl::info FLW 958 "[llength $removed] rails cut back from the header SRAMs, rows cut round them: [llength [$block getRows]] segments, $sites sites"
 
 source [file join [file dirname [info script]] rail_check.tcl]
+source [file join [file dirname [info script]] grid_check.tcl]
