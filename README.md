@@ -38,10 +38,17 @@ The design is **not signed off**.
   - The ECO times the nets that it changes on their placement estimate and
     re-times its routed result as sign-off does. On the kept top-eco-4
     layouts that reading equals sign-off's (runs/sde_top_eco_timer.rst).
-- The top is being rebuilt on these changes. Its first global route
-  (top-grt-12) has no overflow and reads setup -0.783 ns on the word
-  order's select and hold -0.028 ns. Its detailed route (top-route-12), the
-  ECO passes and the whole sign-off run are still to come.
+- The top was rebuilt on these changes. top-grt-12 has no overflow and
+  reads setup -0.783 ns on the word order's select. top-route-12 routed in
+  1 h 34 min to no router violation (top-route-11: 3 h 14 min), and the
+  first ECO pass on it read its re-extracted result at +0.103 ns of setup
+  and +0.010 ns of hold, from -2.010 ns before. Its DRC gate found no
+  TopMetal1 notch, but three TM2.bR violations between pdngen's unreported
+  channel-repair stripes and the 8 um TopMetal2 straps, so the grid now
+  has 2.2 um straps every 9 um and the floorplan stops on any stripe off
+  the grid (runs/sde_top_route.rst). The top is being built again from its
+  floorplan on that grid; its route, ECO passes, DRC gates and whole
+  sign-off run are still to come.
 
 The partition's port budgets were rebudgeted once from the first flat run
 and are frozen (doc/constraints.rst). The own flat run now reads sign-off's
