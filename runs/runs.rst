@@ -279,6 +279,15 @@ standard-cell area without the SRAMs.
      - 0
      - not run
      - not kept
+   * - top-grt-13
+     - sde_top, TopMetal2 straps of 2.2 um (eca01b8)
+     - global route
+     - -0.969
+     - -7.73
+     - -0.031
+     - 0
+     - not run
+     - not kept
    * - top-route-12
      - sde_top, top-grt-12 routed (426077e)
      - GDS
