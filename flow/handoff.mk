@@ -49,7 +49,8 @@ handoff:
 
 # BAD INPUTS
 # Passes only when the hand-off stops on each case with its message: a
-# missing SPEF folder, and SPEFs that OpenROAD cannot read.
+# missing SPEF folder, and SPEFs that OpenROAD cannot read, written at run
+# time by the case's generator.
 HANDOFF_BAD_DIR ?= $(HANDOFF_DIR)-bad
 HANDOFF_BAD_CASE := $(SDE_TOP_DIR)/tests/cases/handoff_bad
 
@@ -66,5 +67,6 @@ endef
 handoff-bad:
 	@status=0; \
 	$(call handoff_expect_failure,missing_spef,HANDOFF_TOP_SPEF_DIR=$(HANDOFF_BAD_DIR)/no_parasitics,missing sde_top SPEF folder); \
-	$(call handoff_expect_failure,unreadable_spef,HANDOFF_TOP_SPEF_DIR=$(HANDOFF_BAD_CASE),sde_top Liberty (slow) not written); \
+	$(HANDOFF_BAD_CASE)/write_spefs.sh $(HANDOFF_BAD_DIR)/cut_spefs || exit 1; \
+	$(call handoff_expect_failure,unreadable_spef,HANDOFF_TOP_SPEF_DIR=$(HANDOFF_BAD_DIR)/cut_spefs,sde_top Liberty (slow) not written); \
 	exit $$status

@@ -130,7 +130,12 @@ TOP_GRT_HOLD_LIMIT ?= -0.1
 # Pin sides, channel widths, strips and the outer-edge port buffers, on the
 # placed database. tests/cases/floorplan_top_bad moves the SW group flush
 # with the die edge, which the check must fail.
-TOP_FLOORPLAN_CHECK_ENV = GROUP_ROW_HALO=3.78 GROUP_MASTER=sde_group PORT_BUFFER_CELL=sg13g2_buf_2 \
+# The halo, the group's master and the buffer cell are read from the
+# configuration. The limits are the plan's: the spine at least its planned
+# 100 um (238 tracks of 0.42 um, 99.96 um), the plain channels at most 40 um.
+top_config = $(shell awk '$$1 == "export" && $$2 == "$(1)" && $$3 == "=" {print $$4; exit}' $(TOP_HOOKS)/config.mk)
+TOP_FLOORPLAN_CHECK_ENV = GROUP_ROW_HALO=$(call top_config,GROUP_ROW_HALO) \
+  GROUP_MASTER=$(call top_config,GROUP_MASTER) PORT_BUFFER_CELL=$(call top_config,PORT_BUFFER_CELL) \
   WEST_SPINE=99.96 CHANNEL_LIMIT=40
 .PHONY: top-floorplan-check top-floorplan-check-bad
 top-floorplan-check: top-place

@@ -77,42 +77,23 @@ proc utilization_line {label file} {
 }
 
 if {$stage eq "place"} {
-  set target 52.0
-  set tolerance 1.0
   set netlist [setting CHECK_NETLIST]
   set placement [setting CHECK_GP_ODB]
-  set missing {}
-  foreach file [list $netlist $placement] {
-    if {![file isfile $file]} {
-      lappend missing "'$file'"
-    }
-  }
-  if {[llength $missing]} {
-    verdict utilization 0 "[join $missing " and "] missing"
-  } elseif {[catch {open_block $placement} gp_block]} {
-    verdict utilization 0 "$placement unreadable: $gp_block"
+  set result [placement_utilization $netlist $placement]
+  if {[dict exists $result error]} {
+    verdict utilization 0 [dict get $result error]
   } else {
-    set netlist_cells [synthesized_cells $netlist]
-    set outline [outline_area $gp_block]
-    set figures [placement_figures $gp_block $netlist_cells]
+    set figures [dict get $result figures]
+    set left_out [format "%s added cells of %s um2 left out" \
+      [grouped [dict get $figures added]] [grouped [dict get $figures added_area]]]
+    verdict utilization [dict get $result within] \
+      [format "%.2f%% of the L at global placement (%s, %s), target %.0f%% within %.0f point" \
+        [dict get $result utilization] [dict get $result counted] $left_out \
+        $::utilization_target $::utilization_tolerance]
+  }
+  if {[dict exists $result figures]} {
+    set figures [dict get $result figures]
     set synthesized [dict get $figures synthesized]
-    set synthesized_area [dict get $figures synthesized_area]
-    set sram_count [dict get $figures srams]
-    set sram_area [dict get $figures sram_area]
-    if {$outline eq ""} {
-      verdict utilization 0 "no notch in $placement, so the L is unknown"
-    } elseif {!$synthesized || $sram_count != 4} {
-      verdict utilization 0 "$synthesized synthesized cells and $sram_count SRAMs in $placement, 4 SRAMs expected"
-    } else {
-      set utilization [expr {100.0 * ($synthesized_area + $sram_area) / $outline}]
-      set counted [format "%s synthesized cells of %s um2 after scan replacement and %d SRAMs of %s um2" \
-        [grouped $synthesized] [grouped $synthesized_area] $sram_count [grouped $sram_area]]
-      set left_out [format "%s added cells of %s um2 left out" \
-        [grouped [dict get $figures added]] [grouped [dict get $figures added_area]]]
-      verdict utilization [expr {abs($utilization - $target) <= $tolerance}] \
-        [format "%.2f%% of the L at global placement (%s in %s um2, %s), target %.0f%% within %.0f point" \
-          $utilization $counted [grouped $outline] $left_out $target $tolerance]
-    }
     set absent_other [dict get $figures absent_other]
     set found "[grouped $synthesized] of them in the database"
     set absent "[grouped [dict get $figures absent]] absent"

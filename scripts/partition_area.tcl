@@ -96,6 +96,49 @@ proc placement_figures {block cells} {
   return $figures
 }
 
+# UTILIZATION AT GLOBAL PLACEMENT
+# The specification's rule: synthesized standard cells after scan
+# replacement and the SRAMs, over the L, at global placement, 52% within one
+# point. Returns a dict: error, with the reason, where the figure cannot be
+# had; figures, once the placement is read; and utilization, outline,
+# counted (the line's text) and within, once the figure stands.
+set ::utilization_target 52.0
+set ::utilization_tolerance 1.0
+proc placement_utilization {netlist placement} {
+  set missing {}
+  foreach file [list $netlist $placement] {
+    if {![file isfile $file]} {
+      lappend missing "'$file'"
+    }
+  }
+  if {[llength $missing]} {
+    return [dict create error "[join $missing " and "] missing"]
+  }
+  if {[catch {open_block $placement} block]} {
+    return [dict create error "$placement unreadable: $block"]
+  }
+  set figures [placement_figures $block [synthesized_cells $netlist]]
+  set result [dict create figures $figures]
+  set outline [outline_area $block]
+  set synthesized [dict get $figures synthesized]
+  set srams [dict get $figures srams]
+  if {$outline eq ""} {
+    dict set result error "no notch in $placement, so the L is unknown"
+  } elseif {!$synthesized || $srams != 4} {
+    dict set result error "$synthesized synthesized cells and $srams SRAMs in $placement, 4 SRAMs expected"
+  } else {
+    set used [expr {[dict get $figures synthesized_area] + [dict get $figures sram_area]}]
+    set utilization [expr {100.0 * $used / $outline}]
+    dict set result utilization $utilization
+    dict set result outline $outline
+    dict set result within [expr {abs($utilization - $::utilization_target) <= $::utilization_tolerance}]
+    dict set result counted [format "%s synthesized cells of %s um2 after scan replacement and %d SRAMs of %s um2 in %s um2" \
+      [grouped $synthesized] [grouped [dict get $figures synthesized_area]] $srams \
+      [grouped [dict get $figures sram_area]] [grouped $outline]]
+  }
+  return $result
+}
+
 # All standard cells but fill, with the SRAMs, as placed or routed.
 proc layout_figures {block} {
   set figures [dict create cells 0 cell_area 0.0 srams 0 sram_area 0.0 fill 0]
