@@ -24,7 +24,7 @@ export FLAT_THREADS ?= 2
   own-top-place-netlist
 own-checks:
 	@status=0; \
-	for check in own-scan-shift own-four-state own-flat-timing own-targets own-sram-wells; do \
+	for check in own-scan-shift own-four-state own-flat-timing own-targets own-sram-wells own-antenna; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	echo "own-checks: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
@@ -95,6 +95,16 @@ OWN_HEADER_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 own-sram-wells:
 	@$(PYTHON_EXE) scripts/sram_wells.py --gds $(OWN_TOP_GDS) --cell $(OWN_HEADER_SRAM) \
 	  --work $(OWN_DIR)/sram_wells 2>&1 | grep -E '^(PASS|FAIL) '; exit $${PIPESTATUS[0]}
+
+# STRICT ANTENNA
+# The partition's abstract carries no antenna areas, so a net across its
+# edge is judged only in the GDS. The script edits the kit's antenna deck
+# into a stricter copy in the output folder at each run.
+OWN_ANTENNA_THREADS ?= 4
+
+.PHONY: own-antenna own-antenna-bad
+own-antenna:
+	@ANTENNA_THREADS=$(OWN_ANTENNA_THREADS) scripts/strict_antenna.sh $(OWN_DIR)/antenna $(OWN_TOP_GDS) sde_top
 
 # A netlist of the top's placed database, to try the top's machinery before
 # its routed netlist exists: make own-scan-shift OWN_TOP_NETLIST=build/own/top/3_place.v
@@ -185,6 +195,35 @@ own-sram-wells-bad:
 	  --work $(OWN_DIR)/bad/sram_wells --strip 1/0 > $(OWN_DIR)/bad/sram_wells/check.log 2>&1; \
 	status=$$?; grep -E '^FAIL ' $(OWN_DIR)/bad/sram_wells/check.log; \
 	$(call own_expect_failures,$(OWN_DIR)/bad/sram_wells/check.log,$(OWN_CASES)/sram_wells_bad,$@)
+
+# A gate on 800 um of wire without a diode, the same gate with a diffusion
+# joined on Metal2 alone, then the check's own failures: no kit deck, a
+# kit deck that the edits miss, a time-out, a top cell not in the GDS, and
+# reports cut short, without a category or without a ratio, or missing.
+OWN_ANTENNA_BAD := $(OWN_CASES)/antenna_bad
+OWN_ANTENNA_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+own-antenna-bad: export ANTENNA_THREADS = $(OWN_ANTENNA_THREADS)
+own-antenna-bad:
+	@mkdir -p $(OWN_DIR)/bad/antenna/old_deck
+	@for variant in antenna_bad late_diode; do \
+	  $(PYTHON_EXE) $(OWN_ANTENNA_BAD)/write_gds.py $$variant $(OWN_DIR)/bad/antenna/$$variant.gds || exit 1; \
+	done
+	@sed 's/area(d) > 0.16 ? 1 : 0/area(d) > 0.2 ? 1 : 0/' $(OWN_ANTENNA_KIT) > $(OWN_DIR)/bad/antenna/old_deck/antenna.drc
+	@status=0; bad=$(OWN_DIR)/bad/antenna; \
+	{ for variant in antenna_bad late_diode; do \
+	    scripts/strict_antenna.sh $$bad/$$variant $$bad/$$variant.gds $$variant || status=1; \
+	  done; \
+	  ANTENNA_KIT_DECKS=$$bad/missing scripts/strict_antenna.sh $$bad/no_deck $$bad/antenna_bad.gds antenna_bad no_deck; \
+	  ANTENNA_KIT_DECKS=$$bad/old_deck scripts/strict_antenna.sh $$bad/old_deck $$bad/antenna_bad.gds antenna_bad old_deck; \
+	  ANTENNA_TIMEOUT=1 scripts/strict_antenna.sh $$bad/time_out $$bad/antenna_bad.gds antenna_bad time_out; \
+	  scripts/strict_antenna.sh $$bad/no_cell $$bad/antenna_bad.gds missing_cell no_cell; \
+	  python3 $(OWN_ANTENNA_BAD)/cut_report.py $$bad/antenna_bad/strict_antenna.lyrdb $$bad; \
+	  for report in cut_short no_category no_ratio no_report; do \
+	    python3 scripts/strict_antenna.py --report $$bad/$$report.lyrdb --label $$report; \
+	  done; \
+	} > $$bad/check.log 2>&1; \
+	grep -E '^FAIL ' $$bad/check.log; \
+	$(call own_expect_failures,$$bad/check.log,$(OWN_ANTENNA_BAD),$@)
 
 # REBUDGET
 # The partition's port budgets from the flat run against the partition
