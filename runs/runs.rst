@@ -297,6 +297,15 @@ standard-cell area without the SRAMs.
      - 0
      - router 0; DRC gate: 3 TM2.bR (grid), no TopMetal1 notch
      - not kept
+   * - top-route-13
+     - sde_top, top-grt-13 routed (1ecc7e1)
+     - GDS
+     - -1.08 (flow's final report)
+     - -9.06
+     - not kept
+     - 0
+     - router 0; DRC gate: see sde_top_route.rst
+     - not kept
 
 * group-place-1 to 2: the stock repair had strung 23 buffers on the start
   broadcast. Removing the synthesis buffers, buffering high-fanout nets by

@@ -515,17 +515,49 @@ source [file join [file dirname [info script]] ../../scripts/check_l_overlap.tcl
 global_connect
 
 # RESULT CHECKS
-set open {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
+# A net can come out of the route with no wire at all (clk on top-route-13,
+# its only load untouched by the edits). Such nets are marked changed for
+# the global router by reconnecting a pin, and routed once more. The
+# stage stops if any is still open.
+proc ::eco_open_nets {block} {
+  set open {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      lappend open $net
+    }
   }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    lappend open [$net getName]
+  return $open
+}
+set open [::eco_open_nets $block]
+if {[llength $open]} {
+  foreach net $open {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] ([[$inst getMaster] getName], [$inst getPlacementStatus])"
+    }
+    puts "top eco: [$net getName] has no wire after the route, touched [dict exists $touched [$net getId]],\
+      [llength [$net getGuides]] guides, type [$net getSigType], pins [join $pins {, }]"
   }
+  global_route -start_incremental
+  foreach net $open {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_args
+  set open [::eco_open_nets $block]
 }
 if {[llength $open]} {
-  error "top eco: [llength $open] nets without wires: [lrange $open 0 9]"
+  set names {}
+  foreach net [lrange $open 0 9] {
+    lappend names [$net getName]
+  }
+  error "top eco: [llength $open] nets without wires: $names"
 }
 set violations [check_antennas]
 puts "top eco: $violations antenna violations after $rounds repairs"
