@@ -179,6 +179,162 @@ Sign-off's DRC on top-eco-1 no longer reported NW.b1 there, so the check
 now runs beside the command's as a second reading, and passes on
 top-eco-1.
 
+Strict antenna
+--------------
+
+A net of the top that crosses the edge of ``sde_group`` is judged against
+the antenna rules only in the GDS. The partition's abstract carries no
+antenna areas, so OpenROAD's ``check_antennas`` sees neither the gates
+behind a group input nor the drivers behind a group output, and it passes
+such nets. The flow places an ``sg13g2_antennanp`` beside every group input
+and beside every gate that a group output drives
+(``flow/top/global_route_pre.tcl``). The command's DRC does not show
+whether those diodes are enough, and the kit's ``antenna.drc`` passes a
+net whose diffusion joins it only on a higher metal.
+
+The kit's deck takes a net as protected when a diffusion of more than
+0.16 um2 is on it, a diode or the source or drain of a driver, on
+whatever metal it joins. A protected net is then held to a metal ratio of
+20,000 (Ant.e) in place of 200 (Ant.b). A gate inside the partition whose
+driver at the top joins it on Metal3 is therefore passed at every metal,
+although it stands without protection while Metal1 and Metal2 are etched.
+``scripts/strict_antenna.sh`` writes a stricter copy of the kit's deck
+into its output folder at each run, with ``sed``:
+
+* No net is taken as protected, so every gate is held to Ant.b (200) and
+  Ant.d (20).
+* Each layer's ratio also measures the diffusion on the net as it is
+  joined up to that layer, and is 0 when that diffusion exceeds 0.16 um2.
+* ``script_dir`` names the kit's folder, so that the copy reads the kit's
+  rule values.
+
+The copy is never kept in the project. The script checks that every edit
+is in the copy, runs it in KLayout in deep mode on a fixed number of
+threads (``OWN_ANTENNA_THREADS``, 4), and reads the report with
+``strict_antenna.py``.
+
+A marker of a cumulative rule is the gate's polygon, and it carries the
+net's ratios as values: one per layer (``m1_ratio`` to ``tm2_ratio``, and
+``v1_ratio`` to ``tv2_ratio``) and the running sums (``sum_m1_m2`` to
+``sum_m1_tm2``, ``sum_v1`` to ``sum_v1_tv2``). The reader takes each rule's
+ratio from its sum, ``m1_ratio`` for Metal1. A net over the limit after
+one metal is marked again on every metal above it, so the reader also
+gathers the markers of each gate into one line with its worst ratio and
+its ratio on each metal. The metal limit is read from the report's rule
+text and must be 200.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - marker
+     - verdict
+   * - Ant.b, metal, limit 200
+     - ratio up to 220
+     - stands, and is listed
+   * - Ant.b
+     - ratio above 220, or no ratio
+     - fail
+   * - Ant.d, via, limit 20
+     - any
+     - fail
+   * - Ant.a, Ant.c, Ant.g, Ant.h, Ant.i
+     - any (these markers carry no ratio)
+     - fail
+   * - Ant.e, Ant.f
+     - any (the copy cannot give one)
+     - fail
+
+The check also fails when the kit's deck is missing, when an edit did not
+apply, when KLayout exits non-zero or runs past ``ANTENNA_TIMEOUT``
+(21,600 s), when its log holds an error or ends before the last rule, and
+when the report is missing, cannot be parsed, lacks one of the deck's 31
+categories or holds a value that cannot be read. Note that KLayout exits
+with 0 when it cannot write its report, so the log is read as well.
+
+``make own-antenna`` reads the top's final GDS, ``OWN_TOP_GDS``
+(``eco2/6_final.gds``), with top cell ``sde_top``, and writes to
+``build/own/antenna``. ``make own-antenna-bad`` runs the bad cases in
+``tests/cases/antenna_bad``, and passes only when every line of its
+``expected_failures`` is met:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - bad input
+     - result
+   * - ``antenna_bad``
+     - one gate of 0.13 um2 on 400 um of Metal1 and 400 um of Metal2, no
+       diode, written by ``write_gds.py``
+     - fail, Ant.b from Metal1 (616.6) to TopMetal2 (1,232.0)
+   * - ``late_diode``
+     - the same gate with an n diffusion of 1 um2 joined on Metal2 alone
+     - fail, Ant.b from Metal1 (616.6), where the kit's deck gives no
+       marker
+   * - ``no_deck``, ``old_deck``
+     - no kit deck, and a kit deck in which one edit finds no text
+     - fail before KLayout starts
+   * - ``time_out``, ``no_cell``
+     - a time-out of 1 s, and a top cell that the GDS lacks
+     - fail, KLayout exits with 124 and 1
+   * - ``cut_short``, ``no_category``, ``no_ratio``, ``no_report``
+     - the report of ``antenna_bad`` cut in half, without category Ant.i,
+       without the ratio of its Metal1 marker, and missing, each given to
+       the reader alone
+     - fail
+
+``make own-checks-bad`` does not run ``own-antenna-bad``. Some of its lines:
+
+.. code-block:: text
+
+   FAIL antenna antenna_bad Ant.b_Metal1: 1 markers, worst ratio 616.6 against 200, 1 above 220, 0 standing
+   FAIL antenna antenna_bad Ant.b_TopMetal2: 1 markers, worst ratio 1232.0 against 200, 1 above 220, 0 standing
+   INFO antenna antenna_bad over gate at (0.500, 0.500) in antenna_bad, ratio 1232.0 on Ant.b_Metal2, 7 rules (Metal1 616.6, Metal2 615.4)
+   FAIL antenna late_diode Ant.b_Metal1: 1 markers, worst ratio 616.6 against 200, 1 above 220, 0 standing
+   FAIL antenna old_deck deck: the edit that sets no net as protected did not apply
+   FAIL antenna time_out klayout: exited with 124 (124 or 137 is the time-out of 1 s), see /var/cache/sde-build/own/bad/antenna/time_out/klayout.log
+   FAIL antenna cut_short report: build/own/bad/antenna/cut_short.lyrdb cannot be parsed (no element found: line 254, column 95)
+   FAIL antenna no_ratio Ant.b_Metal1: 1 markers, 0 above 220, 0 standing, 1 whose ratio cannot be read
+
+Run on the top
+~~~~~~~~~~~~~~
+
+We ran the check on the base layout of top-route-13
+(``base/6_final.gds``, 153 MB), not on the final (ECO) layout, with 4
+threads and a time-out of 5,400 s. The run did not finish. KLayout
+ignored the time-out's TERM inside the Metal3 step and was killed a minute
+later, so the check failed after 5,460 s with no report:
+
+.. code-block:: text
+
+   INFO antenna sde_top klayout: 5460 s on 4 threads, exit 137
+   FAIL antenna sde_top klayout: exited with 137 (124 or 137 is the time-out of 5400 s), see /var/cache/sde-exp/antenna-dev/klayout.log
+
+===============================  ==========
+step                             time (min)
+===============================  ==========
+reading the GDS                  1
+general derivations              16
+Ant.a and Ant.c                  2
+ratio on Metal1                  4.1
+ratio on Via1                    4.3
+ratio on Metal2                  10.2
+ratio on Via2                    9.7
+ratio on Metal3                  over 42, stopped
+===============================  ==========
+
+Each layer's step extracts the nets again with every layer below it, so
+the steps grow as the run climbs. Eight of the 13 steps, the diode
+flag and the rules were still to come. KLayout used about one core whenever
+we looked, whatever the thread setting, while the machine ran two OpenROAD
+jobs. The
+layout holds 20.5 million GatPoly, 67.4 million Cont and 42.5 million
+Metal1 shapes, counted flat. No marker of the top has been seen, so the
+diodes at the group pins are still unchecked. ``make own-antenna``, and
+with it ``own-checks``, will run far longer than 90 minutes on the final
+GDS, and its time-out of 21,600 s is not yet known to be enough.
+
 Clock slew
 ----------
 
