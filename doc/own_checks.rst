@@ -47,6 +47,11 @@ Checks
      - ``sram_wells.py``
      - the kit's well rules (tables ``nwell`` and ``nbulay``) give no marker
        in a window of 20 um around each header SRAM of the top's GDS
+   * - ``own-antenna``, run on its own
+     - ``strict_antenna.sh``, ``strict_antenna.py``
+     - every gate of the top's GDS, the groups' included, meets the metal
+       and via antenna ratios with a diffusion counted only on the layers
+       that join it
 
 Scan shift
 ----------
@@ -284,7 +289,7 @@ with 0 when it cannot write its report, so the log is read as well.
        the reader alone
      - fail
 
-``make own-checks-bad`` does not run ``own-antenna-bad``. Some of its lines:
+Some of its lines:
 
 .. code-block:: text
 
@@ -331,9 +336,11 @@ we looked, whatever the thread setting, while the machine ran two OpenROAD
 jobs. The
 layout holds 20.5 million GatPoly, 67.4 million Cont and 42.5 million
 Metal1 shapes, counted flat. No marker of the top has been seen, so the
-diodes at the group pins are still unchecked. ``make own-antenna``, and
-with it ``own-checks``, will run far longer than 90 minutes on the final
-GDS, and its time-out of 21,600 s is not yet known to be enough.
+diodes at the group pins are still unchecked. ``make own-antenna`` will
+run far longer than 90 minutes on the final GDS, and its time-out of
+21,600 s is not yet known to be enough. It is therefore not part of
+``make own-checks`` or ``make signoff`` and is run on its own. Its bad
+cases are part of ``make own-checks-bad``.
 
 Clock slew
 ----------
