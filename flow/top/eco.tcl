@@ -364,6 +364,85 @@ dict for {name net} $heavy {
 ::eco_refresh $block $connections
 eco_report buffered
 
+# USEFUL SKEW
+# Sizing and buffering leave the word order's select a few tens of ps
+# short, and its capture registers are clocked early: on top-route-13
+# value[14][14] at 3.950 ns against 4.644 ns at the launching fresh, 0.385
+# ns after the common path's pessimism is removed (slow corner). A flop
+# whose D pin is still below the margin on such a path gets a buffer on its
+# own clock pin, where the paths from the flop keep 0.4 ns of setup beyond
+# the margin and its D pin 0.15 ns of hold. Hold repair follows.
+proc ::eco_clock_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    error "top eco: [sta::get_full_name $pin] has no clock arrival ($arrival)"
+  }
+  return $arrival
+}
+proc ::eco_worst_slack {args} {
+  set slack 1e3
+  foreach end [sta::find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
+    set slack [expr {min($slack, [::eco_path_slack $end])}]
+  }
+  return $slack
+}
+proc ::eco_skew_cells {} {
+  set flops [dict create]
+  foreach end [sta::find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                 -slack_max $::env(ECO_SETUP_MARGIN)] {
+    set pin [[$end path] pin]
+    set start [get_property $end startpoint]
+    if {[$pin is_top_level_port] || ![string match */D [sta::get_full_name $pin]]
+        || [$start is_top_level_port]} {
+      continue
+    }
+    set launch [sta::find_pin [sta::get_full_name [$start instance]]/CLK]
+    set flop [sta::get_full_name [$pin instance]]
+    if {$launch ne "" && $launch ne "NULL" && ![dict exists $flops $flop]} {
+      dict set flops $flop [list $pin $launch [::eco_path_slack $end]]
+    }
+  }
+  set chosen {}
+  dict for {flop entry} $flops {
+    lassign $entry pin launch setup
+    set clock_pin [sta::find_pin $flop/CLK]
+    if {$clock_pin eq "" || $clock_pin eq "NULL"} {
+      puts "top eco: no skew cell at $flop, which has no CLK pin"
+      continue
+    }
+    set early [expr {[::eco_clock_arrival $launch] - [::eco_clock_arrival $clock_pin]}]
+    set onward [::eco_worst_slack -path_delay max -from $clock_pin]
+    set hold [::eco_worst_slack -path_delay min -to $pin]
+    set ok [expr {$early > 0.1 && $onward > $::env(ECO_SETUP_MARGIN) + 0.4 && $hold > 0.15
+                  && ![[sta::sta_to_db_net [$clock_pin net]] isDoNotTouch]}]
+    puts [format "top eco: %s skew cell at %s, setup %.3f ns, clocked %.3f ns before its launch,\
+      %.3f ns of setup onward, %.3f ns of hold" [expr {$ok ? "a" : "no"}] \
+      [sta::get_full_name $pin] $setup $early $onward $hold]
+    if {$ok} {
+      lappend chosen $clock_pin
+    }
+  }
+  if {[llength $chosen]} {
+    ::eco_insert_begin
+  }
+  foreach clock_pin $chosen {
+    set inst [sta::sta_to_db_inst [$clock_pin instance]]
+    lassign [$inst getLocation] x y
+    insert_buffer -net [$clock_pin net] -load_pins [list $clock_pin] \
+      -buffer_cell sg13g2_buf_2 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${::eco_prefix}_skew_ -net_name ${::eco_prefix}_skew_
+  }
+  return [llength $chosen]
+}
+for {set round 1} {$round <= 2 && [::eco_setup_wns] < $::env(ECO_SETUP_MARGIN)} {incr round} {
+  set cells [::eco_skew_cells]
+  if {!$cells} {
+    break
+  }
+  ::eco_refresh $block $connections
+  eco_report "skew round $round ($cells clock pins delayed)"
+}
+
 # HOLD
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 ::eco_refresh $block $connections
