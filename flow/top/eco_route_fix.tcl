@@ -41,44 +41,46 @@ proc ::fix_read_report {path} {
 read_db $::env(RESULTS_DIR)/6_1_fill.odb
 set block [ord::get_db_block]
 lassign [::fix_read_report $report] violations names
+
+# OpenROAD reads its main script line by line and refuses a return outside
+# a proc, so the clean case is a branch of its own.
 if {$violations == 0} {
   puts "top eco route fix: the ECO's route left no violation"
   file copy -force $report $fixed_report
-  return
-}
+} else {
+  # ROUTING
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+  set rerouted {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "top eco route fix: the report names $name, which is no net"
+    }
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted $name
+  }
+  if {![llength $rerouted]} {
+    error "top eco route fix: $violations violations name no signal net"
+  }
+  puts "top eco route fix: $violations violations, routing again: $rerouted"
+  global_route -end_incremental
+  detailed_route -output_drc $fixed_report -output_maze $::env(RESULTS_DIR)/maze_fix.log -verbose 1
 
-# ROUTING
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-set rerouted {}
-foreach name $names {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "top eco route fix: the report names $name, which is no net"
+  # RESULT
+  lassign [::fix_read_report $fixed_report] left -
+  if {$left} {
+    error "top eco route fix: $left violations left after routing $rerouted again"
   }
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
+  set antennas [check_antennas]
+  if {$antennas} {
+    error "top eco route fix: $antennas antenna violations after routing $rerouted again"
   }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  lappend rerouted $name
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  puts "top eco route fix: no violation left"
 }
-if {![llength $rerouted]} {
-  error "top eco route fix: $violations violations name no signal net"
-}
-puts "top eco route fix: $violations violations, routing again: $rerouted"
-global_route -end_incremental
-detailed_route -output_drc $fixed_report -output_maze $::env(RESULTS_DIR)/maze_fix.log -verbose 1
-
-# RESULT
-lassign [::fix_read_report $fixed_report] left -
-if {$left} {
-  error "top eco route fix: $left violations left after routing $rerouted again"
-}
-set antennas [check_antennas]
-if {$antennas} {
-  error "top eco route fix: $antennas antenna violations after routing $rerouted again"
-}
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-puts "top eco route fix: no violation left"
