@@ -98,10 +98,14 @@ west, east      ``VDD``, ``VSS``                              TopMetal2   2.0 x 
 Power
 -----
 
-* Power enters on TopMetal2 straps 8.0 um wide that cross the whole die
-  east to west, VDD and VSS each every 50.4 um. Each strap ends in a pin on
-  both the west and the east die edge. In top-eco-4 there were 68 straps
-  of each net, one of them over the east half only.
+* Power enters on TopMetal2 straps 2.2 um wide that cross the whole die
+  east to west, one of each net every 9.0 um with 2.3 um between them
+  (379 of each net on the present floorplan, 758 in all). Each strap ends
+  in a pin on both the west and the east die edge. No TopMetal2 line is
+  wider than 2.5 um, so the chip's own TopMetal2 need keep only the plain
+  spacing to them. Until top-route-12 the straps were 8.0 um every
+  50.4 um, and top-eco-4, the layout of the hand-off views, still has
+  that grid.
 * Below them, TopMetal1 straps (2.2 um, every 37.8 um) serve the hub and
   the channels, and each group's TopMetal1 supply pins are joined to the
   TopMetal2 straps by vias.
