@@ -325,17 +325,26 @@ The clock tree was a defect. The tree builder characterized
 ``sg13g2_buf_16`` as its only buffer (CTS-0052 in ``4_1_cts.log``), so all
 1,836 tree buffers were the kit's largest, 83,281 um2, and they drove four
 loads on average. The builder now gets ``sg13g2_buf_2``, ``_4`` and ``_8``
-(``CTS_BUF_LIST`` in ``flow/group/cts.mk``). A trial tree on group-eco-5's
-placed database (``3_place.odb``, the tree step and its repair alone, two
-threads, outside the build) gave 2,319 clock cells in 47,608 um2 against
-2,327 in 88,193 um2, register clock arrivals at the slow corner within
-0.04 ns of the old tree's (median 2.00 against 2.01 ns, placement
-parasitics), setup +0.09 against +0.04 ns after the tree's repair, and
-hold +0.04 against +0.03 ns at the fast corner. The table above is
-group-eco-5's, from before the change; the partition's next build
-replaces it. The top's tree has the same single buffer type (1,007
+(``CTS_BUF_LIST`` in ``flow/group/cts.mk``, a34fd81). A trial tree on
+group-eco-5's placed database gave register clock arrivals at the slow
+corner within 0.04 ns of the old tree's (median 2.00 against 2.01 ns,
+placement parasitics). The partition was then built again with it
+(group-eco-6):
+
+===================================================  ===========  ===========
+class (area, um2)                                    group-eco-5  group-eco-6
+===================================================  ===========  ===========
+clock tree buffers, dummy loads and clock gates      88,193       47,608
+repair buffers                                       91,874       91,464
+hold delay cells (SRAM inputs and elsewhere)         16,835       14,436
+routed standard cells, fill left out                 704,305      660,799
+===================================================  ===========  ===========
+
+Sign-off read 660,799 um2 of cells and 27.70 mW on group-eco-6, against
+704,305 um2 and 33.99 mW on group-eco-5, with setup +0.112 ns and hold
++0.051 ns. The top's tree has the same single buffer type (1,007
 ``sg13g2_buf_16`` of its 1,555 clock cells, 51,937 um2 in top-route-13's
-tree); it is left as it is, since the top's area is set by the groups and
+tree). It is left as it is, since the top's area is set by the groups and
 its tree is balanced by hand against the groups' views.
 
 The hold cells are not beyond need. On the flow's extraction the fast corner binds at the SRAM data inputs, with 0.07 to 0.37

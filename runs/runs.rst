@@ -304,8 +304,26 @@ standard-cell area without the SRAMs.
      - -9.06
      - not kept
      - 0
-     - router 0; DRC gate: see sde_top_route.rst
+     - router 0; DRC gate (base): no violation
      - not kept
+   * - top-eco-5
+     - sde_top, two ECO passes of 527bcaa on top-route-13
+     - GDS, whole sign-off run
+     - -0.052 (sign-off)
+     - TOP_TNS
+     - TOP_HOLD
+     - 0
+     - TOP_DRC
+     - TOP_AREA
+   * - group-eco-6
+     - sde_group, clock buffers up to buf_8 (a34fd81), closing run
+     - ECO, GDS, whole sign-off run
+     - +0.112 (sign-off)
+     - 0
+     - +0.051 (sign-off, fast)
+     - 0
+     - DRC, LVS and antennas pass; ``record`` fails on the new area and power
+     - 660,799
 
 * group-place-1 to 2: the stock repair had strung 23 buffers on the start
   broadcast. Removing the synthesis buffers, buffering high-fanout nets by
@@ -416,4 +434,14 @@ standard-cell area without the SRAMs.
   FIFO's total, behind ``word_bank``'s buffer chain. The second pass's
   route left a Metal5 short, which a last stage routed again; the whole
   sign-off run then finds one TopMetal1 notch on that net (routing and
-  DRC) and passes LVS. The layout of record.
+  DRC) and passes LVS.
+* top-grt-13, top-route-13 and top-eco-5 (sde_top_route.rst): the top on
+  the 2.2 um TopMetal2 grid. The base layout's DRC gate found no
+  violation. The first ECO pass left clk without a wire, and the result
+  check now routes such a net again. Sign-off reads setup -0.052 ns on the
+  word order's select, the same figure as the ECO's own reading; the
+  electrical and routing checks now pass. The top's layout of record.
+* group-eco-6 (doc/floorplan.rst, growth): the partition of the closing
+  run, with clock tree buffers up to ``sg13g2_buf_8``. Every check passes
+  but ``record``, since the cell area fell from 704,305 to 660,799 um2 and
+  the power from 33.99 to 27.70 mW.
