@@ -22,6 +22,14 @@ view.set_config("text-visible", "false")
 view.set_config("cell-box-text-font", "0")
 view.set_config("cell-box-color", "#404040")
 view.set_config("grid-visible", "false")
+# The TopMetal2 straps, one every 4.5 um, would cover the whole picture.
+iterator = view.begin_layers()
+while not iterator.at_end():
+    properties = iterator.current()
+    if properties.source_layer in (126, 134):
+        properties.visible = False
+        view.set_layer_properties(iterator, properties)
+    iterator.next()
 view.min_hier_levels = 0
 view.max_hier_levels = 1
 view.zoom_fit()
