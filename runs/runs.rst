@@ -445,3 +445,9 @@ standard-cell area without the SRAMs.
   run, with clock tree buffers up to ``sg13g2_buf_8``. Every check passes
   but ``record``, since the cell area fell from 704,305 to 660,799 um2 and
   the power from 33.99 to 27.70 mW.
+* closing-1: ``make -j2 signoff`` on a clean checkout of a34fd81 into an
+  empty build folder. It built the partition to its ECO (group-eco-6, with
+  the same stage keys as group-eco-5 up to placement) and began the top.
+  The checkout was brought to 793c799 while the top routed, which changes
+  no input of a stage that had run. It outlasts a working session, and
+  goes on in the same build folder. Not finished.
