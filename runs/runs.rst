@@ -310,11 +310,11 @@ standard-cell area without the SRAMs.
      - sde_top, two ECO passes of 527bcaa on top-route-13
      - GDS, whole sign-off run
      - -0.052 (sign-off)
-     - TOP_TNS
-     - TOP_HOLD
+     - -0.052
+     - +0.087 (sign-off, fast)
      - 0
-     - TOP_DRC
-     - TOP_AREA
+     - DRC, LVS and antennas pass; electrical and routing pass
+     - 610,439 (sign-off's cell area)
    * - group-eco-6
      - sde_group, clock buffers up to buf_8 (a34fd81), closing run
      - ECO, GDS, whole sign-off run

@@ -19,16 +19,16 @@ sde_top,bench_compression_ratio,1.996
 sde_top,bench_shift_pct,99.54
 sde_top,bench_start_latency_max_cycles,8
 sde_top,bench_start_latency_min_cycles,8
-sde_top,cell_area_um2,600646
-sde_top,core_area_um2,1.14957e+07
-sde_top,die_area_um2,1.15186e+07
+sde_top,cell_area_um2,610439
+sde_top,core_area_um2,1.16116e+07
+sde_top,die_area_um2,1.16331e+07
 sde_top,excepted_endpoints,152
 sde_top,exceptions,5
-sde_top,hold_slack_ns,0.084724
+sde_top,hold_slack_ns,0.086507
 sde_top,period_ns,8.333
-sde_top,power_mw,194.059
-sde_top,setup_slack_ns,-0.073826
+sde_top,power_mw,195.13
+sde_top,setup_slack_ns,-0.05215
 sde_top,start_latency_spread_cycles,0
-sde_top,synth_cells,26930
-sde_top,timed_endpoints,18734
-sde_top,wire_length_um,3.7115e+06
+sde_top,synth_cells,26907
+sde_top,timed_endpoints,19012
+sde_top,wire_length_um,3.76406e+06

@@ -27,7 +27,10 @@ The design is **not signed off**.
   on group-eco-5's views), gives **SIGNOFF FAIL sde_top**: setup -0.052 ns
   on one endpoint of the word order (`u_router.u_order.value[14][14]`),
   the two tool rows, and the pending rows of electrical and routing, whose
-  checks now pass (so the rows were removed). TOP_DRC_LVS_LINE
+  checks now pass (so the rows were removed). DRC, LVS and antennas pass,
+  and hold is met (+0.087 ns). The `levels` check also failed, because the
+  partition's report of record (group-eco-5) predates the header store
+  change of fc6b5d4; the partition's run in the closing run replaces it.
 - The misses of top-eco-4 are closed at their causes: the header FIFO's
   total meets timing since the header word is registered before the sum
   (fc6b5d4), every outer-edge port has a buffer at its group pin in all
@@ -58,7 +61,7 @@ in `signoff/pending` with its figure.
 | target | required | measured | run |
 |---|---|---|---|
 | core clock, slow corner with OCV | 8.333 ns, WNS >= 0 | partition +0.117 ns (group-eco-5), +0.112 ns (group-eco-6); top -0.052 ns on one endpoint of the word order (top-eco-5), the same in the own flat run | `signoff run` on group-eco-5 (036e614), group-eco-6 (a34fd81) and top-eco-5 (793c799); `make own-flat-timing` on top-eco-5 |
-| hold, fast corner | >= 0 | partition +0.050 ns (group-eco-5), +0.051 ns (group-eco-6); top TOP_HOLD ns at sign-off; flat +0.050 ns | same runs |
+| hold, fast corner | >= 0 | partition +0.050 ns (group-eco-5), +0.051 ns (group-eco-6); top +0.087 ns at sign-off (top-eco-5); flat +0.050 ns | same runs |
 | AXI4-Lite clock | 16.666 ns, divided from `clk` | top placed: clk_axi +2.134 ns | top-grt-6, placement report |
 | link input, channel output, AXI delays | 4.2, 3.3, 7.5 ns | every port group passes flat in all four contexts at both corners (least setup +2.007 ns, least hold +0.119 ns in func) | `make own-flat-timing` on top-eco-5 and group-eco-5 |
 | shift_pct (sustained workload) | >= 99 | 99.54 | bench `workload`, commit fc6b5d4 |
@@ -69,8 +72,8 @@ in `signoff/pending` with its figure.
 | partition utilization | 52% over the L | 51.01% at global placement (synthesized cells after scan replacement and the SRAMs); placed 55.6%, routed 60.9% (group-eco-5), routed 58.8% (group-eco-6) | `make ci-group-place` on group-eco-5's base run (acd785d); group-eco-6 |
 | die area | sde_group at most 2,780,000 um2, sde_top at most 11,770,000 um2 | 2,768,673 um2; top 11,633,053 um2 (3,405.60 x 3,415.86) | group-eco-5; top floorplan of top-grt-12 |
 | plain channels | <= 40 um | 30.24 um north and south, 32.34 um east; spine 100.38 um | `make top-floorplan-check` on the placed top of top-grt-13 |
-| static IR drop | 1.5% per level, 3% in all | partition VSS 0.114%, VDD 0.081%; top TOP_IR | sign-off runs of group-eco-5 and top-eco-5 |
-| DRC, LVS, antennas | clean | partition pass at sign-off (group-eco-5 and group-eco-6); top-eco-5 LVS and antennas pass, TOP_DRC_CELL | sign-off runs of both levels |
+| static IR drop | 1.5% per level, 3% in all | partition VSS 0.114%, VDD 0.081%; top 0.116% (top-eco-5, worst net); in all VSS 0.243%, VDD 0.182% on top-eco-4 and group-eco-5 | sign-off runs of group-eco-5 and top-eco-5 |
+| DRC, LVS, antennas | clean | partition pass at sign-off (group-eco-5 and group-eco-6); top-eco-5 DRC, LVS and antennas pass (the command does not check the antennas of nets into the groups, see `make own-antenna`) | sign-off runs of both levels |
 | partition size | about 18,000 cells | 17,936 cells at synthesis with three maps (15,004 logic cells) | `make group-synth`, doc/specification.rst |
 | top size | about 10,000 cells | 24,136 logic cells, 26,913 with buffers and ties; the word order 12,878 of them when synthesized apart | top synthesis at fc6b5d4, doc/specification.rst |
 
