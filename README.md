@@ -111,6 +111,12 @@ was still in its Metal3 step, so the antenna diodes at the group pins are
 not yet checked beyond the sign-off command's antenna check. It is not
 part of `make own-checks`.
 
+The hand-off views (`make handoff`, doc/integration.rst) are written from
+top-eco-5 (layout 1d27da1, sign-off run 793c799) and group-eco-5 (036e614),
+with sign-off's SPEF at each corner and the own flat run's reports; the
+manifest in the output folder gives each file's run, commit and sha256.
+They will be written again from the closing run.
+
 The project's own checks (`make own-checks`, doc/own_checks.rst) cover scan
 shift, the four-state reset run, flat timing, the targets above that the
 command does not measure, and the header SRAM wells. No SDC limits the
