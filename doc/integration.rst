@@ -10,13 +10,12 @@ scan channels leave across the north and south edges. Ports, registers and
 cycle rules are given in :doc:`interface`, the floorplans in
 :doc:`floorplan` and :doc:`floorplan_top`.
 
-These notes describe the floorplan now being built, in which the NW and SW
-groups stand 15.12 um below the north edge and 19.32 um above the south
-edge, and every outer-edge port of every group has a top buffer. The
-layout of record is still top-eco-4 on the partition's group-eco-5, with
-the die 3,382.26 um tall and the west groups on the die edges. Its views
-are the ones that ``make handoff`` gathers, and every figure taken from it
-is marked top-eco-4.
+These notes describe the layout of record, top-eco-5 on the partition's
+group-eco-5, in which the NW and SW groups stand 15.12 um below the north
+edge and 19.32 um above the south edge, and every outer-edge port of every
+group has a top buffer. Its views are the ones that ``make handoff``
+gathers. Figures marked top-eco-4 come from the previous layout, whose die
+was 3,382.26 um tall with the west groups on the die edges.
 
 Block
 -----
@@ -279,19 +278,20 @@ fast), and the partition covers it with 0.219 ns.
 Open items and limits
 ---------------------
 
-* The new floorplan, its 296 port buffers and the header fetch's register
-  stage have not yet been placed, routed or signed off. Every view handed
-  off and every figure marked top-eco-4 comes from the previous layout.
-* Sign-off on top-eco-4 gives SIGNOFF FAIL sde_top. Setup misses by
-  0.074 ns on 6 endpoints of the header FIFO's total, which the new
-  register stage addresses. Routing and DRC find one TopMetal1 notch
-  (TM1.b) on ``_05520_`` at (1,498.51, 1,761.06) um. The port buffer check
-  fails on the 148 outer-edge ports of NW and SW, which the new floorplan
-  buffers.
+* Sign-off on top-eco-5 gives SIGNOFF FAIL sde_top. Setup misses by
+  0.052 ns on one endpoint of the word order's select
+  (``u_router.u_order.value[14][14]``). DRC, LVS, antennas, the port
+  buffers and routing pass. The ``levels`` check fails because the
+  partition's report of record predates the header store change, and is
+  replaced by the partition's run in the closing run.
+* The command's antenna check does not see the gates behind the groups'
+  inputs, since the group's LEF has no antenna areas. A diode stands beside
+  every group input, and the project's strict antenna check
+  (``make own-antenna``) has not yet finished on the top's GDS.
 * Sign-off's placement check (``placement:legal``) and its macro overlap
   check (``macros:overlap``) take each group as its bounding box and so
   count the hub's cells and the header SRAMs in the notches as overlaps
-  (519,057 on top-eco-4). These rows are open as faults of the command.
+  (517,647 on top-eco-5). These rows are open as faults of the command.
   ``scripts/check_l_overlap.tcl`` stands in for both. The top's flow runs
   it after placement, the clock tree, global routing, fill and the ECO, and
   it found all 604,158 cells clear of the four L outlines on top-eco-4. A
@@ -299,10 +299,9 @@ Open items and limits
   overlaps. The group's LEF carries the L as OVERLAP shapes.
 * The top's sign-off times each group through its abstract (LEF and
   Liberty), not its netlist. The project's flat run joins both levels'
-  netlists and SPEFs and passes on top-eco-4 (setup +0.173 ns at slow,
-  hold +0.051 ns at fast), but on the flow's nominal extraction at both
-  corners. A flat run on sign-off's extraction at each corner has not been
-  made yet.
+  netlists and sign-off's SPEFs at each corner. On top-eco-5 it reads
+  sign-off's setup figure (-0.052 ns) and +0.050 ns of hold at fast, and
+  every port group passes in all four contexts.
 * The group's Liberty views at the slow, typical and fast corners were all
   written with the nominal (typical) extraction, while sign-off scales wire
   capacitance by 1.12 at slow and 0.88 at fast. The groups' part of the
