@@ -22,7 +22,8 @@ view.set_config("text-visible", "false")
 view.set_config("cell-box-text-font", "0")
 view.set_config("cell-box-color", "#404040")
 view.set_config("grid-visible", "false")
-# The TopMetal2 straps, one every 4.5 um, would cover the whole picture.
+# The power straps on TopMetal1 (layer 126) and TopMetal2 (layer 134), one
+# TopMetal2 strap every 4.5 um, would cover the whole picture.
 iterator = view.begin_layers()
 while not iterator.at_end():
     properties = iterator.current()

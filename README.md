@@ -21,8 +21,10 @@ The design is **not signed off**.
   tree of smaller buffers (group-eco-6, a34fd81, doc/floorplan.rst): every
   check of its whole run passed (setup +0.112 ns, hold +0.051 ns, 660,799
   um2 of cells against 704,305, 27.70 mW against 33.99), and the run
-  failed only `record`, since its cell area and power no longer match
-  runs/signoff.csv. A whole run with `--record` is running on it.
+  failed only `record`, since its cell area and power no longer matched
+  runs/signoff.csv. Its whole run with `--record` (closing-run checkout,
+  793c799, signoff 1.6d, 5 threads) ended **SIGNOFF PASS sde_group** (29
+  checks passed), and runs/signoff.csv holds its figures.
 - The top's last whole run, on top-eco-5 (top-route-13 with two ECO passes,
   on group-eco-5's views), gives **SIGNOFF FAIL sde_top**: setup -0.052 ns
   on one endpoint of the word order (`u_router.u_order.value[14][14]`),
