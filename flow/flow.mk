@@ -7,6 +7,9 @@ FLOW_HOME ?= /opt/orfs/flow
 
 # GROUP RUN
 # One ORFS job at a time, at a fixed thread count, so that runs repeat.
+# The flow's own make runs with -j1: a caller's -j2 reaches it otherwise,
+# and its do-5_3_fillcell then starts beside do-5_2_route and stops on the
+# missing 5_2_route.odb.
 GROUP_WORK := $(SDE_TOP_DIR)/build/flow/group
 GROUP_RESULTS := $(GROUP_WORK)/results/ihp-sg13g2/sde_group/base
 GROUP_LOGS := $(GROUP_WORK)/logs/ihp-sg13g2/sde_group/base
@@ -14,7 +17,7 @@ GROUP_STAMPS := $(GROUP_WORK)/stamps
 
 # The layout that the top, the hand-off and sign-off take is the ECO's.
 GROUP_FINAL_RESULTS := $(GROUP_WORK)/results/ihp-sg13g2/sde_group/eco
-GROUP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+GROUP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(SDE_FLOW_DIR)/group/config.mk FLOW_HOME=$(FLOW_HOME) \
   WORK_HOME=$(GROUP_WORK) NUM_CORES=8
 
