@@ -12,7 +12,7 @@ placed four times in L outlines around the hub.
 
 ![sde_top routed: four L-shaped groups around the hub, with the two header SRAMs in the middle](runs/sde_top_route.png)
 
-![sde_group routed: the L outline with its four SRAMs](runs/sde_group_route.png)
+![sde_group routed (group-eco-6's routed base layout, closing run): the L outline with its four SRAMs](runs/sde_group_route.png)
 
 The design is **not signed off**.
 
