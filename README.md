@@ -24,7 +24,10 @@ The design is **not signed off**.
   failed only `record`, since its cell area and power no longer matched
   runs/signoff.csv. Its whole run with `--record` (closing-run checkout,
   793c799, signoff 1.6d, 5 threads) ended **SIGNOFF PASS sde_group** (29
-  checks passed), and runs/signoff.csv holds its figures.
+  checks passed), and runs/signoff.csv holds its figures. The closing
+  run's own whole run of the partition, without `--record` (checkout of
+  9a1f357, 3 threads, 5,886 s), passed all 30 checks, `record` among them:
+  **SIGNOFF PASS sde_group**.
 - The top's last whole run, on top-eco-5 (top-route-13 with two ECO passes,
   on group-eco-5's views), gives **SIGNOFF FAIL sde_top**: setup -0.052 ns
   on one endpoint of the word order (`u_router.u_order.value[14][14]`),
@@ -43,8 +46,11 @@ The design is **not signed off**.
 - The ECO's own reading of its routed result now equals sign-off's
   (-0.052 ns both, runs/sde_top_route.rst). Sizing has nothing left on the
   word order's last path, whose capture register is clocked 0.385 ns ahead
-  of its launch. The ECO now delays such a capture clock (68044c2); no
-  pass has run it yet.
+  of its launch. The ECO now delays such a capture clock (68044c2). A
+  trial pass with it on top-eco-5's first-pass layout delayed the clock
+  pin of value[14][14] alone and routed clean; its own extraction reads
+  +0.080 ns of setup and +0.086 ns of fast hold (runs/sde_top_route.rst).
+  That layout has no sign-off run.
 - The closing run (`make signoff` from a clean checkout into an empty build
   folder, runs/runs.rst) was started on a34fd81 and has built the
   partition (group-eco-6 above). The top was in detailed routing at this
