@@ -324,6 +324,33 @@ standard-cell area without the SRAMs.
      - 0
      - DRC, LVS and antennas pass; ``record`` fails on the new area and power
      - 660,799
+   * - top-ecoskew
+     - sde_top, trial ECO pass of 68044c2 on top-eco-5's first-pass layout
+     - routed ECO database (no GDS, no sign-off run)
+     - +0.080 (own extraction)
+     - 0
+     - +0.086 (own extraction, fast)
+     - 0
+     - router 0 after one antenna repair
+     - not kept
+   * - closing-1 (sde_group)
+     - sde_group, group-eco-6 in the closing run's build folder (9a1f357)
+     - whole sign-off run
+     - +0.112 (sign-off)
+     - 0
+     - +0.051 (sign-off, fast)
+     - 0
+     - SIGNOFF PASS sde_group, 30 checks
+     - 660,799
+   * - closing-1 (sde_top)
+     - sde_top on group-eco-6's views (9a1f357)
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - 0
+     - router 2 (Metal3 spacing) after 4 h 19 min, before the antenna round
+     - not read
 
 * group-place-1 to 2: the stock repair had strung 23 buffers on the start
   broadcast. Removing the synthesis buffers, buffering high-fanout nets by
@@ -450,4 +477,26 @@ standard-cell area without the SRAMs.
   the same stage keys as group-eco-5 up to placement) and began the top.
   The checkout was brought to 793c799 while the top routed, which changes
   no input of a stage that had run. It outlasts a working session, and
-  goes on in the same build folder. Not finished.
+  goes on in the same build folder. In its second part (checkout of
+  9a1f357) the partition's whole run (``signoff run signoff/sde_group.toml
+  -j 3``, beside the top's stages rather than after them, since the two
+  share no file) passed all 30 checks, ``record`` among them, in 5,886 s:
+  SIGNOFF PASS sde_group. The top's detailed route took 4 h 19 min to 2
+  Metal3 spacing violations, then the antenna loop put in 122 diodes and
+  routed again (sde_top_route.rst, closing run). Not finished: the top's
+  ECO passes, DRC gates, whole run and the own checks are still to run.
+* top-ecoskew (sde_top_route.rst): a trial of the ECO's useful-skew step as
+  a second pass on top-eco-5's first-pass layout, in the main build folder
+  at 3 threads. It delayed the clock pin of value[14][14] only, routed
+  clean after one antenna repair, and its own extraction reads +0.080 ns of
+  setup and +0.086 ns of fast hold. It decided that the closing run's
+  passes run the step unchanged.
+* release-1: ``make -j2 group-eco`` and ``make -j2 top-eco`` at nice 19 on
+  a clean checkout of 9a1f357 into an empty build folder. Its first
+  partition route stopped, since the caller's -j2 reached the flow's make
+  and its fill step started beside the route. The flow's make now runs at
+  -j1 (a3794e1, a file that keys no stage); the checkout was brought to
+  a3794e1 and the stage ran again, and to f282632 before the top began. Its partition ECO gives the same
+  report as closing-1's (setup +0.270 ns and hold +0.059 ns in the flow's
+  report, the same cell areas by class), and its placed top the same
+  placement report (setup -0.461 ns, hold -0.165 ns). Not finished.
