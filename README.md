@@ -52,10 +52,17 @@ The design is **not signed off**.
   +0.080 ns of setup and +0.086 ns of fast hold (runs/sde_top_route.rst).
   That layout has no sign-off run.
 - The closing run (`make signoff` from a clean checkout into an empty build
-  folder, runs/runs.rst) was started on a34fd81 and has built the
-  partition (group-eco-6 above). The top was in detailed routing at this
-  landing. It outlasts one working session here, so it goes on from the
-  same build folder, whose stages are kept by the content of their inputs.
+  folder, closing-1 in runs/runs.rst) was started on a34fd81. It has built
+  the partition (group-eco-6 above), whose whole run passed, and routed the
+  top: its detailed route took 4 h 19 min, since 65 nets, most of them the
+  header word register's inputs, cross the upper header SRAM on TopMetal1
+  (runs/sde_top_route.rst). The top's ECO passes, DRC gates and whole run
+  and the own checks had not run at this landing. The run outlasts one
+  working session here, so it goes on from the same build folder, whose
+  stages are kept by the content of their inputs.
+- The release run (release-1) has begun in a second empty build folder
+  beside it: its partition and placed top match the closing run's
+  figures. Release 1.0 waits for both runs.
 
 The partition's port budgets were rebudgeted once from the first flat run
 and are frozen (doc/constraints.rst). The own flat run reads sign-off's
@@ -105,11 +112,12 @@ cells 660,799 um2 (doc/floorplan.rst).
 
 `make signoff` builds both levels with their ECOs, runs the command on both
 and the own checks. From an empty build folder it takes longer than one
-working session here (the partition about 2.5 h to its ECO and 2 h for its
-whole run at 5 threads, the top about 2.5 h to its base layout, 1.5 h for
-its two ECO passes, and 1 h for its whole run), so the closing run goes on
-across sessions in one build folder, whose stages are redone only when
-their inputs' content changes. The top's route gate takes -1.0 ns of setup
+working session here: the partition's whole run took 5,886 s at 3 threads
+(closing-1) and about 2 h at 5 (group-eco-6 with `--record`), the top's
+detailed route 4 h 19 min in closing-1 (1 h 30 min for top-route-13), its
+two ECO passes about 1.5 h (top-eco-5) and its whole run about 1 h
+(top-eco-5). The closing run therefore goes on across sessions in one build
+folder, whose stages are redone only when their inputs' content changes. The top's route gate takes -1.0 ns of setup
 and -0.1 ns of hold at global route (flow/top.mk), since the top is
 repaired again on sign-off's parasitics.
 
