@@ -349,7 +349,7 @@ standard-cell area without the SRAMs.
      - not read
      - not read
      - 0
-     - router 2 (Metal3 spacing) after 4 h 19 min, before the antenna round
+     - router 2 (Metal3 spacing) after 4 h 19 min; 6 after the first antenna round
      - not read
 
 * group-place-1 to 2: the stock repair had strung 23 buffers on the start
@@ -482,9 +482,11 @@ standard-cell area without the SRAMs.
   -j 3``, beside the top's stages rather than after them, since the two
   share no file) passed all 30 checks, ``record`` among them, in 5,886 s:
   SIGNOFF PASS sde_group. The top's detailed route took 4 h 19 min to 2
-  Metal3 spacing violations, then the antenna loop put in 122 diodes and
-  routed again (sde_top_route.rst, closing run). Not finished: the top's
-  ECO passes, DRC gates, whole run and the own checks are still to run.
+  Metal3 spacing violations; the antenna loop's first round put in 122
+  diodes and routed again in 36 min to 6, and its second round (29 diodes)
+  was routing at this landing (sde_top_route.rst, closing run). Not
+  finished: the top's fill, ECO passes, DRC gates, whole run and the own
+  checks are still to run.
 * top-ecoskew (sde_top_route.rst): a trial of the ECO's useful-skew step as
   a second pass on top-eco-5's first-pass layout, in the main build folder
   at 3 threads. It delayed the clock pin of value[14][14] only, routed
