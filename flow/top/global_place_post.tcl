@@ -1,6 +1,10 @@
 source [file join [file dirname [info script]] outline.tcl]
 restore_outlines
 
+# HEADER WORD REGISTERS
+source [file join [file dirname [info script]] word_registers.tcl]
+release_word_registers [ord::get_db_block]
+
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
