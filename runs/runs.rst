@@ -344,13 +344,22 @@ standard-cell area without the SRAMs.
      - 660,799
    * - closing-1 (sde_top)
      - sde_top on group-eco-6's views (9a1f357)
-     - detailed route
+     - detailed route, not finished
      - not read
      - not read
      - not read
      - 0
-     - router 2 (Metal3 spacing) after 4 h 19 min; 6 after the first antenna round
+     - router 2 (Metal3 spacing) after 4 h 19 min; 6, 13, about 30 and 24 after four antenna rounds; stopped in the fifth after 11 h 51 min
      - not read
+   * - closing-1 (sde_top, 05b7fb3)
+     - sde_top placed again, word registers held in the band, clock pin apart (05b7fb3, gate 162fb3f)
+     - global route
+     - -1.071
+     - not kept
+     - -0.100
+     - 0
+     - not run
+     - not kept
 
 * group-place-1 to 2: the stock repair had strung 23 buffers on the start
   broadcast. Removing the synthesis buffers, buffering high-fanout nets by
@@ -486,7 +495,13 @@ standard-cell area without the SRAMs.
   diodes and routed again in 36 min to 6, and its second round (29 diodes)
   was routing at this landing (sde_top_route.rst, closing run). Not
   finished: the top's fill, ECO passes, DRC gates, whole run and the own
-  checks are still to run.
+  checks are still to run. The route did not finish: the antenna rounds
+  after the first each ended with more markers, and the stage was stopped
+  in the fifth. The router's markers pointed to two causes (the clock
+  pin's neighbours and the word registers' inputs at the upper header
+  SRAM's edge, sde_top_route.rst), and the top was placed again with both
+  changed (05b7fb3), in the same build folder: closing-1 (sde_top,
+  05b7fb3).
 * top-ecoskew (sde_top_route.rst): a trial of the ECO's useful-skew step as
   a second pass on top-eco-5's first-pass layout, in the main build folder
   at 3 threads. It delayed the clock pin of value[14][14] only, routed
@@ -498,7 +513,11 @@ standard-cell area without the SRAMs.
   partition route stopped, since the caller's -j2 reached the flow's make
   and its fill step started beside the route. The flow's make now runs at
   -j1 (a3794e1, a file that keys no stage); the checkout was brought to
-  a3794e1 and the stage ran again, and to f282632 before the top began. Its partition ECO gives the same
-  report as closing-1's (setup +0.270 ns and hold +0.059 ns in the flow's
-  report, the same cell areas by class), and its placed top the same
-  placement report (setup -0.461 ns, hold -0.165 ns). Not finished.
+  a3794e1 and the stage ran again, and to f282632 before the top began.
+  Its partition ECO gives the same report as closing-1's (setup +0.270 ns
+  and hold +0.059 ns in the flow's report, the same cell areas by class),
+  and its placed top the same placement report (setup -0.461 ns, hold
+  -0.165 ns). Its top route was stopped with the working session. The
+  checkout was brought to 162fb3f, and its top placed again gives the
+  same placement report as closing-1's second placement, byte for byte
+  (setup -0.803 ns, hold -0.165 ns). Not finished.

@@ -115,12 +115,14 @@ cells 660,799 um2 (doc/floorplan.rst).
 and the own checks. From an empty build folder it takes longer than one
 working session here: the partition's whole run took 5,886 s at 3 threads
 (closing-1) and about 2 h at 5 (group-eco-6 with `--record`), the top's
-detailed route 4 h 19 min in closing-1 (1 h 30 min for top-route-13), its
-two ECO passes about 1.5 h (top-eco-5) and its whole run about 1 h
-(top-eco-5). The closing run therefore goes on across sessions in one build
-folder, whose stages are redone only when their inputs' content changes. The top's route gate takes -1.0 ns of setup
-and -0.1 ns of hold at global route (flow/top.mk), since the top is
-repaired again on sign-off's parasitics.
+placement, tree and global route about 45 minutes, its detailed route 1 h
+30 min on top-route-13 (closing-1's first top route did not finish in 11 h
+51 min, runs/sde_top_route.rst), its two ECO passes about 1.5 h
+(top-eco-5) and its whole run about 1 h (top-eco-5). The closing run
+therefore goes on across sessions in one build folder, whose stages are
+redone only when their inputs' content changes. The top's route gate
+takes -1.2 ns of setup and -0.1 ns of hold at global route (flow/top.mk),
+since the top is repaired again on sign-off's parasitics.
 
 The strict antenna check on the top's GDS (`make own-antenna`,
 doc/own_checks.rst) has not finished on any layout: after 90 minutes it
