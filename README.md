@@ -35,8 +35,9 @@ The design is **not signed off**.
   checks now pass (so the rows were removed). DRC, LVS and antennas pass,
   and hold is met (+0.087 ns). The `levels` check also failed, because the
   partition's report of record (group-eco-5) predates the header store
-  change of fc6b5d4 (pending row `sde_top:levels`); the partition's run
-  in the closing run, which passed, replaces it.
+  change of fc6b5d4. The closing run's top reads the closing run's own
+  partition report, which passed, so the pending row for `levels` is
+  removed ahead of its whole run.
 - The misses of top-eco-4 are closed at their causes: the header FIFO's
   total meets timing since the header word is registered before the sum
   (fc6b5d4), every outer-edge port has a buffer at its group pin in all
