@@ -163,7 +163,13 @@ The other 250 ports (link, AXI4-Lite, ``clk``, both resets, ``axi_phase``,
 ``scan_out[3:0]``) are held to the spine, from t + H + 1 to t + H + s - 1
 (1,660.84 to 1,759.22), on Metal3 and Metal5 one track apart. That gives
 234 tracks a layer. ``place_pins`` orders them after the first global
-placement, so that each lands near its logic.
+placement, so that each lands near its logic. ``clk`` is placed before
+them (``io_constraints.tcl``), on the Metal3 track nearest the middle of
+the spine (1,709.82), with no other pin within 0.6 um: its first wire is
+wider than 0.39 um, and Metal3 wants 0.24 um beside such a wire where the
+run is 1 um or longer, while adjacent pins are 0.22 um apart. The router
+kept two markers between ``clk`` and its neighbours to its last iteration
+before this (runs/sde_top_route.rst, closing run).
 
 Floorplan check
 ---------------
@@ -252,6 +258,16 @@ lower hub open, the placer put the router's order queue half above and
 half below the stack, and repair at global route read -2.16 ns of setup (run
 top-grt-5 in ``runs/sde_top_route.rst``). The 80 um strips hold the hub
 registers beside the south groups' notch edges.
+
+The 64 header word registers (``u_header_store.word_data``) are put on
+their select gates in the band between the header SRAMs after the first
+global placement and held there, FIRM, through the second
+(``word_registers.tcl``), then freed before scan stitching. Left to the
+placer they sat against the upper SRAM's north edge, and their inputs came
+down off TopMetal1 at one stretch of that edge, where the closing run's
+first top route never cleared its markers; held in the band, the crossing
+wires are their outputs, and the route reached no violation in 1 h 20 min
+(runs/sde_top_route.rst).
 
 Global placement is wirelength and routability driven (density 0.55),
 because timing-driven placement removes buffers and resizes scan cells.

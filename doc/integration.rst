@@ -88,11 +88,14 @@ west, east      ``VDD``, ``VSS``                              TopMetal2   2.0 x 
   row halo, at the group pin, in all four groups, so each group pin sees
   the same cell within 1.7 um of the same wire. In top-eco-4 the NW and SW ports were instead drawn from
   the die edge over their group pins, without a buffer.
-* The west ports are ordered by ``place_pins`` after global placement, so
-  their order changes with each layout. On the placed top of the present
-  floorplan they lie at y 1,661.00 to 1,758.86, 234 on Metal3 and 16 on
-  Metal5. The LEF of the
-  hand-off gives the order.
+* ``clk`` is placed first, on Metal3 at y 1,709.82 um (the track nearest
+  the middle of the spine), and no other pin lies within 0.6 um of it, so
+  its neighbours are 0.84 um away: the clock's wide first wire needs
+  0.24 um beside a long run, more than the 0.22 um between adjacent pins.
+* The other west ports are ordered by ``place_pins`` after global
+  placement, so their order changes with each layout. On the placed top of
+  top-eco-5 they lay at y 1,661.00 to 1,758.86, 234 on Metal3 and 16 on
+  Metal5. The LEF of the hand-off gives the order.
 
 Power
 -----
