@@ -10,7 +10,7 @@ router, the pattern sequencer and an AXI4-Lite slave. The partition
 transpose crossbar with three register-held maps; it is hardened once and
 placed four times in L outlines around the hub.
 
-![sde_top routed: four L-shaped groups around the hub, with the two header SRAMs in the middle](runs/sde_top_route.png)
+![sde_top routed (the closing run's routed base layout, placed at 05b7fb3): four L-shaped groups around the hub, with the two header SRAMs in the middle](runs/sde_top_route.png)
 
 ![sde_group routed (group-eco-6's routed base layout, closing run): the L outline with its four SRAMs](runs/sde_group_route.png)
 
