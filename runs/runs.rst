@@ -353,13 +353,13 @@ standard-cell area without the SRAMs.
      - not read
    * - closing-1 (sde_top, 05b7fb3)
      - sde_top placed again, word registers held in the band, clock pin apart (05b7fb3, gate 162fb3f)
-     - global route
-     - -1.071
-     - not kept
-     - -0.100
+     - first ECO pass; second pass running
+     - -0.190 (first pass, sign-off's extraction); -1.071 at global route
+     - -0.331
+     - +0.066 (first pass, fast)
      - 0
-     - not run
-     - not kept
+     - router 0 (1 h 20 min); base layout's DRC gate passes
+     - not read
 
 * group-place-1 to 2: the stock repair had strung 23 buffers on the start
   broadcast. Removing the synthesis buffers, buffering high-fanout nets by
@@ -501,7 +501,12 @@ standard-cell area without the SRAMs.
   pin's neighbours and the word registers' inputs at the upper header
   SRAM's edge, sde_top_route.rst), and the top was placed again with both
   changed (05b7fb3), in the same build folder: closing-1 (sde_top,
-  05b7fb3).
+  05b7fb3). Its detailed route reached no violation in 1 h 20 min, and the
+  stage took 2 h 04 min with five antenna rounds of 3 to 6 minutes. The
+  base layout's DRC gate passed. The first ECO pass left -0.190 ns on
+  sign-off's extraction, on three ends of the word order's select; the
+  second pass, the route fix, its DRC gate, the top's whole run and the own
+  checks were still to run at this landing (sde_top_route.rst).
 * top-ecoskew (sde_top_route.rst): a trial of the ECO's useful-skew step as
   a second pass on top-eco-5's first-pass layout, in the main build folder
   at 3 threads. It delayed the clock pin of value[14][14] only, routed
@@ -520,4 +525,6 @@ standard-cell area without the SRAMs.
   -0.165 ns). Its top route was stopped with the working session. The
   checkout was brought to 162fb3f, and its top placed again gives the
   same placement report as closing-1's second placement, byte for byte
-  (setup -0.803 ns, hold -0.165 ns). Not finished.
+  (setup -0.803 ns, hold -0.165 ns), and its detailed route the same
+  violation counts in every iteration. It was at the top's base
+  parasitics at this landing. Not finished.

@@ -54,17 +54,24 @@ The design is **not signed off**.
   +0.080 ns of setup and +0.086 ns of fast hold (runs/sde_top_route.rst).
   That layout has no sign-off run.
 - The closing run (`make signoff` from a clean checkout into an empty build
-  folder, closing-1 in runs/runs.rst) was started on a34fd81. It has built
-  the partition (group-eco-6 above), whose whole run passed, and routed the
-  top: its detailed route took 4 h 19 min, since 65 nets, most of them the
-  header word register's inputs, cross the upper header SRAM on TopMetal1
-  (runs/sde_top_route.rst). The top's ECO passes, DRC gates and whole run
-  and the own checks had not run at this landing. The run outlasts one
-  working session here, so it goes on from the same build folder, whose
-  stages are kept by the content of their inputs.
-- The release run (release-1) has begun in a second empty build folder
-  beside it: its partition and placed top match the closing run's
-  figures. Release 1.0 waits for both runs.
+  folder, closing-1 in runs/runs.rst) was started on a34fd81. It built the
+  partition (group-eco-6 above), whose whole run passed. Its first top
+  route did not finish in 11 h 51 min: the router kept markers between the
+  clock pin and its neighbours, and where the header word registers'
+  inputs came down off TopMetal1 at the upper header SRAM's edge. With the
+  clock pin given free tracks and the word registers held in the band
+  between the SRAMs through placement (05b7fb3, doc/floorplan_top.rst),
+  the top was placed again in the same build folder, and its detailed
+  route reached no violation in 1 h 20 min (runs/sde_top_route.rst). The
+  base layout's DRC gate passed. The first ECO pass left setup -0.190 ns
+  on sign-off's extraction, on three ends of the word order's select, and
+  hold +0.066 ns. The second pass, the route fix, its DRC gate, the top's
+  whole run and the own checks had not run at this landing; the run goes
+  on from the same build folder, whose stages are kept by the content of
+  their inputs.
+- The release run (release-1) runs in a second empty build folder beside
+  it, on the same commits: its partition, placed top and detailed route
+  match the closing run's figures. Release 1.0 waits for both runs.
 
 The partition's port budgets were rebudgeted once from the first flat run
 and are frozen (doc/constraints.rst). The own flat run reads sign-off's
@@ -116,10 +123,12 @@ cells 660,799 um2 (doc/floorplan.rst).
 and the own checks. From an empty build folder it takes longer than one
 working session here: the partition's whole run took 5,886 s at 3 threads
 (closing-1) and about 2 h at 5 (group-eco-6 with `--record`), the top's
-placement, tree and global route about 45 minutes, its detailed route 1 h
-30 min on top-route-13 (closing-1's first top route did not finish in 11 h
-51 min, runs/sde_top_route.rst), its two ECO passes about 1.5 h
-(top-eco-5) and its whole run about 1 h (top-eco-5). The closing run
+placement, tree and global route about 45 minutes, its route stage 1 h
+30 min on top-route-13 and 2 h 04 min on closing-1's second placement
+(closing-1's first top route did not finish in 11 h 51 min,
+runs/sde_top_route.rst), its first ECO pass 1 h 37 min (closing-1), its
+two ECO passes about 1.5 h together on top-eco-5 and its whole run about
+1 h (top-eco-5). The closing run
 therefore goes on across sessions in one build folder, whose stages are
 redone only when their inputs' content changes. The top's route gate
 takes -1.2 ns of setup and -0.1 ns of hold at global route (flow/top.mk),
