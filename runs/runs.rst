@@ -353,10 +353,10 @@ standard-cell area without the SRAMs.
      - not read
    * - closing-1 (sde_top, 05b7fb3)
      - sde_top placed again, word registers held in the band, clock pin apart (05b7fb3, gate 162fb3f)
-     - first ECO pass; second pass running
-     - -0.190 (first pass, sign-off's extraction); -1.071 at global route
-     - -0.331
-     - +0.066 (first pass, fast)
+     - second ECO pass routed; route fix, DRC gate and whole run not yet run
+     - -0.234 (second pass, own extraction); -0.190 (first pass, sign-off's extraction); -1.071 at global route
+     - -0.331 (first pass, sign-off's extraction)
+     - +0.077 (second pass, own extraction, fast)
      - 0
      - router 0 (1 h 20 min); base layout's DRC gate passes
      - not read
@@ -504,9 +504,11 @@ standard-cell area without the SRAMs.
   05b7fb3). Its detailed route reached no violation in 1 h 20 min, and the
   stage took 2 h 04 min with five antenna rounds of 3 to 6 minutes. The
   base layout's DRC gate passed. The first ECO pass left -0.190 ns on
-  sign-off's extraction, on three ends of the word order's select; the
-  second pass, the route fix, its DRC gate, the top's whole run and the own
-  checks were still to run at this landing (sde_top_route.rst).
+  sign-off's extraction, on three ends of the word order's select. The
+  second pass kept a sizing round that read worse and found no clock to
+  delay; its own extraction reads -0.234 ns. The route fix, its DRC gate,
+  the top's whole run and the own checks were still to run at this
+  landing (sde_top_route.rst).
 * top-ecoskew (sde_top_route.rst): a trial of the ECO's useful-skew step as
   a second pass on top-eco-5's first-pass layout, in the main build folder
   at 3 threads. It delayed the clock pin of value[14][14] only, routed

@@ -65,10 +65,12 @@ The design is **not signed off**.
   route reached no violation in 1 h 20 min (runs/sde_top_route.rst). The
   base layout's DRC gate passed. The first ECO pass left setup -0.190 ns
   on sign-off's extraction, on three ends of the word order's select, and
-  hold +0.066 ns. The second pass, the route fix, its DRC gate, the top's
-  whole run and the own checks had not run at this landing; the run goes
-  on from the same build folder, whose stages are kept by the content of
-  their inputs.
+  hold +0.066 ns. The second pass kept a sizing round that read worse, and
+  its own extraction reads setup -0.234 ns and hold +0.077 ns, so the
+  top's setup miss on the word order stays (`sde_top:slack`). The route
+  fix, its DRC gate, the top's whole run and the own checks had not run at
+  this landing; the run goes on from the same build folder, whose stages
+  are kept by the content of their inputs.
 - The release run (release-1) runs in a second empty build folder beside
   it, on the same commits: its partition, placed top and detailed route
   match the closing run's figures. Release 1.0 waits for both runs.
