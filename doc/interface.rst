@@ -175,9 +175,10 @@ The slave is clocked by ``clk_axi``. Its ports follow AXI4-Lite with 12-bit
 addresses and 32-bit data. It serves one access at a time: when a write
 (address and data) and a read are both pending, the write is served first.
 Write address and write data may arrive in either order, and the slave
-takes both before it answers. Responses are OKAY (0) or SLVERR (2).
-Every register is a 32-bit word, and the two low address bits are not
-read.
+takes both before it answers. A write is accepted at the later of its AW
+and W handshakes, and the start latency counts from that edge. Responses
+are OKAY (0) or SLVERR (2). Every register is a 32-bit word, and the two
+low address bits are not read.
 
 ``axi_phase`` is a ``clk`` register output that is high in exactly the
 ``clk`` cycles that end at a rising edge of ``clk_axi``. An AXI master clocks
@@ -198,7 +199,8 @@ address          name      access  contents
 0x800 to 0xFFF   HEADER    RW      the header bank selected by HBANK
 ===============  ========  ======  ======================================
 
-Any other address answers SLVERR, reads as zero and changes nothing.
+Any other address answers SLVERR, reads as zero and changes nothing. A
+write to STATUS or PATTERNS answers OKAY and changes nothing.
 ``s_axi_wstrb`` is honoured in the header window and ignored elsewhere
 (the whole word is written).
 
@@ -208,8 +210,11 @@ CTRL (write only):
 bits     name       effect of writing 1
 =======  =========  =====================================================
 [0]      START      sets RUN
-[1]      STOP       clears RUN after the running pattern; a pattern
-                    already started completes
+[1]      STOP       clears RUN at once. A pattern that has started
+                    completes. A pattern whose first bit would come up
+                    to 7 cycles after the STOP is accepted still starts,
+                    and no later one does (STOP takes START's path in
+                    the start latency table).
 [4]      COMMIT     gives bank CTRL.BANK to the hardware with
                     CTRL.COUNT headers
 [5]      BANK       bank for COMMIT
@@ -299,24 +304,30 @@ both                    8 ``clk`` cycles  all of the above and the clock
                                           divider
 ======================  ================  ====================================
 
-While the core is in reset, ``link_ready``, ``s_axi_awready``,
-``s_axi_wready`` and ``s_axi_arready`` are low. While the AXI side is in
+While the core is in reset, ``link_ready`` is low, and ``s_axi_awready``,
+``s_axi_wready`` and ``s_axi_arready`` are low at every ``clk_axi`` edge,
+also when ``axi_rst_n`` falls with ``rst_n``. While the AXI side is in
 reset, the AXI ready and valid outputs are low.
 
 A reset input is taken through two ``clk`` stages, so the core enters reset
 at the second ``clk`` edge after its input falls. Registers on ``clk_axi``
 take a reset at the first ``clk_axi`` edge after that, the third or the
 fourth ``clk`` edge. The AXI outputs are therefore low at every ``clk_axi``
-edge from the fifth ``clk`` edge on. A master that samples a ready at the
-``clk_axi`` edge where the AXI side enters reset may see it high, and that
-transfer is dropped with the open one.
+edge from the fifth ``clk`` edge on. At the ``clk_axi`` edge where the AXI
+side enters reset, a master may see ``s_axi_bvalid`` or ``s_axi_rvalid``
+high, and under an AXI reset alone also a ready. Such a transfer is dropped
+with the open one.
 
 A core reset alone leaves ``clk_axi`` and ``axi_phase`` running with their
 phase unchanged. It clears RUN, any pending START, every queued pattern and
-all credits (back to 256 an engine), returns both banks to software, and
-completes an AXI access that the core had taken with SLVERR. The controller
-must restart at the first word of a newly committed pattern. A core access
-that the AXI side has accepted but not yet passed on is answered SLVERR too.
+all credits (back to 256 an engine), returns both banks to software with
+their contents unchanged, and completes an AXI access that the core had
+taken with SLVERR. The controller must restart at the first word of a newly
+committed pattern. A core access that the AXI side has accepted but not yet
+passed on is answered SLVERR too. A write answered SLVERR by a core reset
+may still have taken effect, because the header banks are not cleared, and
+software writes it again. HBANK is on the AXI side, so a core reset neither
+clears it nor answers an access to it with SLVERR.
 
 An AXI reset alone leaves the core running. The open AXI transfer is
 dropped without a response. An access that had been passed to the core

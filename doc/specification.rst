@@ -29,7 +29,9 @@ Data flow
 * The router takes one header at a time and steers the pattern's T link
   words to the engines in the order of :doc:`interface` (word order on the
   link). It sends a word only against a credit for the engine and never two
-  words to one engine less than four cycles apart.
+  words to one engine less than four cycles apart. The controller may send
+  a pattern's link words before its header is committed. The link FIFO
+  takes up to three of them, and they are routed once the header is queued.
 * Each engine writes its words into its SRAM and returns one credit per
   link word slot. A buffer holds 256 link words and a count is at most 128,
   so the router can deliver pattern n+1 while pattern n is still buffered.
@@ -127,6 +129,14 @@ figure                          meaning                                     bar
                                 channel
 ``start_latency_min_cycles``    the same, best channel                      equal to max
 ==============================  ==========================================  ============
+
+The ``shift_pct`` bar holds for patterns of similar shift length, as in the
+workload, whose twelve patterns all have L = 1000. At exactly 2:1 a run that
+mixes short and long patterns loses cycles. The 4-entry header FIFO holds
+the link once four patterns are routed ahead, and those link cycles are not
+made up. With L from 60 to 2,000 in one run, ``shift_pct`` lies between
+about 89 and 100, depending on the order of the lengths. The bench has no
+run of such a mix, so these two figures are estimates.
 
 The start path is eight cycles (:doc:`interface`, start latency). It
 crosses the partition boundary twice, at the sequencer inputs and at the
