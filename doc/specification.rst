@@ -183,13 +183,16 @@ NUM_MAPS is 3. The partition then stays about 17% under the planned 18,000
 cells, and nothing was added to close the gap. A map select of 3 is a
 malformed header.
 
-The top was planned at 10,000 cells of its own. Counted the same way, on
-the flow's flat synthesis of the top at fc6b5d4, it has 24,136, and that is
-now its planned size. The count takes in the two header SRAMs and leaves
-out the four partitions, 2,771 buffers and 2 ties. With those, the flat
-top has 26,913 synthesized cells (26,930 before the header store's change). Nearly half of the cells
-are in the word-order select, which compares all sixteen deficits in one
-cycle. The same synthesis with the hierarchy kept gives each unit apart:
+The top was planned at 10,000 cells of its own, and it misses that size.
+Counted the same way, on the flow's flat synthesis of the top at fc6b5d4,
+it has 24,136 logic cells. The count takes in the two header SRAMs and
+leaves out the four partitions, 2,771 buffers and 2 ties. With those, the
+flat top has 26,913 synthesized cells, above the 15,000 (1.5 times the
+plan) at which sign-off bars a synthesized netlist, so the miss stands in
+``signoff/pending``. Nearly half of the cells are in the word-order
+select, which compares all sixteen deficits in one cycle. Nothing was cut
+or padded to move the count. The same synthesis with the hierarchy kept
+gives each unit apart:
 
 ======================================  ======================  ===========  =====
 unit                                    instance                logic cells  flops

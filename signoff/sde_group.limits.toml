@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 36000
+cells = 18000
 
 [timing]
 max_delay_ns = 8.333

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 20000
+cells = 10000
 
 [timing]
 max_delay_ns = 8.333
