@@ -342,6 +342,23 @@ run far longer than 90 minutes on the final GDS, and its time-out of
 ``make own-checks`` or ``make signoff`` and is run on its own. Its bad
 cases are part of ``make own-checks-bad``.
 
+L outlines
+----------
+
+``scripts/check_l_overlap.tcl`` stands in for the command's placement and
+macro overlap items, which take each group as its bounding box. The top's
+flow sources it after placement, the clock tree, global routing, fill and
+each ECO pass, and with ``CHECK_DB`` set it reads a database of its own.
+Each group's L is taken from the OVERLAP shapes of its LEF, and every other
+placed instance is compared with it. Standard cells, the header SRAMs and
+any other macro are compared by their boxes, and the other groups by their
+own L shapes, so two groups whose boxes meet while their Ls stay apart
+pass. An instance that is not placed fails the check. ``make
+own-l-overlap-cases`` builds small databases from the kit's LEFs and a
+stand-in group LEF in ``tests/cases/l_overlap`` and runs the check on each.
+The SRAM in a notch passes, while the SRAM on an arm, two overlapping Ls and
+an unplaced SRAM fail.
+
 Clock slew
 ----------
 

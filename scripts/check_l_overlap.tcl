@@ -33,63 +33,87 @@ proc overlaps {a b} {
   return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
 }
 
-# OUTLINES
+# INSTANCES AND OUTLINES
+# A block with OVERLAP shapes is compared by those shapes, so two groups
+# are compared L against L. Every other instance is compared by its box.
 set outlines {}
-set cells {}
+set placed {}
+set unplaced {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    if {[$inst isPlaced]} {
-      lappend cells $inst
-    }
+  if {![$inst isPlaced]} {
+    lappend unplaced $inst
     continue
   }
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   set shapes {}
-  foreach obstruction [$master getObstructions] {
-    if {[[$obstruction getTechLayer] getType] eq "OVERLAP"} {
-      lappend shapes [placed_shape $inst [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]]
+  if {[$master isBlock]} {
+    foreach obstruction [$master getObstructions] {
+      if {[[$obstruction getTechLayer] getType] eq "OVERLAP"} {
+        lappend shapes [placed_shape $inst [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]]
+      }
     }
   }
-  if {$shapes ne ""} {
-    set box [$inst getBBox]
-    lappend outlines [list $inst $shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+  if {$shapes eq ""} {
+    set shapes [list $bounds]
+  } else {
+    lappend outlines [list $inst $shapes $bounds]
   }
+  lappend placed [list $inst $bounds $shapes]
 }
 if {$outlines eq ""} {
-  puts "check_l_overlap: FAIL, no block with an OVERLAP outline in [$block getName]"
+  puts "check_l_overlap: FAIL, no placed block with an OVERLAP outline in [$block getName]"
   exit 1
 }
 
-# CELLS AGAINST OUTLINES
+# INSTANCES AGAINST OUTLINES
 set violations 0
 foreach outline $outlines {
   lassign $outline inst shapes bounds
   set inside_box 0
   set inside_outline 0
-  foreach cell $cells {
-    set box [$cell getBBox]
-    set cell_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    if {![overlaps $cell_box $bounds]} {
+  foreach entry $placed {
+    lassign $entry other other_bounds other_shapes
+    if {$other eq $inst || ![overlaps $other_bounds $bounds]} {
       continue
     }
     incr inside_box
+    set hit 0
     foreach shape $shapes {
-      if {[overlaps $cell_box $shape]} {
-        incr inside_outline
-        if {$inside_outline <= 5} {
-          puts "  [$cell getName] ([[$cell getMaster] getName]) overlaps [$inst getName]"
+      foreach other_shape $other_shapes {
+        if {[overlaps $other_shape $shape]} {
+          set hit 1
+          break
         }
+      }
+      if {$hit} {
         break
       }
     }
+    if {$hit} {
+      incr inside_outline
+      if {$inside_outline <= 5} {
+        puts "  [$other getName] ([[$other getMaster] getName]) overlaps [$inst getName]"
+      }
+    }
   }
-  puts [format "%-16s %-5s cells in bounding box %6d, on the outline %6d" \
+  puts [format "%-16s %-5s instances in bounding box %6d, on the outline %6d" \
     [$inst getName] [$inst getOrient] $inside_box $inside_outline]
   incr violations $inside_outline
 }
 
-if {$violations > 0} {
-  puts "check_l_overlap: FAIL, $violations cells overlap a block outline"
+# UNPLACED INSTANCES
+# An instance without a location cannot be compared, so it fails the check.
+foreach inst [lrange $unplaced 0 4] {
+  puts "  [$inst getName] ([[$inst getMaster] getName]) is not placed"
+}
+if {$unplaced ne ""} {
+  puts [format "%-22s instances %6d" "not placed" [llength $unplaced]]
+}
+
+if {$violations > 0 || $unplaced ne ""} {
+  puts "check_l_overlap: FAIL, $violations overlaps with block outlines, [llength $unplaced] instances not placed"
   exit 1
 }
-puts "check_l_overlap: PASS, [llength $cells] cells clear of [llength $outlines] block outlines"
+puts "check_l_overlap: PASS, [llength $placed] instances clear of [llength $outlines] block outlines"

@@ -131,7 +131,7 @@ endef
 own-checks-bad:
 	@status=0; \
 	for check in own-scan-shift-bad own-four-state-bad own-flat-timing-bad own-targets-bad own-sram-wells-bad \
-	    own-antenna-bad; do \
+	    own-antenna-bad own-l-overlap-cases; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -226,6 +226,39 @@ own-antenna-bad:
 	} > $$bad/check.log 2>&1; \
 	grep -E '^FAIL ' $$bad/check.log; \
 	$(call own_expect_failures,$$bad/check.log,$(OWN_ANTENNA_BAD),$@)
+
+# L OUTLINES
+# Two stand-in groups (tests/cases/l_overlap/sde_group.lef), a header SRAM
+# and a few cells, built on the kit's LEFs. Case good must pass. Every other
+# case must fail, and its log must match each line of the case's .expected
+# file (one extended regular expression a line). OWN_L_OVERLAP_SCRIPT runs
+# the cases on another copy of the check.
+OWN_L_OVERLAP := $(OWN_CASES)/l_overlap
+OWN_L_OVERLAP_SCRIPT ?= scripts/check_l_overlap.tcl
+OWN_L_OVERLAP_CASES := good sram_on_arm groups_overlap sram_unplaced
+
+.PHONY: own-l-overlap-cases
+own-l-overlap-cases:
+	@mkdir -p $(OWN_DIR)/l_overlap
+	@L_OVERLAP_DIR=$(OWN_DIR)/l_overlap timeout 300 openroad -no_init -no_splash -exit $(OWN_L_OVERLAP)/build.tcl \
+	  > $(OWN_DIR)/l_overlap/build.log 2>&1 || { tail -5 $(OWN_DIR)/l_overlap/build.log; exit 1; }
+	@status=0; \
+	for case in $(OWN_L_OVERLAP_CASES); do \
+	  log=$(OWN_DIR)/l_overlap/$$case.log; \
+	  CHECK_DB=$(OWN_DIR)/l_overlap/$$case.odb timeout 300 openroad -no_init -no_splash -exit \
+	    $(OWN_L_OVERLAP_SCRIPT) > $$log 2>&1; \
+	  code=$$?; grep -E '^check_l_overlap: (PASS|FAIL)' $$log | sed "s/^/$$case: /"; \
+	  if [ $$case = good ]; then \
+	    [ $$code -eq 0 ] || { echo "$@: the check failed case good with exit $$code, see $$log"; status=1; }; \
+	  elif [ $$code -eq 0 ]; then \
+	    echo "$@: the check passed the bad case $$case"; status=1; \
+	  fi; \
+	  while read -r pattern; do \
+	    grep -Eq "$$pattern" $$log || { echo "$@: no line of $$log matches '$$pattern'"; status=1; }; \
+	  done < $(OWN_L_OVERLAP)/$$case.expected || status=1; \
+	done; \
+	echo "$@: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
 
 # REBUDGET
 # The partition's port budgets from the flat run against the partition

@@ -184,6 +184,7 @@ clock slew, so there is no clock slew script.
     make signoff             # both levels, the command and the own checks
     make handoff             # GDS, LEF, Liberty, netlist, SPEF, SDC of both levels, with a manifest
     make own-checks          # scan shift, four-state reset, flat timing, targets, SRAM wells
+    make own-l-overlap-cases # the L outline check on a good and three bad databases
     make own-antenna         # strict antenna check on the top's GDS (outside own-checks, several hours)
     make rebudget            # the partition's port budgets from a flat run
     make ci                  # what CI runs (.ci/run)
@@ -192,8 +193,8 @@ The test command that CI runs is `make ci`: model tests, the bench from
 random start values, `signoff run --only lock,design,bench,coverage,mutants`
 on both levels, the partition flow through global placement with the
 floorplan, utilization and placement checks (each also run on its bad case,
-which must fail), `signoff run --early` on both levels, and the DRC
-verdict's bad reports.
+which must fail), `signoff run --early` on both levels, the DRC verdict's
+bad reports and the L outline check's cases.
 
 ## Layout of the repository
 
