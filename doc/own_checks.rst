@@ -76,25 +76,29 @@ Four-state reset
 ----------------
 
 The testbench starts every register at X in mode func with all inputs low.
-It then applies, each at its minimum length, both resets together
-(8 cycles), the core reset alone (4), the AXI reset alone (8) and both
-again. From the end of the first reset every output is checked for X or Z
-in every cycle. The outputs held low in a reset are checked for 0 from the
-second ``clk`` edge after the reset input falls until it rises:
+After both resets together from power-up (8 cycles) it applies, each at its
+minimum length and each once in either phase of ``axi_phase``, the core
+reset alone (4 cycles), the AXI reset alone (8) and both resets together
+(8). In one phase the first ``clk`` edge after the fall is a ``clk_axi``
+edge, in the other the second. From the end of the first reset every output
+is checked for X or Z in every cycle.
 
-* ``link_ready``, ``ch_out``, ``ch_shift`` and ``ch_first`` in a core reset;
-* the AXI readys in either reset, and ``s_axi_bvalid`` and ``s_axi_rvalid``
-  in an AXI reset.
+A core reset is modelled in the testbench from the second ``clk`` edge after
+``rst_n`` falls to the second edge after it rises. In every cycle of that
+span ``link_ready``, ``ch_out``, ``ch_shift`` and ``ch_first`` must be 0.
+The AXI readys must be 0 in each of those cycles with ``axi_phase`` high,
+that is at every ``clk_axi`` edge after the entry edge up to and including
+the release edge. This holds also when both resets fall together.
 
-The AXI outputs are judged only in the cycles that end at a ``clk_axi``
-edge (``axi_phase`` high), where the master samples them, and from the
-fifth ``clk`` edge after the reset input falls. Their registers take the
-reset at the first ``clk_axi`` edge after the synchronizer's output falls,
-the third or the fourth ``clk`` edge, and the master can still see the old
-value at that edge. The check reads
-the kit's models like the bench and adds the same output delay to the
-netlists as the scan check. It covers no traffic, and no reset inside a
-transfer, which the bench does.
+In an AXI reset alone the readys, ``s_axi_bvalid`` and ``s_axi_rvalid`` are
+checked only in the cycles with ``axi_phase`` high from the fifth ``clk``
+edge after ``axi_rst_n`` falls until it rises. Their registers take the
+reset at the third or the fourth ``clk`` edge, whichever is a ``clk_axi``
+edge, and the master can still see the old value at that edge. The same
+holds for ``s_axi_bvalid`` and ``s_axi_rvalid`` when both resets fall
+together. The check reads the kit's models like the bench and adds the same
+output delay to the netlists as the scan check. It covers no traffic, and
+no reset inside a transfer, which the bench does.
 
 Note that the result depends on how the simulator treats an edge from 0 to
 X on a clock. At power-up the AXI registers see ``clk_axi`` only through the

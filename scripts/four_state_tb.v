@@ -87,24 +87,26 @@ module four_state_tb;
   end
 
   // SAMPLING
-  // A reset takes effect at the second clk edge after its input falls.
-  // Outputs are sampled at each falling edge of clk: for zero from that edge
-  // until the input rises, and for X or Z from the end of the first reset
-  // on. An AXI port is judged for zero only in cycles with axi_phase high,
-  // which end at a clk_axi edge, and only from the fifth clk edge on: its
-  // registers take the reset at the first clk_axi edge after the second clk
-  // edge, the third or the fourth, and the master may still see the old
-  // value at that edge.
+  // core_in_reset is high from the second clk edge after rst_n falls to the
+  // second after it rises. A port held low in a core reset is sampled at
+  // every falling clk edge in that span, an AXI port only in the cycles with
+  // axi_phase high, which end at a clk_axi edge. In an AXI reset the AXI
+  // ports count only from the fifth clk edge after axi_rst_n falls, because
+  // the master may still see the old value at the clk_axi edge where their
+  // registers take the reset. X or Z is flagged in every cycle after the
+  // first reset.
   integer cycle = 0;
   integer port;
-  integer core_edges = 0;
   integer axi_edges = 0;
+  reg core_seen = 1'b1;     // rst_n at the last clk edge, high before power-up
+  reg core_in_reset = 1'b0;
   reg known = 1'b0;
   reg low;
 
   always @(posedge clk) begin
     cycle = cycle + 1;
-    core_edges = rst_n ? 0 : core_edges + 1;
+    core_in_reset = !core_seen;
+    core_seen = rst_n;
     axi_edges = axi_rst_n ? 0 : axi_edges + 1;
   end
 
@@ -115,8 +117,8 @@ module four_state_tb;
         seen[port] = value[port];
       end
       low = low_in[port][2] ?
-            ((low_in[port][0] && core_edges >= 4) || (low_in[port][1] && axi_edges >= 4)) && axi_phase === 1'b1 :
-            ((low_in[port][0] && core_edges >= 2) || (low_in[port][1] && axi_edges >= 2));
+            ((low_in[port][0] && core_in_reset) || (low_in[port][1] && axi_edges >= 4)) && axi_phase === 1'b1 :
+            ((low_in[port][0] && core_in_reset) || (low_in[port][1] && axi_edges >= 2));
       if (low && value[port] !== 256'd0 && first_high[port] < 0) begin
         first_high[port] = cycle;
         seen[port] = value[port];
@@ -125,16 +127,27 @@ module four_state_tb;
   end
 
   // RESETS
-  // Each reset is held for its minimum length: 8 cycles for both together
-  // from power-up, 4 for the core alone and 8 for the AXI side alone.
-  task hold_reset(input core, input axi, input integer cycles);
+  // Each reset is held for its minimum length: 8 cycles for both together,
+  // 4 for the core alone and 8 for the AXI side alone. After power-up each
+  // falls once in either phase of clk_axi, with f+1 the first clk edge after
+  // the fall: phase 1 makes f+1 a clk_axi edge, phase 0 makes f+2 one.
+  task hold_reset(input core, input axi, input integer cycles, input phase);
     begin
       @(negedge clk);
+      if (axi_phase !== phase)
+        @(negedge clk);
+      if (axi_phase !== phase) begin
+        $display("FOUR-STATE axi_phase not %0d before a reset at cycle %0d", phase, cycle);
+        $finish;
+      end
       if (core) rst_n = 1'b0;
       if (axi) axi_rst_n = 1'b0;
       repeat (cycles) @(negedge clk);
       rst_n = 1'b1;
       axi_rst_n = 1'b1;
+      $display("FOUR-STATE %0s released at cycle %0d, f+%0d at a clk_axi edge",
+               core && axi ? "both resets" : core ? "core reset" : "AXI reset", cycle, phase ? 1 : 2);
+      repeat (RUN_CYCLES) @(negedge clk);
     end
   endtask
 
@@ -151,15 +164,12 @@ module four_state_tb;
     known = 1'b1;
     $display("FOUR-STATE both resets released at cycle %0d", cycle);
     repeat (RUN_CYCLES) @(negedge clk);
-    hold_reset(1'b1, 1'b0, 4);
-    $display("FOUR-STATE core reset released at cycle %0d", cycle);
-    repeat (RUN_CYCLES) @(negedge clk);
-    hold_reset(1'b0, 1'b1, 8);
-    $display("FOUR-STATE AXI reset released at cycle %0d", cycle);
-    repeat (RUN_CYCLES) @(negedge clk);
-    hold_reset(1'b1, 1'b1, 8);
-    $display("FOUR-STATE both resets released at cycle %0d", cycle);
-    repeat (RUN_CYCLES) @(negedge clk);
+    hold_reset(1'b1, 1'b0, 4, 1'b1);
+    hold_reset(1'b1, 1'b0, 4, 1'b0);
+    hold_reset(1'b0, 1'b1, 8, 1'b1);
+    hold_reset(1'b0, 1'b1, 8, 1'b0);
+    hold_reset(1'b1, 1'b1, 8, 1'b1);
+    hold_reset(1'b1, 1'b1, 8, 1'b0);
 
     for (port = 0; port < PORTS; port = port + 1) begin
       if (first_unknown[port] < 0)
