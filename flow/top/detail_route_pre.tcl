@@ -25,4 +25,4 @@ if {!$present} {
   $rule setCutSameNet 1
   $rule setSameNetPgOnly 0
 }
-utl::info FLW 957 "TopMetal1 same-net spacing [ord::dbu_to_microns [$layer getSpacing]] um in the technology"
+utl::info FLW 965 "TopMetal1 same-net spacing [ord::dbu_to_microns [$layer getSpacing]] um in the technology"

@@ -140,4 +140,4 @@ dict for {pin_name values} $depths {
     error "port_buffers: pin $pin_name of the buffers lies more than half a row deeper in one context than in another: [join $contexts {; }]"
   }
 }
-utl::info FLW 956 "$fixed outer edge port buffers ($::env(PORT_BUFFER_CELL)) fixed at their group pins: [join $contexts {; }]"
+utl::info FLW 964 "$fixed outer edge port buffers ($::env(PORT_BUFFER_CELL)) fixed at their group pins: [join $contexts {; }]"

@@ -11,9 +11,9 @@
 # there for over 20 iterations. Each register is therefore put on its
 # select gate after the first global placement and held there through the
 # second, so that the select stays in the band and the wires that cross the
-# SRAM are the registers' outputs, which start along the whole band and end
-# at loads spread over the header FIFO. The registers are free again for
-# the resizer and the detailed placer.
+# SRAM are the registers' outputs, which start in the band and end at loads
+# spread over the header FIFO. The registers are free again for the resizer
+# and the detailed placer.
 
 proc word_registers {block} {
   set registers {}
@@ -36,7 +36,8 @@ proc word_registers {block} {
 }
 
 proc hold_word_registers {block} {
-  foreach inst [word_registers $block] {
+  set registers [word_registers $block]
+  foreach inst $registers {
     set net [[$inst findITerm D] getNet]
     set driver NULL
     foreach iterm [$net getITerms] {
@@ -50,7 +51,7 @@ proc hold_word_registers {block} {
     $inst setLocation {*}[$driver getLocation]
     $inst setPlacementStatus FIRM
   }
-  utl::info FLW 960 "64 header word registers held on their select gates"
+  utl::info FLW 962 "[llength $registers] header word registers held on their select gates"
 }
 
 proc release_word_registers {block} {
@@ -62,5 +63,5 @@ proc release_word_registers {block} {
     $inst setPlacementStatus PLACED
     incr released
   }
-  utl::info FLW 961 "$released header word registers free again"
+  utl::info FLW 963 "$released header word registers free again"
 }
