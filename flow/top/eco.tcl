@@ -199,6 +199,8 @@ global_route -start_incremental
 # are left out of the SPEFs instead.
 set ::eco_prefix $::env(ECO_PREFIX)
 set ::eco_renamed 0
+set ::eco_round_names {}
+set ::eco_round_skips {}
 proc ::eco_refresh {block connections} {
   foreach net [$block getNets] {
     set id [$net getId]
@@ -207,8 +209,13 @@ proc ::eco_refresh {block connections} {
       continue
     }
     if {[llength [$net getBTerms]]} {
-      dict set ::eco_skip [string map {\\ {}} [$net getName]] 1
+      set name [string map {\\ {}} [$net getName]]
+      if {![dict exists $::eco_skip $name]} {
+        lappend ::eco_round_skips $name
+      }
+      dict set ::eco_skip $name 1
     } else {
+      lappend ::eco_round_names [list $net [$net getName]]
       $net rename ${::eco_prefix}_net_$::eco_renamed
       incr ::eco_renamed
     }
@@ -298,16 +305,78 @@ proc ::eco_buffer_weak {min_cap_ff slack_max} {
 proc ::eco_setup_wns {} {
   expr {[sta::worst_slack_cmd max] * 1e9}
 }
+
+# A sizing round that reads worse than the timing before it is undone, and
+# the loop ends: every cell gets back the master and the input nets that it
+# had before the round (sizing, swapped pins), and every renamed net its
+# name. The round's weak-driver buffers stay.
+proc ::eco_round_begin {block} {
+  set ::eco_round_names {}
+  set ::eco_round_skips {}
+  set ::eco_round_cells [dict create]
+  foreach inst [$block getInsts] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      lappend pins [$iterm getMTerm] [$iterm getNet]
+    }
+    dict set ::eco_round_cells [$inst getId] [list [$inst getMaster] $pins]
+  }
+}
+proc ::eco_round_undo {block connections} {
+  set resized 0
+  set reconnected 0
+  foreach inst [$block getInsts] {
+    set id [$inst getId]
+    if {![dict exists $::eco_round_cells $id]} {
+      error "top eco: [$inst getName] is new in a sizing round"
+    }
+    lassign [dict get $::eco_round_cells $id] master pins
+    if {[$inst getMaster] ne $master} {
+      $inst swapMaster $master
+      incr resized
+    }
+    foreach {mterm net} $pins {
+      set iterm [$inst getITerm $mterm]
+      if {[$iterm getNet] ne $net} {
+        $iterm disconnect
+        if {$net ne "NULL"} {
+          $iterm connect $net
+        }
+        incr reconnected
+      }
+    }
+  }
+  foreach entry [lreverse $::eco_round_names] {
+    lassign $entry net name
+    $net rename $name
+  }
+  foreach name $::eco_round_skips {
+    dict unset ::eco_skip $name
+  }
+  puts "top eco: sizing round undone, $resized cells sized back, $reconnected pins connected back"
+  ::eco_refresh $block $connections
+}
+
 set wns [::eco_setup_wns]
 for {set round 1} {$round <= 8 && $wns < $::env(ECO_SETUP_MARGIN)} {incr round} {
   set weak [::eco_buffer_weak 20 $::env(ECO_SETUP_MARGIN)]
   ::eco_refresh $block $connections
+  set previous $wns
+  set buffered [::eco_setup_wns]
+  ::eco_round_begin $block
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap" \
     -skip_last_gasp -verbose
   ::eco_refresh $block $connections
   eco_report "setup round $round ($weak weak drivers buffered)"
-  set previous $wns
   set wns [::eco_setup_wns]
+  if {$wns < $buffered} {
+    ::eco_round_undo $block $connections
+    set wns [::eco_setup_wns]
+    eco_report "setup round $round undone"
+    puts [format "top eco: setup round %d undone, %.3f ns against %.3f ns after its buffers and %.3f ns before them" \
+      $round $wns $buffered $previous]
+    break
+  }
   if {$wns < $previous + 0.005} {
     break
   }
