@@ -62,7 +62,10 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_both",
-      "+test=malformed"
+      "+test=malformed",
+      "+test=reset_held",
+      "+test=reset_ready",
+      "+test=num_maps"
     ]
   },
   "spec": "doc/specification.rst",

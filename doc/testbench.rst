@@ -29,6 +29,12 @@ The link driver offers the words of the program in order and holds
 ``link_valid`` and the data until the word is taken. Random gaps, when a
 run asks for them, go only before a word.
 
+A reset input changes in the cycle after a ``clk`` edge, so an input that
+falls in the cycle after edge f falls between edges f and f+1. The core
+enters reset at edge f+2 and leaves it at the second edge after
+``rst_n`` rises. These are the entry and release edges of a core reset in
+the checks below.
+
 Programs
 --------
 
@@ -50,8 +56,9 @@ that fits in one link word.
 For a case, the bench applies the same rule to the header counts, so it
 knows the engine of every link word in every program.
 
-NUM_MAPS is a parameter that the bench cannot read. It is taken from
-``tests/cases/maps/size.hex``, and every case must agree with it.
+The bench has a parameter NUM_MAPS (3 by default), which it passes to
+``sde_top``. Every case is made for one value of NUM_MAPS and must agree
+with it, so a build with another value runs only generated programs.
 
 Software writes a set into bank ``s mod 2`` through HBANK and the HEADER
 window (words 0 to 2 of each header, word 3 is unused), commits it with
@@ -68,11 +75,12 @@ channels              ``ch_shift`` equal on all four groups. In a shift cycle,
                       every ``ch_out`` bit and ``ch_first`` of each group equal
                       the next expected shift. In other cycles ``ch_out`` and
                       ``ch_first`` are zero. A shift beyond the program fails.
-core reset            From the second edge after ``rst_n`` falls to the second
-                      edge after it rises, ``link_ready`` and every channel
-                      output are low. ``s_axi_awready``, ``s_axi_wready`` and
-                      ``s_axi_arready`` are low at every clk_axi sample from the
-                      third cycle of that span on.
+core reset            From the entry edge to the release edge, ``link_ready``
+                      and every channel output are low. ``s_axi_awready``,
+                      ``s_axi_wready`` and ``s_axi_arready`` are low at every
+                      clk_axi edge after the entry edge up to and including
+                      the release edge, also when ``axi_rst_n`` falls with
+                      ``rst_n``.
 AXI reset             Over the same span of ``axi_rst_n``, every AXI ready and
                       valid output is low at the clk_axi samples from its third
                       cycle on.
@@ -181,6 +189,21 @@ malformed    generated, 4 x 4   L = 15, a count of 0, a count of 129, a map
                                 ERROR.HDR set and not cleared by a write, the
                                 bank kept by the hardware, ``link_ready`` low
                                 for 100 cycles, a core reset clears it all
+reset_held   none               a write and a STATUS read raised together and
+                                taken at the edge after ``rst_n`` falls, with
+                                f+1 or f+2 a clk_axi edge, the write to HBANK
+                                or to a map, a core reset of 4 cycles: each
+                                answered exactly once within 300 cycles
+reset_ready  none               core resets of 4 cycles with the AXI side idle,
+                                f+1 or f+2 a clk_axi edge, a write and a read
+                                offered from the first clk_axi edge after the
+                                entry edge and taken only after the release
+                                edge, then both resets for 8 cycles at the
+                                same two phases
+num_maps     generated, 4       map NUM_MAPS - 1 selected on every group in
+             patterns           every pattern, then all 64 CFG words of every
+                                group written and read back, words from
+                                16 x NUM_MAPS as zero
 ===========  =================  =================================================
 
 The credit rounds take every engine in turn to the end of its credits.
@@ -198,6 +221,18 @@ that round too is routed with RUN clear. Engine ``k`` regains all its
 credits before its round, since the patterns before it have all started
 and every slot of theirs that engine ``k`` holds has been switched away
 from or is a head slot.
+
+In ``reset_held`` the write is served first, so the read waits behind it
+while the core enters reset. The HBANK write must be answered OKAY, since
+HBANK is on the AXI side. The map write may be answered OKAY or SLVERR, and
+the read OKAY with STATUS idle, or SLVERR. An access that is not answered
+within 300 cycles fails the run, and both resets then clear the slave for
+the next variant. The run also fails if the two accesses were not taken at
+the edge it aims at.
+
+``make bench-num-maps`` builds the bench again with NUM_MAPS of 1 and of 4
+(``verilator -G``, into ``obj-maps1`` and ``obj-maps4`` under the bench
+folder) and runs ``num_maps`` in each, with the pass rule of ``make bench``.
 
 Every run also starts from both resets held for 10 cycles. A watchdog ends
 a run that has not finished within its budget of cycles, and an AXI access
@@ -223,12 +258,12 @@ Figures
 Results
 -------
 
-``make bench`` on the RTL as it stands (all runs together take about 13 s,
+``make bench`` on the RTL as it stands (all runs together take about 14 s,
 of which ``short`` takes 3 s):
 
-===========  ======  ================================================
+===========  ======  ==========================================================
 run          result  figures or first mismatch
-===========  ======  ================================================
+===========  ======  ==========================================================
 workload     pass    shift_pct 99.54, compression_ratio 1.996
 latency      pass    start latency 8 cycles on every channel
 tokens       pass
@@ -239,9 +274,21 @@ underrun     pass
 axi          pass
 reset_core   pass
 reset_axi    pass
-reset_both   pass
+reset_both   fail    offset 0: AXI readys high at the first clk_axi edge after
+                     the entry edge (f+3)
 malformed    pass
-===========  ======  ================================================
+reset_held   fail    HBANK write and STATUS read taken at f+1: the read is
+                     never answered
+reset_ready  fail    f+1 a clk_axi edge: AW, W and AR taken at f+3, inside the
+                     core reset, and the same readys high with both resets
+num_maps     pass
+===========  ======  ==========================================================
+
+``make bench-num-maps`` fails both builds. With NUM_MAPS = 1 the words of
+maps 1 and 2 keep what was written (128 mismatches, the first at 0x440).
+With NUM_MAPS = 4 the channel bits of the patterns that select map 3 do
+not follow that map from their first shift on, and every word of map 3
+reads zero.
 
 Readings of the specification
 -----------------------------
@@ -252,8 +299,9 @@ Where the specification leaves a choice, the bench takes these readings:
   divider leaves reset two edges after the release of the inputs, and
   clk_axi first rises two edges later, so ``axi_phase`` is first high in the
   third cycle after the release.
-* The AXI readys are judged from the third cycle of a core reset, since a
-  clk_axi register can only follow at the next clk_axi edge.
+* A read held behind a write when the core enters reset may be passed to
+  the core after the release and answered there. The bench accepts OKAY
+  with the value read, or SLVERR.
 * The reset value of the maps is not given, so the bench writes the maps
   again after every core reset.
 * A write accepted at the clk_axi edge after ``rst_n`` falls must be
@@ -288,7 +336,9 @@ Mutants
 -------
 
 Sign-off's mutants check draws its own sample of mutants of the RTL and
-runs the twelve runs against each, with the RTL's assertions left out.
+runs the bench's runs against each, with the RTL's assertions left out.
+The results below were taken with the first twelve runs, before
+``reset_held``, ``reset_ready`` and ``num_maps`` were added.
 Four mutants of a draw survived the bench without the link checks and the
 credit rounds. Applied to a copy of the RTL and run with
 ``+verilator+noassert``, they now give:

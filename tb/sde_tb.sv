@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module sde_tb;
+module sde_tb #(
+  parameter int NUM_MAPS = 3
+);
 
   // SIZES
   localparam int MAX_PATTERNS = 1024;
@@ -72,7 +74,9 @@ module sde_tb;
   wire  [3:0]   ch_shift;
   wire  [3:0]   ch_first;
 
-  sde_top dut (
+  sde_top #(
+    .NUM_MAPS (NUM_MAPS)
+  ) dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .axi_rst_n     (axi_rst_n),
@@ -154,6 +158,8 @@ module sde_tb;
   bit          monitor_on;
   int          core_fall;
   int          core_rise;
+  int          core_entry;            // clk edge at which the core enters reset, -1 until known
+  int          core_release;          // clk edge at which it leaves reset, -1 until known
   int          axi_fall;
   int          axi_rise;
   bit          phase_check;
@@ -190,8 +196,11 @@ module sde_tb;
   bit write_address_done;
   bit write_data_done;
   int write_accept_cycle;
+  int write_address_cycle;
+  int write_data_cycle;
   int write_accepts;
   bit read_waiting;
+  int read_accept_cycle;
   bit read_abort;
 
   // RESULTS
@@ -362,17 +371,6 @@ module sde_tb;
     set_first[set_count] = total;
   endfunction
 
-  // NUM_MAPS is a parameter of the design that the bench cannot read, so it
-  // is taken from the cases, which are generated for the same value.
-  task automatic load_num_maps();
-    if (!file_exists("tests/cases/maps/size.hex"))
-      abort_run("case file tests/cases/maps/size.hex cannot be opened");
-    $readmemh("tests/cases/maps/size.hex", size_mem);
-    num_maps = int'(size_mem[5]);
-    if (num_maps < 1 || num_maps > 4)
-      abort_run($sformatf("NUM_MAPS %0d in tests/cases/maps/size.hex", num_maps));
-  endtask
-
   task automatic load_case(input string name);
     string base;
     string files [7];
@@ -394,7 +392,7 @@ module sde_tb;
         || cfg_count > MAX_CFG || link_count > MAX_LINK || shift_count > MAX_SHIFTS || set_count < 1)
       abort_run($sformatf("case %s: sizes out of range in size.hex", name));
     if (size_mem[5] != 32'(num_maps))
-      abort_run($sformatf("case %s assumes NUM_MAPS = %0d, the maps case %0d", name, size_mem[5], num_maps));
+      abort_run($sformatf("case %s assumes NUM_MAPS = %0d, the bench is built with %0d", name, size_mem[5], num_maps));
 
     $readmemh({base, "headers.hex"}, header_mem);
     $readmemh({base, "sets.hex"}, set_mem);
@@ -441,16 +439,19 @@ module sde_tb;
   logic [127:0] engine_words [0:15][0:127];
   int           engine_count [0:15];
 
-  // A run may fix an engine's count, or ask for a quiet stream that fits in
-  // one link word (repeats and a few fills). Both are cleared by gen_begin.
+  // A run may fix an engine's count, ask for a quiet stream that fits in
+  // one link word (repeats and a few fills), or fix the map select of every
+  // group. All are cleared by gen_begin.
   int           plan_count [0:15];
   bit           plan_quiet [0:15];
+  int           plan_map;             // map select of every group, -1 for random
 
   function automatic void plan_clear();
     for (int e = 0; e < 16; e++) begin
       plan_count[e] = 0;
       plan_quiet[e] = 1'b0;
     end
+    plan_map = -1;
   endfunction
 
   task automatic build_start();
@@ -504,7 +505,7 @@ module sde_tb;
       abort_run("generator: pattern out of range");
     pattern_shift[pattern_total] = shift_count;
     for (int g = 0; g < 4; g++)
-      map_select[g] = 2'(random_below(num_maps));
+      map_select[g] = (plan_map < 0) ? 2'(random_below(num_maps)) : 2'(plan_map);
 
     // token streams
     // The metacomment keeps Verilator from copying this loop sixteen times.
@@ -751,6 +752,11 @@ module sde_tb;
     return fall >= 0 && cycle >= fall + 2 && (rise < fall || cycle <= rise + 1);
   endfunction
 
+  // A sample in cycle c shows the ports as the edge c + 1 takes them.
+  function automatic bit core_in_reset();
+    return core_entry >= 0 && cycle >= core_entry && (core_release < 0 || cycle < core_release);
+  endfunction
+
   function automatic void expect_from(input int first, input int limit);
     expect_next = first;
     expect_limit = limit;
@@ -811,7 +817,7 @@ module sde_tb;
     bit core_reset;
     bit axi_reset;
     bit axi_settling;
-    core_reset = in_reset(core_fall, core_rise);
+    core_reset = core_in_reset();
     axi_reset = in_reset(axi_fall, axi_rise);
     axi_settling = axi_fall >= 0 && cycle >= axi_fall && cycle < axi_fall + 2;
 
@@ -820,14 +826,14 @@ module sde_tb;
                              (cycle - phase_origin) % 2 == 0, phase_origin));
 
     // quiet ports in reset
-    // The AXI readys are judged from the third cycle of a reset on, since a
-    // clk_axi register can only fall at the next clk_axi edge.
+    // The AXI readys are judged at every clk_axi edge after the core's entry
+    // edge up to its release edge, also when the AXI side is reset with it.
     if (core_reset) begin
       if (link_ready)
         report_error($sformatf("link_ready high in core reset (rst_n fell in cycle %0d)", core_fall));
       if (ch_shift != 4'd0 || ch_first != 4'd0 || ch_out != 256'd0)
         report_error($sformatf("channel outputs not quiet in core reset: ch_shift %b ch_first %b", ch_shift, ch_first));
-      if (axi_phase && cycle >= core_fall + 3 && (s_axi_awready || s_axi_wready || s_axi_arready))
+      if (axi_phase && (s_axi_awready || s_axi_wready || s_axi_arready))
         report_error($sformatf("AXI ready high in core reset (rst_n fell in cycle %0d): aw %b w %b ar %b", core_fall,
                                s_axi_awready, s_axi_wready, s_axi_arready));
     end
@@ -945,10 +951,12 @@ module sde_tb;
         end
         if (s_axi_awvalid && seen_awready) begin
           write_address_done = 1'b1;
+          write_address_cycle = cycle;
           s_axi_awvalid = 1'b0;
         end
         if (s_axi_wvalid && seen_wready) begin
           write_data_done = 1'b1;
+          write_data_cycle = cycle;
           s_axi_wvalid = 1'b0;
         end
         if (write_address_done && write_data_done && !write_waiting) begin
@@ -1003,6 +1011,7 @@ module sde_tb;
         if (s_axi_arvalid && seen_arready) begin
           s_axi_arvalid = 1'b0;
           read_waiting = 1'b1;
+          read_accept_cycle = cycle;
         end
         waited = waited + 1;
         if (waited > AXI_TIMEOUT)
@@ -1127,6 +1136,8 @@ module sde_tb;
     if (core) begin
       rst_n = 1'b0;
       core_fall = cycle;
+      core_entry = cycle + 2;
+      core_release = -1;
       link_run = 1'b0;
       link_valid = 1'b0;
       starts_held = 1'b1;
@@ -1150,6 +1161,7 @@ module sde_tb;
     if (core) begin
       rst_n = 1'b1;
       core_rise = cycle;
+      core_release = cycle + 2;
     end
     if (axi) begin
       axi_rst_n = 1'b1;
@@ -1163,13 +1175,23 @@ module sde_tb;
     end
   endtask
 
+  task automatic wait_core_entry();
+    while (core_entry < 0 || cycle < core_entry)
+      step();
+  endtask
+
+  task automatic wait_core_release();
+    while (core_release < 0 || cycle < core_release)
+      step();
+  endtask
+
   task automatic core_reset_pulse(input int length);
     int fall;
     assert_resets(1'b1, 1'b0);
     fall = cycle;
     step_to(fall + length);
     release_resets(1'b1, 1'b0);
-    step_to(fall + length + 2);
+    wait_core_release();
   endtask
 
   // Waits for the trigger point of an open write: offset 0 drops the reset
@@ -1207,13 +1229,15 @@ module sde_tb;
   endtask
 
   // Gives an AXI read whose valid is high in the first cycle after a reset
-  // ends. A core reset alone lets the master raise it a clk_axi cycle ahead.
+  // ends. A core reset alone lets the master raise it at the last clk_axi
+  // edge before the release edge.
   task automatic read_after_reset(input int rise, input bit axi, input [11:0] address, input [31:0] expected,
                                   input [31:0] mask, input string what);
     if (axi)
       step_to(rise + 2);
     else begin
-      step_to(rise + 1);
+      while (core_release < 0 || cycle < core_release - 1)
+        step();
       if (cycle != axi_edge_cycle)
         step();
     end
@@ -1736,7 +1760,7 @@ module sde_tb;
         step_to(cycle + 1);
         while (rst_n)
           step();
-        step_to(core_fall + 2);
+        wait_core_entry();
         expect_from(0, 0);
         link_start(0);
       end
@@ -1821,7 +1845,7 @@ module sde_tb;
           step_to(cycle + 1);
           while (rst_n)
             step();
-          step_to(core_fall + 2);
+          wait_core_entry();
           expect_from(0, 0);
         end
       join
@@ -1884,6 +1908,206 @@ module sde_tb;
     end
   endtask
 
+  // A write and a STATUS read are raised at one clk_axi edge and taken at the
+  // edge lead cycles after rst_n falls. The write is served first, so the
+  // read waits behind it while the core enters reset. The HBANK write must
+  // be answered OKAY, since HBANK is on the AXI side, and a core write OKAY
+  // or SLVERR. The read must be answered OKAY with STATUS idle, or SLVERR.
+  task automatic reset_held_access(input bit core_write, input int lead);
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    bit          write_dropped;
+    bit          read_dropped;
+    bit          recovered;
+    int          fall;
+    int          taken;
+    int          deadline;
+    string       kind;
+    string       what;
+    string       write_state;
+    string       read_state;
+
+    address = core_write ? ADDR_CFG : ADDR_HBANK;
+    data = core_write ? 32'h1515_1515 : 32'd1;
+    kind = core_write ? "CFG" : "HBANK";
+    what = $sformatf("%s write and STATUS read taken at f+%0d", kind, lead);
+    if (!core_write)
+      write_register(ADDR_HBANK, 32'd0, OKAY, "HBANK before the held read");
+    step_cycles(4);
+    axi_edge();
+    taken = cycle + 2;
+    recovered = 1'b0;
+    write_accept_cycle = -1;
+    read_accept_cycle = -1;
+    fork
+      axi_write(address, data, 4'hF, 0, 0, write_response, write_dropped);
+      axi_read(ADDR_STATUS, status, read_response, read_dropped);
+      begin
+        fall = taken - lead;
+        step_to(fall);
+        assert_resets(1'b1, 1'b0);
+        step_to(fall + 4);
+        release_resets(1'b1, 1'b0);
+        deadline = cycle + 300;
+        while ((write_request || read_request) && cycle < deadline)
+          step();
+
+        // recovery
+        // An access that is never answered holds the slave, so both resets
+        // drop it and the next variant starts clean.
+        if (write_request || read_request) begin
+          write_state = write_request ? "never answered" : "answered";
+          read_state = read_request ? "never answered" : "answered";
+          report_error($sformatf("%s: write %s, read %s within 300 cycles", what, write_state, read_state));
+          recovered = 1'b1;
+          assert_resets(1'b1, 1'b1);
+          step_cycles(8);
+          release_resets(1'b1, 1'b1);
+        end
+      end
+    join
+    $display("RESET %s: rst_n fell in cycle %0d, write taken at %0d, read at %0d, answered %0d and %0d", what,
+             fall, write_accept_cycle, read_accept_cycle, write_response, read_response);
+
+    // handshakes and responses
+    if (write_accept_cycle != taken || read_accept_cycle != taken)
+      report_error($sformatf("%s: write taken at cycle %0d, read at %0d, expected both at %0d, the case is not made",
+                             what, write_accept_cycle, read_accept_cycle, taken));
+    if (!write_dropped && write_response != OKAY && (!core_write || write_response != SLVERR))
+      report_error($sformatf("%s: write answered %0d, expected OKAY%s", what, write_response,
+                             core_write ? " or SLVERR" : ""));
+    if (!read_dropped && read_response == OKAY && (status & STATUS_MASK) != STATUS_IDLE)
+      report_error($sformatf("%s: read answered OKAY with STATUS %h, expected idle", what, status));
+    if (!read_dropped && read_response != OKAY && read_response != SLVERR)
+      report_error($sformatf("%s: read answered %0d", what, read_response));
+
+    // no second response
+    step_cycles(40);
+    expect_register(ADDR_STATUS, STATUS_IDLE, STATUS_MASK, {what, ": STATUS afterwards"});
+    if (!core_write && !recovered)
+      expect_register(ADDR_HBANK, 32'd1, ALL_BITS, {what, ": HBANK afterwards"});
+  endtask
+
+  task automatic run_reset_held();
+    watchdog_limit = 20000;
+    for (int lead = 1; lead <= 2; lead++) begin
+      reset_held_access(1'b0, lead);
+      reset_held_access(1'b1, lead);
+    end
+  endtask
+
+  // A reset falls with the AXI side idle, lead cycles before a clk_axi edge.
+  // Under a core reset alone, a write and a STATUS read are raised at the
+  // last clk_axi edge up to the core's entry edge and held until taken, so
+  // they are offered at every clk_axi edge from the first one after the
+  // entry edge. No handshake may come before the first clk_axi edge after
+  // the release edge. Both resets together drop the master's valids, and
+  // the monitor's ready check judges them.
+  task automatic reset_ready_window(input bit axi, input int lead);
+    logic [31:0] status;
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    bit          write_dropped;
+    bit          read_dropped;
+    int          fall;
+    string       kind;
+    string       what;
+
+    kind = axi ? "both" : "core";
+    what = $sformatf("%s reset with f+%0d a clk_axi edge", kind, lead);
+    step_cycles(4);
+    axi_edge();
+    step_to(cycle + 2 - lead);
+    if (!(s_axi_awready && s_axi_wready && s_axi_arready))
+      report_error($sformatf("%s: AXI readys not all high before the reset, the case is not made", what));
+    assert_resets(1'b1, axi);
+    fall = cycle;
+
+    if (axi) begin
+      step_to(fall + 8);
+      release_resets(1'b1, 1'b1);
+      $display("RESET %s: fell in cycle %0d, released in cycle %0d", what, fall, core_rise);
+      read_after_reset(core_rise, 1'b1, ADDR_STATUS, STATUS_IDLE, STATUS_MASK, {what, ": STATUS after the release"});
+      expect_register(ADDR_HBANK, 32'd0, ALL_BITS, {what, ": HBANK after the release"});
+      return;
+    end
+
+    write_address_cycle = -1;
+    write_data_cycle = -1;
+    read_accept_cycle = -1;
+    fork
+      begin
+        step_to(fall + 4);
+        release_resets(1'b1, 1'b0);
+      end
+      begin
+        step_to(fall + 1);
+        while (core_entry < 0 || cycle + 2 <= core_entry || cycle != axi_edge_cycle)
+          step();
+        fork
+          axi_write(ADDR_ERROR, 32'd0, 4'hF, 0, 0, write_response, write_dropped);
+          axi_read(ADDR_STATUS, status, read_response, read_dropped);
+        join
+      end
+    join
+    $display("RESET %s: core in reset from edge %0d to edge %0d, AW taken at %0d, W at %0d, AR at %0d", what,
+             core_entry, core_release, write_address_cycle, write_data_cycle, read_accept_cycle);
+    if (write_address_cycle <= core_release || write_data_cycle <= core_release || read_accept_cycle <= core_release)
+      report_error($sformatf("%s: AW taken at cycle %0d, W at %0d, AR at %0d, core in reset from edge %0d to edge %0d",
+                             what, write_address_cycle, write_data_cycle, read_accept_cycle, core_entry,
+                             core_release));
+    else begin
+      if (write_dropped || write_response != OKAY)
+        report_error($sformatf("%s: ERROR write after the release answered %0d", what, write_response));
+      if (read_dropped || read_response != OKAY || (status & STATUS_MASK) != STATUS_IDLE)
+        report_error($sformatf("%s: STATUS read after the release answered %0d with %h", what, read_response,
+                               status));
+    end
+  endtask
+
+  task automatic run_reset_ready();
+    watchdog_limit = 20000;
+    for (int lead = 1; lead <= 2; lead++)
+      reset_ready_window(1'b0, lead);
+    for (int lead = 1; lead <= 2; lead++)
+      reset_ready_window(1'b1, lead);
+  endtask
+
+  // A program whose patterns select the highest map on every group checks
+  // that map in the channel bits. Then every CFG word of every group is
+  // written and read back, the words of maps from NUM_MAPS on as zero.
+  task automatic run_num_maps();
+    logic [31:0] data [0:3][0:63];
+    logic [11:0] address;
+    watchdog_limit = 60000;
+    $display("NUM_MAPS %0d", num_maps);
+
+    // highest map
+    gen_begin();
+    plan_map = num_maps - 1;
+    gen_patterns(4, 100, 160);
+    gen_set(4);
+    run_program(0);
+
+    // CFG window
+    for (int g = 0; g < 4; g++)
+      for (int w = 0; w < 64; w++) begin
+        data[g][w] = random32() | 32'h0101_0101;
+        write_register(ADDR_CFG + 12'(256 * g + 4 * w), data[g][w], OKAY, "CFG write");
+      end
+    for (int g = 0; g < 4; g++)
+      for (int w = 0; w < 64; w++) begin
+        address = ADDR_CFG + 12'(256 * g + 4 * w);
+        if (w < 16 * num_maps)
+          expect_register(address, data[g][w] & MAP_BITS, ALL_BITS, $sformatf("CFG read-back of map %0d", w / 16));
+        else
+          expect_register(address, 32'd0, ALL_BITS, $sformatf("CFG read of map %0d, beyond NUM_MAPS", w / 16));
+      end
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -1907,6 +2131,8 @@ module sde_tb;
     monitor_on = 1'b0;
     core_fall = 0;
     core_rise = -1;
+    core_entry = -1;
+    core_release = -1;
     axi_fall = 0;
     axi_rise = -1;
     phase_check = 1'b0;
@@ -1926,6 +2152,9 @@ module sde_tb;
     write_abort = 1'b0;
     write_accepts = 0;
     write_accept_cycle = 0;
+    write_address_cycle = 0;
+    write_data_cycle = 0;
+    read_accept_cycle = 0;
     read_waiting = 1'b0;
     read_abort = 1'b0;
     header_writes = 0;
@@ -1941,7 +2170,9 @@ module sde_tb;
       gap_state = 32'd1;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    load_num_maps();
+    num_maps = NUM_MAPS;
+    if (num_maps < 1 || num_maps > 4)
+      abort_run($sformatf("NUM_MAPS %0d, expected 1 to 4", num_maps));
 
     // both resets from power-up
     // The resets fall a few cycles after time zero. A simulated asynchronous
@@ -1981,6 +2212,12 @@ module sde_tb;
       run_reset_both();
     else if (test_name == "malformed")
       run_malformed();
+    else if (test_name == "reset_held")
+      run_reset_held();
+    else if (test_name == "reset_ready")
+      run_reset_ready();
+    else if (test_name == "num_maps")
+      run_num_maps();
     else
       report_error($sformatf("unknown run %s", test_name));
     finish_run();
