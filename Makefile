@@ -33,7 +33,7 @@ ci-early: group-place
 	signoff run signoff/sde_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES) --out $(CI_OUT)/sde_top-early
 
 # CONTINUOUS INTEGRATION
-ci: model-test bench-random-start ci-function ci-group-place ci-early top-drc-verdict-bad own-l-overlap-cases
+ci: model-test bench-random-start bench-num-maps ci-function ci-group-place ci-early top-drc-verdict-bad own-l-overlap-cases
 
 # SIGN-OFF
 # Both levels from their sources to GDS, each with its ECO, one after the

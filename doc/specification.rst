@@ -179,7 +179,8 @@ NUM_MAPS   logic cells
 4          14,857
 =========  ===========
 
-NUM_MAPS is 3. The partition then stays about 17% under the planned 18,000
+NUM_MAPS is 3. The top passes it to the four groups, and the flows of
+both levels take it from ``flow/common/design.mk``. The partition then stays about 17% under the planned 18,000
 cells, and nothing was added to close the gap. A map select of 3 is a
 malformed header.
 

@@ -327,7 +327,9 @@ module sde_top #(
     );
 
     // GROUPS
-    sde_group u_group_nw (
+    sde_group #(
+        .NUM_MAPS (NUM_MAPS)
+    ) u_group_nw (
         .clk       (clk),
         .rst_n     (core_reset_n),
         .test_mode (test_mode),
@@ -354,7 +356,9 @@ module sde_top #(
         .ch_first  (ch_first[0])
     );
 
-    sde_group u_group_ne (
+    sde_group #(
+        .NUM_MAPS (NUM_MAPS)
+    ) u_group_ne (
         .clk       (clk),
         .rst_n     (core_reset_n),
         .test_mode (test_mode),
@@ -381,7 +385,9 @@ module sde_top #(
         .ch_first  (ch_first[1])
     );
 
-    sde_group u_group_sw (
+    sde_group #(
+        .NUM_MAPS (NUM_MAPS)
+    ) u_group_sw (
         .clk       (clk),
         .rst_n     (core_reset_n),
         .test_mode (test_mode),
@@ -408,7 +414,9 @@ module sde_top #(
         .ch_first  (ch_first[2])
     );
 
-    sde_group u_group_se (
+    sde_group #(
+        .NUM_MAPS (NUM_MAPS)
+    ) u_group_se (
         .clk       (clk),
         .rst_n     (core_reset_n),
         .test_mode (test_mode),

@@ -166,8 +166,9 @@ clock slew, so there is no clock slew script.
 ## Use
 
     make model-test          # reference model self-tests and case check
-    make bench               # the twelve bench runs on the RTL
+    make bench               # the fifteen bench runs on the RTL
     make bench-random-start  # the same runs from random start values
+    make bench-num-maps      # the num_maps run at NUM_MAPS 1 and 4
     make model               # Murphi models (outside CI)
     make mutant-proofs       # proofs that the surviving mutants cannot change the engine (outside CI, about 20 minutes)
     make group-place         # partition through placement
@@ -190,7 +191,7 @@ clock slew, so there is no clock slew script.
     make ci                  # what CI runs (.ci/run)
 
 The test command that CI runs is `make ci`: model tests, the bench from
-random start values, `signoff run --only lock,design,bench,coverage,mutants`
+random start values, the num_maps run at NUM_MAPS 1 and 4, `signoff run --only lock,design,bench,coverage,mutants`
 on both levels, the partition flow through global placement with the
 floorplan, utilization and placement checks (each also run on its bad case,
 which must fail), `signoff run --early` on both levels, the DRC verdict's
