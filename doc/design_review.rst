@@ -157,7 +157,7 @@ models (``make model``).
        queued pattern, and completes an accepted core access with SLVERR.
        The controller restarts at the first word of a newly committed
        pattern.
-     - bench ``reset_core``.
+     - bench ``reset_core``, ``reset_held``.
 
 Closure changes
 ---------------

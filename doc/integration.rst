@@ -143,9 +143,11 @@ Resets
 ------
 
 Both resets are asserted low and asynchronous at the pins. Each is taken
-through a two-stage synchronizer on assertion and on release, so the logic
-enters reset at the second ``clk`` edge after the pin falls and leaves it
-at the second edge after it rises. ``clk`` must run during reset.
+through a two-stage synchronizer on assertion and on release. The AXI side
+enters reset at the second ``clk`` edge after ``axi_rst_n`` falls and leaves
+it at the second edge after it rises. The core enters and leaves reset at
+``clk_axi`` edges only, the second or the third ``clk`` edge after
+``rst_n`` falls or rises. ``clk`` must run during reset.
 
 ======================  ================  ====================================
 reset                   minimum length    clears

@@ -285,12 +285,18 @@ Clocks and resets
 ``clk_axi`` is ``clk`` passed by a clock gate every second cycle, so it rises
 at every second ``clk`` edge, with a high time of half a ``clk`` period.
 
-Each reset input is asserted low. Each is synchronized to ``clk`` on
-assertion and on release by a two-stage synchronizer, so the logic that it
-resets enters reset at the second ``clk`` edge after the input falls and
-leaves it at the second ``clk`` edge after the input rises. Registers that
-pass requests or responses between the two domains are reset synchronously,
-so every change of a crossing is a timed path.
+Each reset input is asserted low and is synchronized on assertion and on
+release by a two-stage synchronizer whose first stage runs on ``clk``. The
+second stage for ``axi_rst_n`` runs on ``clk`` too, so the AXI side enters
+reset at the second ``clk`` edge after ``axi_rst_n`` falls and leaves it at
+the second ``clk`` edge after it rises. The second stage for ``rst_n`` runs
+on ``clk_axi``, so the core enters and leaves reset only at ``clk_axi``
+edges. It enters reset at the first ``clk_axi`` edge after the first ``clk``
+edge that sees ``rst_n`` low, which is the second or the third ``clk`` edge
+after the fall, and leaves it in the same way after ``rst_n`` rises. A core
+reset of the minimum length thus holds the core in reset for exactly 4
+cycles. Registers that pass requests or responses between the two domains
+are reset synchronously, so every change of a crossing is a timed path.
 
 ======================  ================  ====================================
 reset                   minimum length    clears
@@ -305,14 +311,14 @@ both                    8 ``clk`` cycles  all of the above and the clock
 ======================  ================  ====================================
 
 While the core is in reset, ``link_ready`` is low, and ``s_axi_awready``,
-``s_axi_wready`` and ``s_axi_arready`` are low at every ``clk_axi`` edge,
-also when ``axi_rst_n`` falls with ``rst_n``. While the AXI side is in
+``s_axi_wready`` and ``s_axi_arready`` are low at every ``clk_axi`` edge
+after the one where the core enters reset, up to and including the one
+where it leaves, also when ``axi_rst_n`` falls with ``rst_n``. While the AXI side is in
 reset, the AXI ready and valid outputs are low.
 
-A reset input is taken through two ``clk`` stages, so the core enters reset
-at the second ``clk`` edge after its input falls. Registers on ``clk_axi``
-take a reset at the first ``clk_axi`` edge after that, the third or the
-fourth ``clk`` edge. The AXI outputs are therefore low at every ``clk_axi``
+The AXI side's registers on ``clk_axi`` take the reset at the first
+``clk_axi`` edge after the AXI side enters reset, the third or the fourth
+``clk`` edge after ``axi_rst_n`` falls. The AXI outputs are therefore low at every ``clk_axi``
 edge from the fifth ``clk`` edge on. At the ``clk_axi`` edge where the AXI
 side enters reset, a master may see ``s_axi_bvalid`` or ``s_axi_rvalid``
 high, and under an AXI reset alone also a ready. Such a transfer is dropped
@@ -324,7 +330,7 @@ all credits (back to 256 an engine), returns both banks to software with
 their contents unchanged, and completes an AXI access that the core had
 taken with SLVERR. The controller must restart at the first word of a newly
 committed pattern. A core access that the AXI side has accepted but not yet
-passed on is answered SLVERR too. A write answered SLVERR by a core reset
+passed on is answered SLVERR at once and never reaches the core. A write answered SLVERR by a core reset
 may still have taken effect, because the header banks are not cleared, and
 software writes it again. HBANK is on the AXI side, so a core reset neither
 clears it nor answers an access to it with SLVERR.

@@ -83,12 +83,19 @@ reset alone (4 cycles), the AXI reset alone (8) and both resets together
 edge, in the other the second. From the end of the first reset every output
 is checked for X or Z in every cycle.
 
-A core reset is modelled in the testbench from the second ``clk`` edge after
-``rst_n`` falls to the second edge after it rises. In every cycle of that
-span ``link_ready``, ``ch_out``, ``ch_shift`` and ``ch_first`` must be 0.
-The AXI readys must be 0 in each of those cycles with ``axi_phase`` high,
-that is at every ``clk_axi`` edge after the entry edge up to and including
-the release edge. This holds also when both resets fall together.
+The testbench models the core reset like the RTL's synchronizer. Its first
+stage takes ``rst_n`` at every ``clk`` edge, and its second stage follows at
+``clk_axi`` edges only, which the bench finds from ``axi_phase``. The core
+thus enters reset at the first ``clk_axi`` edge after the first ``clk`` edge
+that sees ``rst_n`` low, and leaves it at the first ``clk_axi`` edge after
+the first ``clk`` edge that sees it high again. A core reset of 4 cycles
+keeps the core in reset for exactly 4 cycles in either phase.
+
+Outputs are sampled at every falling edge of ``clk``. While the core is in
+reset, ``link_ready``, ``ch_out``, ``ch_shift`` and ``ch_first`` must be 0
+in every cycle. The AXI readys must be 0 in the cycles with ``axi_phase``
+high, that is at every ``clk_axi`` edge after the entry edge up to and
+including the release edge. This holds also when both resets fall together.
 
 In an AXI reset alone the readys, ``s_axi_bvalid`` and ``s_axi_rvalid`` are
 checked only in the cycles with ``axi_phase`` high from the fifth ``clk``
@@ -96,9 +103,21 @@ edge after ``axi_rst_n`` falls until it rises. Their registers take the
 reset at the third or the fourth ``clk`` edge, whichever is a ``clk_axi``
 edge, and the master can still see the old value at that edge. The same
 holds for ``s_axi_bvalid`` and ``s_axi_rvalid`` when both resets fall
-together. The check reads the kit's models like the bench and adds the same
+together.
+
+A low item also fails if a reset passes without a single sample of its
+port, as happens when ``axi_phase`` never marks a ``clk_axi`` edge. If the
+phase that a reset needs does not come within two cycles, the simulation
+stops and the check fails. At power-up ``axi_phase`` is X for the first
+two cycles, so the first core reset is judged only from the fourth ``clk``
+edge on. The check reads the kit's models like the bench and adds the same
 output delay to the netlists as the scan check. It covers no traffic, and
 no reset inside a transfer, which the bench does.
+
+The bad case ``tests/cases/four_state_bad/sde_top.v`` is a copy of
+``rtl/sde_top.v`` whose link FIFO and groups are left out of the core
+reset. It needs the other files of the RTL to compile, and it must fail at
+least ``known link_ready`` and ``low ch_out``.
 
 Note that the result depends on how the simulator treats an edge from 0 to
 X on a clock. At power-up the AXI registers see ``clk_axi`` only through the

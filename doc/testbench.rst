@@ -29,11 +29,17 @@ The link driver offers the words of the program in order and holds
 ``link_valid`` and the data until the word is taken. Random gaps, when a
 run asks for them, go only before a word.
 
-A reset input changes in the cycle after a ``clk`` edge, so an input that
-falls in the cycle after edge f falls between edges f and f+1. The core
-enters reset at edge f+2 and leaves it at the second edge after
-``rst_n`` rises. These are the entry and release edges of a core reset in
-the checks below.
+The bench changes a reset input in the cycle after a ``clk`` edge. We call
+that edge f, so ``rst_n`` falls between edges f and f+1. The core's
+reset synchronizer has its second stage on ``clk_axi``, so the core
+enters reset at the first clk_axi edge after edge f+1, which is f+2 or f+3,
+and leaves it at the first clk_axi edge after the first edge that sees
+``rst_n`` high again. These are the entry and release edges of a core
+reset in the checks below. The bench finds both from ``axi_phase`` as they
+come, and it restarts the link and its expected shifts at the entry edge.
+A core reset of 4 cycles keeps the core in reset for exactly 4 cycles in
+either phase. The AXI side enters reset at the second edge after
+``axi_rst_n`` falls and leaves it at the second edge after it rises.
 
 Programs
 --------
@@ -81,9 +87,9 @@ core reset            From the entry edge to the release edge, ``link_ready``
                       clk_axi edge after the entry edge up to and including
                       the release edge, also when ``axi_rst_n`` falls with
                       ``rst_n``.
-AXI reset             Over the same span of ``axi_rst_n``, every AXI ready and
-                      valid output is low at the clk_axi samples from its third
-                      cycle on.
+AXI reset             While the AXI side is in reset, every AXI ready and valid
+                      output is low at the clk_axi samples from the third cycle
+                      of the reset on.
 responses             ``s_axi_bvalid`` or ``s_axi_rvalid`` with no access open
                       fails, so a transfer dropped by an AXI reset must never be
                       answered.
@@ -224,8 +230,9 @@ from or is a head slot.
 
 In ``reset_held`` the write is served first, so the read waits behind it
 while the core enters reset. The HBANK write must be answered OKAY, since
-HBANK is on the AXI side. The map write may be answered OKAY or SLVERR, and
-the read OKAY with STATUS idle, or SLVERR. An access that is not answered
+HBANK is on the AXI side. A map write taken at the entry edge must be
+answered SLVERR, and one taken before it OKAY or SLVERR. The read may be
+answered OKAY with STATUS idle, or SLVERR. An access that is not answered
 within 300 cycles fails the run, and both resets then clear the slave for
 the next variant. The run also fails if the two accesses were not taken at
 the edge it aims at.
@@ -258,7 +265,7 @@ Figures
 Results
 -------
 
-``make bench`` on the RTL as it stands (all runs together take about 14 s,
+``make bench`` on the RTL as it stands (all runs together take about 15 s,
 of which ``short`` takes 3 s):
 
 ===========  ======  ==========================================================
@@ -274,21 +281,21 @@ underrun     pass
 axi          pass
 reset_core   pass
 reset_axi    pass
-reset_both   fail    offset 0: AXI readys high at the first clk_axi edge after
-                     the entry edge (f+3)
+reset_both   pass
 malformed    pass
-reset_held   fail    HBANK write and STATUS read taken at f+1: the read is
-                     never answered
-reset_ready  fail    f+1 a clk_axi edge: AW, W and AR taken at f+3, inside the
-                     core reset, and the same readys high with both resets
+reset_held   pass
+reset_ready  pass
 num_maps     pass
 ===========  ======  ==========================================================
 
-``make bench-num-maps`` fails both builds. With NUM_MAPS = 1 the words of
-maps 1 and 2 keep what was written (128 mismatches, the first at 0x440).
-With NUM_MAPS = 4 the channel bits of the patterns that select map 3 do
-not follow that map from their first shift on, and every word of map 3
-reads zero.
+``make bench-num-maps`` passes both builds (NUM_MAPS = 1 and 4), and
+``make bench-random-start`` passes every run with each of its eight seeds.
+
+To see that the ready check can fail, the bench was also run on a copy of
+the RTL whose AXI readys were not gated by the core reset. There
+``reset_ready`` fails where f+1 is a clk_axi edge, with AW, W and AR taken
+at f+5, the first clk_axi edge after the entry edge, and ``short`` and
+``malformed`` fail on the monitor's ready check. That copy is not kept.
 
 Readings of the specification
 -----------------------------
@@ -304,8 +311,10 @@ Where the specification leaves a choice, the bench takes these readings:
   with the value read, or SLVERR.
 * The reset value of the maps is not given, so the bench writes the maps
   again after every core reset.
-* A write accepted at the clk_axi edge after ``rst_n`` falls must be
-  answered SLVERR. A write whose reset comes later, or that is cut by an
+* A map write accepted at the clk_axi edge after ``rst_n`` falls must be
+  answered SLVERR. The core enters reset at the next clk_axi edge, and the
+  bench reads the specification as giving a map write no answer within one
+  clk_axi cycle. A write whose reset comes later, or that is cut by an
   AXI reset, may be answered or dropped, and only the protocol is checked.
 
 Not covered

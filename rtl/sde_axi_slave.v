@@ -2,8 +2,7 @@
 module sde_axi_slave (
     input  wire        clk_axi,
     input  wire        reset_n,
-    input  wire        core_reset_n,
-    input  wire        core_reset_axi_n,   // core reset at clk_axi edges
+    input  wire        core_reset_n,       // changes at clk_axi edges only
 
     input  wire        s_axi_awvalid,
     output wire        s_axi_awready,
@@ -54,15 +53,15 @@ module sde_axi_slave (
     reg        hbank;
 
     // READYS
-    // The gate closes the readys at the clk_axi edge where the core enters
-    // reset, one edge before their own registers see it.
+    // The core reset gates the readys directly, since their registers see it
+    // one clk_axi edge after the core has entered reset.
     reg        write_address_ready;
     reg        write_data_ready;
     reg        read_address_ready;
 
-    assign s_axi_awready = write_address_ready && core_reset_axi_n;
-    assign s_axi_wready = write_data_ready && core_reset_axi_n;
-    assign s_axi_arready = read_address_ready && core_reset_axi_n;
+    assign s_axi_awready = write_address_ready && core_reset_n;
+    assign s_axi_wready = write_data_ready && core_reset_n;
+    assign s_axi_arready = read_address_ready && core_reset_n;
 
     wire aw_take = s_axi_awvalid && s_axi_awready;
     wire w_take = s_axi_wvalid && s_axi_wready;
@@ -89,7 +88,10 @@ module sde_axi_slave (
                    (go_address == 10'h000) || (go_address == 10'h001) ||
                    (go_address == 10'h003) || (go_address == 10'h004);
 
-    wire local_answer = go && !go_core;
+    // A core access that goes while the core is in reset is answered SLVERR
+    // here and never reaches the core.
+    wire core_go = go && go_core && core_reset_n;
+    wire local_answer = go && !core_go;
     wire local_error = !go_hbank;
 
     wire core_answer = waiting && response_valid;
@@ -104,8 +106,8 @@ module sde_axi_slave (
     wire read_address_held_next = ar_have && !read_go;
 
     // HANDSHAKE AND STATE
-    // An access taken at the edge where the core enters reset is answered
-    // SLVERR once the reset is seen.
+    // An access passed to the core at the edge where the core enters reset
+    // is lost there, and is answered SLVERR at the next clk_axi edge.
     always @(posedge clk_axi) begin
         if (!reset_n) begin
             write_address_held <= 1'b0;
@@ -129,7 +131,7 @@ module sde_axi_slave (
             write_data_ready <= core_reset_n && !busy_next && !write_data_held_next;
             read_address_ready <= core_reset_n && !busy_next && !read_address_held_next;
 
-            if (go && go_core) begin
+            if (core_go) begin
                 waiting <= 1'b1;
             end else if (core_answer || core_lost) begin
                 waiting <= 1'b0;
@@ -139,13 +141,13 @@ module sde_axi_slave (
                 hbank <= w_data[0];
             end
 
-            if ((write_go && !go_core) || (waiting && request_write && (core_answer || core_lost))) begin
+            if ((write_go && !core_go) || (waiting && request_write && (core_answer || core_lost))) begin
                 s_axi_bvalid <= 1'b1;
             end else if (write_done) begin
                 s_axi_bvalid <= 1'b0;
             end
 
-            if ((read_go && !go_core) || (waiting && !request_write && (core_answer || core_lost))) begin
+            if ((read_go && !core_go) || (waiting && !request_write && (core_answer || core_lost))) begin
                 s_axi_rvalid <= 1'b1;
             end else if (read_done) begin
                 s_axi_rvalid <= 1'b0;
@@ -193,7 +195,7 @@ module sde_axi_slave (
         if (!reset_n) begin
             request_valid <= 1'b0;
         end else begin
-            request_valid <= go && go_core;
+            request_valid <= core_go;
         end
     end
 

@@ -11,10 +11,6 @@ module sde_reset_sync (
     reg stage2;
 
     // Assertion and release both pass the two stages, so the flops need no reset.
-    // Two synchronizers of one reset pin share their first stage's clock and
-    // input, and synthesis merged those stages into one flop feeding both
-    // second stages. The keep attribute holds them apart.
-    (* keep *)
     always @(posedge clk) begin
         stage1 <= reset_in_n;
     end

@@ -40,15 +40,17 @@ module sde_top #(
 
     // CLOCKS AND RESETS
     wire core_reset_n;
-    wire core_reset_axi_n;
     wire axi_reset_n;
     wire clk_axi;
     wire phase;
     wire phase_next;
 
+    // The core reset's second stage runs on clk_axi, so the core enters and
+    // leaves reset only at clk_axi edges. The AXI readys are gated by the
+    // same signal and are low at every clk_axi edge inside a core reset.
     sde_reset_sync u_core_reset_sync (
         .clk         (clk),
-        .clk_last    (clk),
+        .clk_last    (clk_axi),
         .test_mode   (test_mode),
         .reset_in_n  (rst_n),
         .reset_out_n (core_reset_n)
@@ -60,18 +62,6 @@ module sde_top #(
         .test_mode   (test_mode),
         .reset_in_n  (axi_rst_n),
         .reset_out_n (axi_reset_n)
-    );
-
-    // The AXI readys must be low from the clk edge at which the core enters
-    // reset. That edge can be a clk_axi edge, where the readys' own registers
-    // still see the core running, so a second synchronizer with its last
-    // stage on clk_axi gates them from that same edge.
-    sde_reset_sync u_ready_reset_sync (
-        .clk         (clk),
-        .clk_last    (clk_axi),
-        .test_mode   (test_mode),
-        .reset_in_n  (rst_n),
-        .reset_out_n (core_reset_axi_n)
     );
 
     sde_clock_div u_clock_div (
@@ -120,7 +110,6 @@ module sde_top #(
         .clk_axi         (clk_axi),
         .reset_n         (axi_reset_n),
         .core_reset_n    (core_reset_n),
-        .core_reset_axi_n(core_reset_axi_n),
         .s_axi_awvalid   (s_axi_awvalid),
         .s_axi_awready   (s_axi_awready),
         .s_axi_awaddr    (s_axi_awaddr),

@@ -49,6 +49,8 @@ module four_state_tb;
   reg [2:0]      low_in [0:PORTS-1];
   integer        first_unknown [0:PORTS-1];
   integer        first_high [0:PORTS-1];
+  integer        samples [0:PORTS-1];
+  integer        first_unsampled [0:PORTS-1];
   reg [255:0]    value [0:PORTS-1];
   reg [255:0]    seen [0:PORTS-1];
 
@@ -87,14 +89,15 @@ module four_state_tb;
   end
 
   // SAMPLING
-  // core_in_reset is high from the second clk edge after rst_n falls to the
-  // second after it rises. A port held low in a core reset is sampled at
-  // every falling clk edge in that span, an AXI port only in the cycles with
-  // axi_phase high, which end at a clk_axi edge. In an AXI reset the AXI
-  // ports count only from the fifth clk edge after axi_rst_n falls, because
-  // the master may still see the old value at the clk_axi edge where their
-  // registers take the reset. X or Z is flagged in every cycle after the
-  // first reset.
+  // core_in_reset is rst_n after one stage on clk and one on clk_axi. At a
+  // clk edge axi_phase still holds the value of the cycle that ends there,
+  // so it tells whether the edge is a clk_axi edge. A port held low in a core
+  // reset is sampled at every falling clk edge while core_in_reset is high,
+  // an AXI port only in the cycles with axi_phase high. The readys thus count
+  // at every clk_axi edge after the entry edge up to the release edge. In an
+  // AXI reset the AXI ports count only from the fifth clk edge after
+  // axi_rst_n falls, because the master may still see the old value at the
+  // clk_axi edge where their registers take the reset.
   integer cycle = 0;
   integer port;
   integer axi_edges = 0;
@@ -105,7 +108,8 @@ module four_state_tb;
 
   always @(posedge clk) begin
     cycle = cycle + 1;
-    core_in_reset = !core_seen;
+    if (axi_phase === 1'b1)
+      core_in_reset = !core_seen;
     core_seen = rst_n;
     axi_edges = axi_rst_n ? 0 : axi_edges + 1;
   end
@@ -119,6 +123,8 @@ module four_state_tb;
       low = low_in[port][2] ?
             ((low_in[port][0] && core_in_reset) || (low_in[port][1] && axi_edges >= 4)) && axi_phase === 1'b1 :
             ((low_in[port][0] && core_in_reset) || (low_in[port][1] && axi_edges >= 2));
+      if (low)
+        samples[port] = samples[port] + 1;
       if (low && value[port] !== 256'd0 && first_high[port] < 0) begin
         first_high[port] = cycle;
         seen[port] = value[port];
@@ -131,6 +137,21 @@ module four_state_tb;
   // 4 for the core alone and 8 for the AXI side alone. After power-up each
   // falls once in either phase of clk_axi, with f+1 the first clk edge after
   // the fall: phase 1 makes f+1 a clk_axi edge, phase 0 makes f+2 one.
+
+  // A port held low in a reset that was never sampled in it fails, because
+  // axi_phase or core_in_reset then missed the reset.
+  task require_samples(input core, input axi);
+    integer index;
+    begin
+      for (index = 0; index < PORTS; index = index + 1) begin
+        if (((core && low_in[index][0]) || (axi && low_in[index][1])) && samples[index] == 0 &&
+            first_unsampled[index] < 0)
+          first_unsampled[index] = cycle;
+        samples[index] = 0;
+      end
+    end
+  endtask
+
   task hold_reset(input core, input axi, input integer cycles, input phase);
     begin
       @(negedge clk);
@@ -148,6 +169,7 @@ module four_state_tb;
       $display("FOUR-STATE %0s released at cycle %0d, f+%0d at a clk_axi edge",
                core && axi ? "both resets" : core ? "core reset" : "AXI reset", cycle, phase ? 1 : 2);
       repeat (RUN_CYCLES) @(negedge clk);
+      require_samples(core, axi);
     end
   endtask
 
@@ -155,6 +177,8 @@ module four_state_tb;
     for (port = 0; port < PORTS; port = port + 1) begin
       first_unknown[port] = -1;
       first_high[port] = -1;
+      samples[port] = 0;
+      first_unsampled[port] = -1;
     end
     repeat (8) @(negedge clk);
     rst_n = 1'b1;
@@ -164,6 +188,7 @@ module four_state_tb;
     known = 1'b1;
     $display("FOUR-STATE both resets released at cycle %0d", cycle);
     repeat (RUN_CYCLES) @(negedge clk);
+    require_samples(1'b1, 1'b1);
     hold_reset(1'b1, 1'b0, 4, 1'b1);
     hold_reset(1'b1, 1'b0, 4, 1'b0);
     hold_reset(1'b0, 1'b1, 8, 1'b1);
@@ -178,11 +203,14 @@ module four_state_tb;
         $display("FAIL known %0s: X or Z at cycle %0d (%0h)", port_name[port], first_unknown[port],
                  seen[port]);
       if (low_in[port][1:0] != 2'b00) begin
-        if (first_high[port] < 0)
-          $display("PASS low %0s: 0 in every reset", port_name[port]);
-        else
+        if (first_high[port] >= 0)
           $display("FAIL low %0s: not 0 in reset at cycle %0d (%0h)", port_name[port], first_high[port],
                    seen[port]);
+        else if (first_unsampled[port] >= 0)
+          $display("FAIL low %0s: not sampled in the reset checked at cycle %0d", port_name[port],
+                   first_unsampled[port]);
+        else
+          $display("PASS low %0s: 0 in every reset", port_name[port]);
       end
     end
     $display("FOUR-STATE DONE");

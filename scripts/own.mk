@@ -146,7 +146,8 @@ own-scan-shift-bad:
 
 own-four-state-bad:
 	@mkdir -p $(OWN_DIR)/bad/four_state
-	@python3 scripts/four_state.py --label bad --rtl $(OWN_CASES)/four_state_bad/sde_top.v \
+	@python3 scripts/four_state.py --label bad \
+	  --rtl $(OWN_CASES)/four_state_bad/sde_top.v $(filter-out %/sde_top.v,$(OWN_RTL)) \
 	  --work $(OWN_DIR)/bad/four_state > $(OWN_DIR)/bad/four_state/check.log 2>&1; \
 	status=$$?; grep -E '^FAIL ' $(OWN_DIR)/bad/four_state/check.log; \
 	$(call own_expect_failures,$(OWN_DIR)/bad/four_state/check.log,$(OWN_CASES)/four_state_bad,$@)

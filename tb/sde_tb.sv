@@ -870,6 +870,15 @@ module sde_tb #(
   endfunction
 
   always @(negedge clk) begin
+    // core reset edges
+    // The core enters reset at the first clk_axi edge after edge f + 1, and
+    // leaves it at the first clk_axi edge after the first edge that sees
+    // rst_n high again.
+    if (axi_phase && core_entry < 0 && cycle >= core_fall + 1)
+      core_entry = cycle + 1;
+    if (axi_phase && core_release < 0 && core_rise > core_fall && cycle >= core_rise + 1)
+      core_release = cycle + 1;
+
     seen_axi_phase = axi_phase;
     seen_link_ready = link_ready;
     seen_awready = s_axi_awready;
@@ -1129,14 +1138,14 @@ module sde_tb #(
   endtask
 
   // RESETS
-  // An input is released by its two-stage synchronizer, so the logic behind
-  // it is in reset from the second edge after the fall to the second edge
-  // after the rise. The monitor judges the ports over exactly that span.
+  // The AXI side is in reset from the second edge after axi_rst_n falls to
+  // the second edge after it rises. The core's synchronizer ends on clk_axi,
+  // so its entry and release edges are found from axi_phase as they come.
   task automatic assert_resets(input bit core, input bit axi);
     if (core) begin
       rst_n = 1'b0;
       core_fall = cycle;
-      core_entry = cycle + 2;
+      core_entry = -1;
       core_release = -1;
       link_run = 1'b0;
       link_valid = 1'b0;
@@ -1161,7 +1170,7 @@ module sde_tb #(
     if (core) begin
       rst_n = 1'b1;
       core_rise = cycle;
-      core_release = cycle + 2;
+      core_release = -1;
     end
     if (axi) begin
       axi_rst_n = 1'b1;
@@ -1229,18 +1238,13 @@ module sde_tb #(
   endtask
 
   // Gives an AXI read whose valid is high in the first cycle after a reset
-  // ends. A core reset alone lets the master raise it at the last clk_axi
-  // edge before the release edge.
+  // ends. A core reset alone ends at a clk_axi edge.
   task automatic read_after_reset(input int rise, input bit axi, input [11:0] address, input [31:0] expected,
                                   input [31:0] mask, input string what);
     if (axi)
       step_to(rise + 2);
-    else begin
-      while (core_release < 0 || cycle < core_release - 1)
-        step();
-      if (cycle != axi_edge_cycle)
-        step();
-    end
+    else
+      wait_core_release();
     expect_register(address, expected, mask, what);
   endtask
 
@@ -1911,8 +1915,10 @@ module sde_tb #(
   // A write and a STATUS read are raised at one clk_axi edge and taken at the
   // edge lead cycles after rst_n falls. The write is served first, so the
   // read waits behind it while the core enters reset. The HBANK write must
-  // be answered OKAY, since HBANK is on the AXI side, and a core write OKAY
-  // or SLVERR. The read must be answered OKAY with STATUS idle, or SLVERR.
+  // be answered OKAY, since HBANK is on the AXI side. A map write must be
+  // answered SLVERR when it is taken at the entry edge, and OKAY or SLVERR
+  // when it is taken before. The read must be answered OKAY with STATUS
+  // idle, or SLVERR.
   task automatic reset_held_access(input bit core_write, input int lead);
     logic [11:0] address;
     logic [31:0] data;
@@ -1923,6 +1929,7 @@ module sde_tb #(
     bit          read_dropped;
     bit          recovered;
     int          fall;
+    int          entry;
     int          taken;
     int          deadline;
     string       kind;
@@ -1950,6 +1957,7 @@ module sde_tb #(
         step_to(fall);
         assert_resets(1'b1, 1'b0);
         step_to(fall + 4);
+        entry = core_entry;
         release_resets(1'b1, 1'b0);
         deadline = cycle + 300;
         while ((write_request || read_request) && cycle < deadline)
@@ -1969,16 +1977,20 @@ module sde_tb #(
         end
       end
     join
-    $display("RESET %s: rst_n fell in cycle %0d, write taken at %0d, read at %0d, answered %0d and %0d", what,
-             fall, write_accept_cycle, read_accept_cycle, write_response, read_response);
+    $display("RESET %s: rst_n fell in cycle %0d, core entry at %0d, write taken at %0d, read at %0d, answered %0d and %0d",
+             what, fall, entry, write_accept_cycle, read_accept_cycle, write_response, read_response);
 
     // handshakes and responses
     if (write_accept_cycle != taken || read_accept_cycle != taken)
       report_error($sformatf("%s: write taken at cycle %0d, read at %0d, expected both at %0d, the case is not made",
                              what, write_accept_cycle, read_accept_cycle, taken));
-    if (!write_dropped && write_response != OKAY && (!core_write || write_response != SLVERR))
-      report_error($sformatf("%s: write answered %0d, expected OKAY%s", what, write_response,
-                             core_write ? " or SLVERR" : ""));
+    if (!write_dropped && !core_write && write_response != OKAY)
+      report_error($sformatf("%s: write answered %0d, expected OKAY", what, write_response));
+    if (!write_dropped && core_write && taken >= entry && write_response != SLVERR)
+      report_error($sformatf("%s: write taken at the entry edge %0d answered %0d, expected SLVERR", what, entry,
+                             write_response));
+    if (!write_dropped && core_write && write_response != OKAY && write_response != SLVERR)
+      report_error($sformatf("%s: write answered %0d, expected OKAY or SLVERR", what, write_response));
     if (!read_dropped && read_response == OKAY && (status & STATUS_MASK) != STATUS_IDLE)
       report_error($sformatf("%s: read answered OKAY with STATUS %h, expected idle", what, status));
     if (!read_dropped && read_response != OKAY && read_response != SLVERR)
