@@ -352,14 +352,14 @@ standard-cell area without the SRAMs.
      - router 2 (Metal3 spacing) after 4 h 19 min; 6, 13, about 30 and 24 after four antenna rounds; stopped in the fifth after 11 h 51 min
      - not read
    * - closing-1 (sde_top, 05b7fb3)
-     - sde_top placed again, word registers held in the band, clock pin apart (05b7fb3, gate 162fb3f)
-     - second ECO pass routed; route fix, DRC gate and whole run not yet run
-     - -0.234 (second pass, own extraction); -0.190 (first pass, sign-off's extraction); -1.071 at global route
-     - -0.331 (first pass, sign-off's extraction)
-     - +0.077 (second pass, own extraction, fast)
+     - sde_top placed again, word registers held in the band, clock pin apart (05b7fb3, gate 162fb3f); whole run on the checkout of a3c0d08
+     - whole sign-off run and own checks
+     - -0.234 (sign-off, 2 of 8,715 endpoints); -0.190 after the first pass; -1.071 at global route
+     - -0.403 (sign-off)
+     - +0.103 (sign-off, fast); -0.025 in the own flat run
      - 0
-     - router 0 (1 h 20 min); base layout's DRC gate passes
-     - not read
+     - router 0 (1 h 20 min); DRC, LVS and antennas pass; SIGNOFF FAIL sde_top (record, slack and the two tool rows)
+     - 614,050
 
 * group-place-1 to 2: the stock repair had strung 23 buffers on the start
   broadcast. Removing the synthesis buffers, buffering high-fanout nets by
@@ -506,9 +506,21 @@ standard-cell area without the SRAMs.
   base layout's DRC gate passed. The first ECO pass left -0.190 ns on
   sign-off's extraction, on three ends of the word order's select. The
   second pass kept a sizing round that read worse and found no clock to
-  delay; its own extraction reads -0.234 ns. The route fix, its DRC gate,
-  the top's whole run and the own checks were still to run at this
-  landing (sde_top_route.rst).
+  delay; its own extraction reads -0.234 ns (sde_top_route.rst). After the
+  route fix and its DRC gate, the top's whole run (``signoff run
+  signoff/sde_top.toml -j 8``, checkout of a3c0d08) gave SIGNOFF FAIL
+  sde_top with 27 checks passed: setup -0.234 ns from
+  ``u_router.u_order.fresh`` to ``value[12][14]`` (2 of 8,715 endpoints,
+  TNS 0.403 ns), the two tool rows open, and ``record`` failed (power
+  169.93 mW against 195.13, setup -0.234 against -0.052 in
+  runs/signoff.csv). Hold +0.103 ns, DRC (4,596 s), LVS, antennas,
+  levels, routing, electrical and IR passed; cell area 614,050 um2, 26,907
+  synthesized cells. ``make own-checks`` failed on flat timing: setup
+  -0.234 ns at the slow corner, and fast hold -0.025 ns on 2 endpoints
+  (TNS -0.049 ns) in modes func and shift, which sign-off's top run does
+  not see; those endpoints were not traced. Scan shift, four-state,
+  targets and SRAM wells passed. The machine was then replaced, and the
+  build folders of closing-1 and release-1 went with it.
 * top-ecoskew (sde_top_route.rst): a trial of the ECO's useful-skew step as
   a second pass on top-eco-5's first-pass layout, in the main build folder
   at 3 threads. It delayed the clock pin of value[14][14] only, routed
@@ -528,5 +540,6 @@ standard-cell area without the SRAMs.
   checkout was brought to 162fb3f, and its top placed again gives the
   same placement report as closing-1's second placement, byte for byte
   (setup -0.803 ns, hold -0.165 ns), and its detailed route the same
-  violation counts in every iteration. It was at the top's base
-  parasitics at this landing. Not finished.
+  violation counts in every iteration. It was in the top's first ECO pass
+  when its working session ended, and its build folder went with the
+  machine. Not finished.
