@@ -114,10 +114,10 @@ edge on. The check reads the kit's models like the bench and adds the same
 output delay to the netlists as the scan check. It covers no traffic, and
 no reset inside a transfer, which the bench does.
 
-The bad case ``tests/cases/four_state_bad/sde_top.v`` is a copy of
-``rtl/sde_top.v`` whose link FIFO and groups are left out of the core
-reset. It needs the other files of the RTL to compile, and it must fail at
-least ``known link_ready`` and ``low ch_out``.
+The bad case is ``rtl/sde_top.v`` with its link FIFO and groups left out
+of the core reset, written into the build folder by
+``tests/cases/four_state_bad/cut_resets.sed`` and compiled with the rest of
+the RTL. It must fail at least ``known link_ready`` and ``low ch_out``.
 
 Note that the result depends on how the simulator treats an edge from 0 to
 X on a clock. At power-up the AXI registers see ``clk_axi`` only through the

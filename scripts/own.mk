@@ -144,10 +144,16 @@ own-scan-shift-bad:
 	status=$$?; grep -E '^(PASS|FAIL) ' $(OWN_DIR)/bad/scan/check.log; \
 	$(call own_expect_failures,$(OWN_DIR)/bad/scan/check.log,$(OWN_CASES)/scan_shift_bad,$@)
 
+# The bad case is rtl/sde_top.v with the link FIFO and the groups cut off
+# from the core reset, written here by sed; five lines must change.
 own-four-state-bad:
 	@mkdir -p $(OWN_DIR)/bad/four_state
+	@sed -f $(OWN_CASES)/four_state_bad/cut_resets.sed $(filter %/sde_top.v,$(OWN_RTL)) \
+	  > $(OWN_DIR)/bad/four_state/sde_top.v
+	@changed=$$(diff $(filter %/sde_top.v,$(OWN_RTL)) $(OWN_DIR)/bad/four_state/sde_top.v | grep -c '^>'); \
+	test "$$changed" -eq 5 || { echo "$@: cut_resets.sed changed $$changed lines of sde_top.v, not 5"; exit 1; }
 	@python3 scripts/four_state.py --label bad \
-	  --rtl $(OWN_CASES)/four_state_bad/sde_top.v $(filter-out %/sde_top.v,$(OWN_RTL)) \
+	  --rtl $(OWN_DIR)/bad/four_state/sde_top.v $(filter-out %/sde_top.v,$(OWN_RTL)) \
 	  --work $(OWN_DIR)/bad/four_state > $(OWN_DIR)/bad/four_state/check.log 2>&1; \
 	status=$$?; grep -E '^FAIL ' $(OWN_DIR)/bad/four_state/check.log; \
 	$(call own_expect_failures,$(OWN_DIR)/bad/four_state/check.log,$(OWN_CASES)/four_state_bad,$@)
