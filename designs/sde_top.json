@@ -62,10 +62,7 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_both",
-      "+test=malformed",
-      "+test=reset_held",
-      "+test=reset_ready",
-      "+test=num_maps"
+      "+test=malformed"
     ]
   },
   "spec": "doc/specification.rst",

@@ -62,9 +62,11 @@ that fits in one link word.
 For a case, the bench applies the same rule to the header counts, so it
 knows the engine of every link word in every program.
 
-The bench has a parameter NUM_MAPS (3 by default), which it passes to
-``sde_top``. Every case is made for one value of NUM_MAPS and must agree
-with it, so a build with another value runs only generated programs.
+The bench has a parameter NUM_MAPS (3 by default) for its expectations.
+Sign-off does not let the bench override the design's parameters, so
+``tb/sde_tb.sv`` instantiates ``sde_top`` at its default, which must equal
+the bench's NUM_MAPS. Every case is made for one value of NUM_MAPS and must
+agree with it, so a build with another value runs only generated programs.
 
 Software writes a set into bank ``s mod 2`` through HBANK and the HEADER
 window (words 0 to 2 of each header, word 3 is unused), commits it with
@@ -157,11 +159,12 @@ latency      generated, 3       start latency on every channel, STOP after the
              patterns           running pattern, a second START, IDLE clear
                                 with patterns queued
 tokens       case tokens        every token at every pointer offset
-maps         case maps          map writes with the byte strobes off, read-back
-                                of every map word, then every word from
+maps         case maps, then    map writes with the byte strobes off, read-back
+             part num_maps      of every map word, then every word from
                                 16 x NUM_MAPS to 63 of every group written
                                 with all select bits set, read as zero, and
-                                every map word read back again
+                                every map word read back again, then a core
+                                reset and part ``num_maps``
 short        case short, then   back-to-back L = 16 patterns, counts that exceed
              16 credit rounds   the tokens, headers that reach the fallback of
              of 3 patterns      the word order, an engine whose buffer stays
@@ -177,11 +180,12 @@ axi          generated, 12      values after reset, HBANK, header window with
                                 an owned bank, write and read together, ERROR
                                 write 1 to clear, START and STOP together
 reset_core   generated, 9       ``rst_n`` low for 4 cycles while a map write is
-             patterns           accepted, SLVERR for it, a STATUS read and a link
-                                word offered in the first cycle after the reset,
-                                both banks with software, PATTERNS cleared, a
+             patterns, then     accepted, SLVERR for it, a STATUS read and a link
+             parts reset_held   word offered in the first cycle after the reset,
+             and reset_ready    both banks with software, PATTERNS cleared, a
                                 fresh program exact with bank 1 committed
-                                before bank 0
+                                before bank 0, then a core reset and parts
+                                ``reset_held`` and ``reset_ready``
 reset_axi    generated, 12      ``axi_rst_n`` low for 8 cycles during an open
              patterns           header write, the core keeps shifting exactly,
                                 HBANK read in the first cycle after (zero), the
@@ -195,22 +199,39 @@ malformed    generated, 4 x 4   L = 15, a count of 0, a count of 129, a map
                                 ERROR.HDR set and not cleared by a write, the
                                 bank kept by the hardware, ``link_ready`` low
                                 for 100 cycles, a core reset clears it all
-reset_held   none               a write and a STATUS read raised together and
-                                taken at the edge after ``rst_n`` falls, with
-                                f+1 or f+2 a clk_axi edge, the write to HBANK
-                                or to a map, a core reset of 4 cycles: each
-                                answered exactly once within 300 cycles
-reset_ready  none               core resets of 4 cycles with the AXI side idle,
-                                f+1 or f+2 a clk_axi edge, a write and a read
-                                offered from the first clk_axi edge after the
-                                entry edge and taken only after the release
-                                edge, then both resets for 8 cycles at the
-                                same two phases
-num_maps     generated, 4       map NUM_MAPS - 1 selected on every group in
-             patterns           every pattern, then all 64 CFG words of every
-                                group written and read back, words from
-                                16 x NUM_MAPS as zero
 ===========  =================  =================================================
+
+Runs ``maps`` and ``reset_core`` go on with the parts below once their own
+checks are done. A part begins with a line ``PART RUN/PART`` and has its
+own limit of 30 reported mismatches, whose lines name the part (for
+example ``MISMATCH reset_core/reset_held``). Each part can also be run on
+its own with ``+test=PART``, which ``make bench-num-maps`` does. Sign-off's
+list and ``BENCH_RUNS`` hold the twelve runs above.
+
+===========  ===========  ==================  ==================================
+part         run          program             what it checks
+===========  ===========  ==================  ==================================
+reset_held   reset_core   none                a write and a STATUS read raised
+                                              together and taken at the edge
+                                              after ``rst_n`` falls, with f+1 or
+                                              f+2 a clk_axi edge, the write to
+                                              HBANK or to a map, a core reset
+                                              of 4 cycles: each answered
+                                              exactly once within 300 cycles
+reset_ready  reset_core   none                core resets of 4 cycles with the
+                                              AXI side idle, f+1 or f+2 a
+                                              clk_axi edge, a write and a read
+                                              offered from the first clk_axi
+                                              edge after the entry edge and
+                                              taken only after the release
+                                              edge, then both resets for 8
+                                              cycles at the same two phases
+num_maps     maps         generated, 4        map NUM_MAPS - 1 selected on
+                          patterns            every group in every pattern,
+                                              then all 64 CFG words of every
+                                              group written and read back,
+                                              words from 16 x NUM_MAPS as zero
+===========  ===========  ==================  ==================================
 
 The credit rounds take every engine in turn to the end of its credits.
 Round ``k`` has two patterns in which engine ``k`` has a count of 128 and
@@ -229,21 +250,27 @@ and every slot of theirs that engine ``k`` holds has been switched away
 from or is a head slot.
 
 In ``reset_held`` the write is served first, so the read waits behind it
-while the core enters reset. The HBANK write must be answered OKAY, since
-HBANK is on the AXI side. A map write taken at the entry edge must be
-answered SLVERR, and one taken before it OKAY or SLVERR. The read may be
-answered OKAY with STATUS idle, or SLVERR. An access that is not answered
-within 300 cycles fails the run, and both resets then clear the slave for
-the next variant. The run also fails if the two accesses were not taken at
-the edge it aims at.
+while the core enters reset. The core reset before the part clears RUN, so
+that STATUS reads idle as it does after the power-up reset. The HBANK
+write must be answered OKAY, since HBANK is on the AXI side. A map write
+taken at the entry edge must be answered SLVERR, and one taken before it
+OKAY or SLVERR. The read may be answered OKAY with STATUS idle, or SLVERR. An access that is not answered
+within 300 cycles fails the part, and both resets then clear the slave for
+the next variant. The part also fails if the two accesses were not taken
+at the edge it aims at.
 
-``make bench-num-maps`` builds the bench again with NUM_MAPS of 1 and of 4
-(``verilator -G``, into ``obj-maps1`` and ``obj-maps4`` under the bench
-folder) and runs ``num_maps`` in each, with the pass rule of ``make bench``.
+``make bench-num-maps`` writes a copy of the bench into ``num-maps/`` under
+the bench folder, with ``sed`` adding ``#(.NUM_MAPS (NUM_MAPS))`` to the
+``dut`` line, and stops if the copy does not hold that override exactly
+once. It builds the copy with ``verilator -GNUM_MAPS=1`` and ``-GNUM_MAPS=4``
+(into ``obj-maps1`` and ``obj-maps4``) and runs ``+test=num_maps`` in each,
+with the pass rule of ``make bench``.
 
 Every run also starts from both resets held for 10 cycles. A watchdog ends
-a run that has not finished within its budget of cycles, and an AXI access
-with no response after 400 clk_axi cycles ends the run too.
+a run that has not finished within its budget of cycles, which each part
+renews from its own first cycle (5000 cycles for ``reset_held``, 2000 for
+``reset_ready`` and 40000 for ``num_maps``). An AXI access with no response
+after 400 clk_axi cycles ends the run too.
 
 Figures
 -------
@@ -265,37 +292,57 @@ Figures
 Results
 -------
 
-``make bench`` on the RTL as it stands (all runs together take about 15 s,
-of which ``short`` takes 3 s):
+``make bench`` on the RTL as it stands passes all twelve runs, which took
+11.9 s together:
 
-===========  ======  ==========================================================
-run          result  figures or first mismatch
-===========  ======  ==========================================================
-workload     pass    shift_pct 99.54, compression_ratio 1.996
-latency      pass    start latency 8 cycles on every channel
-tokens       pass
-maps         pass
-short        pass
-late128      pass
-underrun     pass
-axi          pass
-reset_core   pass
-reset_axi    pass
-reset_both   pass
-malformed    pass
-reset_held   pass
-reset_ready  pass
-num_maps     pass
-===========  ======  ==========================================================
+===========  ======  =======  =================================================
+run          result  seconds  figures
+===========  ======  =======  =================================================
+workload     pass    1.29     shift_pct 99.54, compression_ratio 1.996
+latency      pass    0.33     start latency 8 cycles on every channel
+tokens       pass    0.32
+maps         pass    1.71
+short        pass    2.37
+late128      pass    0.79
+underrun     pass    0.19
+axi          pass    0.54
+reset_core   pass    0.76
+reset_axi    pass    0.48
+reset_both   pass    1.92
+malformed    pass    1.23
+===========  ======  =======  =================================================
 
 ``make bench-num-maps`` passes both builds (NUM_MAPS = 1 and 4), and
 ``make bench-random-start`` passes every run with each of its eight seeds.
+Sign-off's lock, design and bench checks pass with these twelve runs, whose
+run times add up to 10.5 s there. Mutants and coverage were not run on the
+bench as it now stands.
+
+We also ran the bench on the RTL of commit c4ab83e, before the mends of the
+core's reset synchronizer and of NUM_MAPS in the groups. There
+``reset_core`` fails in part ``reset_held``, with one mismatch::
+
+    MISMATCH reset_core/reset_held cycle 7491: HBANK write and STATUS read taken at f+1: write answered, read never answered within 300 cycles
+
+and ``make bench-num-maps`` fails both builds (128 mismatches at
+NUM_MAPS = 1, from ``CFG read of map 1, beyond NUM_MAPS``, and 2075 at
+NUM_MAPS = 4, from the first shift of the program on map 3). The other
+eleven runs pass there, ``reset_both`` and part ``reset_ready`` included.
+The bench as it stood before the parts were folded in gives the same
+results on that RTL (``reset_held`` fails with the same message,
+``reset_ready`` and ``reset_both`` pass), because its ready check judges
+the edges after the entry edge that it finds at clk_axi.
+
+To see that ``make bench-num-maps`` stops on a copy without the override,
+it was given the bench of the previous revision, whose ``dut`` line the
+``sed`` edit does not match, and it stopped before the build.
 
 To see that the ready check can fail, the bench was also run on a copy of
 the RTL whose AXI readys were not gated by the core reset. There
-``reset_ready`` fails where f+1 is a clk_axi edge, with AW, W and AR taken
-at f+5, the first clk_axi edge after the entry edge, and ``short`` and
-``malformed`` fail on the monitor's ready check. That copy is not kept.
+``reset_ready``, then a run of its own, failed where f+1 is a clk_axi edge,
+with AW, W and AR taken at f+5, the first clk_axi edge after the entry
+edge, and ``short`` and ``malformed`` failed on the monitor's ready check.
+That copy is not kept.
 
 Readings of the specification
 -----------------------------
@@ -346,8 +393,8 @@ Mutants
 
 Sign-off's mutants check draws its own sample of mutants of the RTL and
 runs the bench's runs against each, with the RTL's assertions left out.
-The results below were taken with the first twelve runs, before
-``reset_held``, ``reset_ready`` and ``num_maps`` were added.
+The results below were taken before the parts ``reset_held``,
+``reset_ready`` and ``num_maps`` were added to the bench.
 Four mutants of a draw survived the bench without the link checks and the
 credit rounds. Applied to a copy of the RTL and run with
 ``+verilator+noassert``, they now give:
@@ -482,9 +529,9 @@ word leaves it in the same cycle. Only a bench of the partition alone,
 timing each credit at ``cr_return``, could see this mutant.
 
 Each survivor was applied by hand to a copy of the RTL, in all four
-groups as the check applies it. The twelve runs were repeated on each with
-``+verilator+noassert`` from all-ones start values, as the check runs
-them, and latency, short, late128, axi, reset_core and reset_both also
+groups as the check applies it. The twelve runs, without the parts, were
+repeated on each with ``+verilator+noassert`` from all-ones start values,
+as the check runs them, and latency, short, late128, axi, reset_core and reset_both also
 with seeds 2 to 5 from random start values. Every run passed, and from the
 first reset on every port of ``sde_top`` matched the RTL as it stands in
 every cycle. Only mutant 93 changed ``cr_return``, where a credit of

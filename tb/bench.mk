@@ -4,8 +4,7 @@
 BENCH_DIR ?= build/bench
 BENCH_JOBS ?= 4
 BENCH_PERIOD_NS ?= 8.333
-BENCH_RUNS ?= workload latency tokens maps short late128 underrun axi reset_core reset_axi reset_both malformed \
-              reset_held reset_ready num_maps
+BENCH_RUNS ?= workload latency tokens maps short late128 underrun axi reset_core reset_axi reset_both malformed
 BENCH_RTL ?= $(sort $(wildcard rtl/*.v))
 BENCH_SOURCES := tb/sde_tb.sv
 
@@ -85,15 +84,29 @@ bench-random-start: $(BENCH_BINARY)
 	test $$failed -eq 0
 
 # OTHER MAP COUNTS
-# The bench passes NUM_MAPS to sde_top. Each count gets its own build, and
-# only the runs that need no case are run there, since every case is made
-# for NUM_MAPS = 3.
+# Each count gets its own build, and only the runs that need no case are run
+# there, since every case is made for NUM_MAPS = 3.
 BENCH_MAP_COUNTS ?= 1 4
 BENCH_MAP_RUNS ?= num_maps
 
-$(BENCH_DIR)/obj-maps%/Vsde_tb: $(BENCH_SOURCES) $(BENCH_RTL)
+# Sign-off does not let the bench override the design's parameters, so
+# tb/sde_tb.sv instantiates the dut at its default. These builds take a
+# copy that passes the bench's NUM_MAPS on, and stop if the edit missed.
+BENCH_MAP_SOURCE = $(BENCH_DIR)/num-maps/sde_tb.sv
+BENCH_MAP_OVERRIDE := sde_top \#(.NUM_MAPS (NUM_MAPS)) dut (
+
+$(BENCH_MAP_SOURCE): $(BENCH_SOURCES)
+	@mkdir -p $(@D)
+	sed -e '1i // Written by the bench-num-maps target of tb/bench.mk from $<' \
+	  -e 's/^\(  *\)sde_top dut (/\1$(BENCH_MAP_OVERRIDE)/' $< > $@.new
+	@test "$$(grep -c -F '$(BENCH_MAP_OVERRIDE)' $@.new)" -eq 1 \
+	  || (echo "bench-num-maps: $@ does not pass NUM_MAPS to the dut exactly once"; rm -f $@.new; exit 1)
+	@mv $@.new $@
+
+$(BENCH_DIR)/obj-maps%/Vsde_tb: $(BENCH_MAP_SOURCE) $(BENCH_RTL)
 	@mkdir -p $(BENCH_DIR)
-	$(BENCH_VERILATOR) -GNUM_MAPS=$* -Mdir $(BENCH_DIR)/obj-maps$* -o Vsde_tb $(BENCH_FILES) \
+	$(BENCH_VERILATOR) -GNUM_MAPS=$* -Mdir $(BENCH_DIR)/obj-maps$* -o Vsde_tb \
+	  $(BENCH_MAP_SOURCE) $(BENCH_RTL) $(BENCH_KIT) -v $(BENCH_CELL_VIEWS)/sg13g2_stdcell.v \
 	  > $(BENCH_DIR)/build-maps$*.log 2>&1 || (tail -40 $(BENCH_DIR)/build-maps$*.log; exit 1)
 
 .PHONY: bench-num-maps

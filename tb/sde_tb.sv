@@ -74,9 +74,9 @@ module sde_tb #(
   wire  [3:0]   ch_shift;
   wire  [3:0]   ch_first;
 
-  sde_top #(
-    .NUM_MAPS (NUM_MAPS)
-  ) dut (
+  // The design keeps its default NUM_MAPS, which must equal the bench's own.
+  // make bench-num-maps builds a copy of this file that passes NUM_MAPS on.
+  sde_top dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .axi_rst_n     (axi_rst_n),
@@ -205,17 +205,28 @@ module sde_tb #(
 
   // RESULTS
   string test_name;
+  string part_name;                   // part of a longer run, "" for none
   int    error_count;
   int    report_count;
   int    watchdog_limit;
 
   function automatic void report_error(input string message);
+    string label;
+    label = (part_name == "") ? test_name : {test_name, "/", part_name};
     error_count = error_count + 1;
     if (report_count < REPORT_LIMIT)
-      $display("MISMATCH %s cycle %0d: %s", test_name, cycle, message);
+      $display("MISMATCH %s cycle %0d: %s", label, cycle, message);
     else if (report_count == REPORT_LIMIT)
-      $display("MISMATCH %s: later mismatches are counted only", test_name);
+      $display("MISMATCH %s: later mismatches are counted only", label);
     report_count = report_count + 1;
+  endfunction
+
+  // Each part of a run gets its own report limit, so that mismatches of an
+  // earlier part never hide those of a later one.
+  function automatic void begin_part(input string name);
+    $display("PART %s/%s from cycle %0d, %0d mismatches so far", test_name, name, cycle, error_count);
+    part_name = name;
+    report_count = 0;
   endfunction
 
   task automatic finish_run();
@@ -1528,6 +1539,14 @@ module sde_tb #(
     busy_in_last_pattern(8 * shift_count + 20000);
     wait_shifts(shift_count, 8 * shift_count + 20000);
     final_checks(pattern_total, error_mask);
+
+    // highest map
+    // A core reset clears PATTERNS and RUN, as the power-up reset does
+    // before the run on its own.
+    begin_part("num_maps");
+    core_reset_pulse(4);
+    expect_from(0, 0);
+    run_num_maps();
   endtask
 
   task automatic run_latency();
@@ -1782,6 +1801,18 @@ module sde_tb #(
     refill_sets(2);
     wait_shifts(shift_count, 20000);
     final_checks(pattern_total, 16'd0);
+
+    // accesses held across a core reset
+    // A core reset first clears RUN, so that STATUS reads idle as it does
+    // after the power-up reset.
+    begin_part("reset_held");
+    core_reset_pulse(4);
+    expect_from(0, 0);
+    run_reset_held();
+
+    // readys in a core reset
+    begin_part("reset_ready");
+    run_reset_ready();
   endtask
 
   task automatic run_reset_axi();
@@ -2004,7 +2035,7 @@ module sde_tb #(
   endtask
 
   task automatic run_reset_held();
-    watchdog_limit = 20000;
+    watchdog_limit = cycle + 5000;
     for (int lead = 1; lead <= 2; lead++) begin
       reset_held_access(1'b0, lead);
       reset_held_access(1'b1, lead);
@@ -2081,7 +2112,7 @@ module sde_tb #(
   endtask
 
   task automatic run_reset_ready();
-    watchdog_limit = 20000;
+    watchdog_limit = cycle + 2000;
     for (int lead = 1; lead <= 2; lead++)
       reset_ready_window(1'b0, lead);
     for (int lead = 1; lead <= 2; lead++)
@@ -2094,7 +2125,7 @@ module sde_tb #(
   task automatic run_num_maps();
     logic [31:0] data [0:3][0:63];
     logic [11:0] address;
-    watchdog_limit = 60000;
+    watchdog_limit = cycle + 40000;
     $display("NUM_MAPS %0d", num_maps);
 
     // highest map
@@ -2137,6 +2168,7 @@ module sde_tb #(
     s_axi_arvalid = 1'b0;
     s_axi_araddr = 12'd0;
     s_axi_rready = 1'b1;
+    part_name = "";
     error_count = 0;
     report_count = 0;
     stray_shifts = 0;
