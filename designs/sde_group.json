@@ -9,7 +9,9 @@
     "rtl/sde_sram_512x64.v",
     "rtl/sde_clock_gate.v"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "clk",
@@ -38,7 +40,9 @@
       "rtl/sde_reset_sync.v",
       "tb/sde_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "rtl"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -20,7 +20,9 @@
     "rtl/sde_clock_div.v",
     "rtl/sde_reset_sync.v"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "clk",
@@ -45,7 +47,9 @@
     "files": [
       "tb/sde_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "rtl"
+    ],
     "data": [
       "tests/cases"
     ],

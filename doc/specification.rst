@@ -179,10 +179,13 @@ NUM_MAPS   logic cells
 4          14,857
 =========  ===========
 
-NUM_MAPS is 3. The top passes it to the four groups, and the flows of
-both levels take it from ``flow/common/design.mk``. The partition then stays about 17% under the planned 18,000
-cells, and nothing was added to close the gap. A map select of 3 is a
-malformed header.
+NUM_MAPS is 3. It is set once, in ``rtl/sde_config.vh``, which the top and
+the group both include, so the hardened group and the top's header check
+cannot differ. The group is instantiated without a parameter override, as
+sign-off takes a hardened block. The flow's synthesis of the partition
+then gives 17,540 cells besides its four SRAMs, 14,866 of them without
+buffers and ties, under the planned 18,000, and nothing was added to close
+the gap. A map select of 3 is a malformed header.
 
 The top was planned at 10,000 cells of its own, and it misses that size.
 Counted the same way, on the flow's flat synthesis of the top at fc6b5d4,

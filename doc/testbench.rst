@@ -62,10 +62,8 @@ that fits in one link word.
 For a case, the bench applies the same rule to the header counts, so it
 knows the engine of every link word in every program.
 
-The bench has a parameter NUM_MAPS (3 by default) for its expectations.
-Sign-off does not let the bench override the design's parameters, so
-``tb/sde_tb.sv`` instantiates ``sde_top`` at its default, which must equal
-the bench's NUM_MAPS. Every case is made for one value of NUM_MAPS and must
+The bench has a parameter NUM_MAPS (3 by default) for its expectations,
+which must equal the design's setting in ``rtl/sde_config.vh``. Every case is made for one value of NUM_MAPS and must
 agree with it, so a build with another value runs only generated programs.
 
 Software writes a set into bank ``s mod 2`` through HBANK and the HEADER
@@ -259,12 +257,11 @@ within 300 cycles fails the part, and both resets then clear the slave for
 the next variant. The part also fails if the two accesses were not taken
 at the edge it aims at.
 
-``make bench-num-maps`` writes a copy of the bench into ``num-maps/`` under
-the bench folder, with ``sed`` adding ``#(.NUM_MAPS (NUM_MAPS))`` to the
-``dut`` line, and stops if the copy does not hold that override exactly
-once. It builds the copy with ``verilator -GNUM_MAPS=1`` and ``-GNUM_MAPS=4``
-(into ``obj-maps1`` and ``obj-maps4``) and runs ``+test=num_maps`` in each,
-with the pass rule of ``make bench``.
+``make bench-num-maps`` copies the RTL into ``maps1/rtl`` and ``maps4/rtl``
+under the bench folder, writes into each an ``sde_config.vh`` with NUM_MAPS
+of 1 or 4 (and stops if the edit missed), builds the bench on each copy
+with the bench's own NUM_MAPS set to match (``verilator -G``), and runs
+``+test=num_maps`` in each, with the pass rule of ``make bench``.
 
 Every run also starts from both resets held for 10 cycles. A watchdog ends
 a run that has not finished within its budget of cycles, which each part
@@ -334,10 +331,6 @@ The bench as it stood before the parts were folded in gives the same
 results on that RTL (``reset_held`` fails with the same message,
 ``reset_ready`` and ``reset_both`` pass), because its ready check judges
 the edges after the entry edge that it finds at clk_axi.
-
-To see that ``make bench-num-maps`` stops on a copy without the override,
-it was given the bench of the previous revision, whose ``dut`` line the
-``sed`` edit does not match, and it stopped before the build.
 
 To see that the ready check can fail, the bench was also run on a copy of
 the RTL whose AXI readys were not gated by the core reset. There

@@ -31,7 +31,8 @@ GROUP_SRAM_VIEWS = $(addprefix $(SDE_VIEWS)/RM_IHPSG13_1P_512x64_c2_bm_bist_, \
 GROUP_SYNTH_INPUTS = $(foreach module,$(GROUP_MODULES),$(SDE_TOP_DIR)/rtl/$(module).v) \
   $(SDE_TOP_DIR)/constraints/sde_group.sdc \
   $(GROUP_SRAM_VIEWS) \
-  $(addprefix $(SDE_FLOW_DIR)/common/,platform.mk views.mk design.mk) \
+  $(SDE_TOP_DIR)/rtl/sde_config.vh \
+  $(addprefix $(SDE_FLOW_DIR)/common/,platform.mk views.mk) \
   $(addprefix $(SDE_FLOW_DIR)/group/,config.mk modules.mk synth.mk)
 GROUP_FLOORPLAN_INPUTS = $(GROUP_RESULTS)/1_2_yosys.v $(GROUP_RESULTS)/1_synth.sdc \
   $(addprefix $(SDE_FLOW_DIR)/common/,platform.mk views.mk make_tracks.tcl) \

@@ -12,8 +12,8 @@ TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/sde_top/base
 TOP_STAMPS = $(TOP_BUILD)/stamps
 TOP_HOOKS = $(TOP_ROOT)/flow/top
 TOP_STAGE = $(TOP_HOOKS)/stage.sh
-TOP_CONFIG = $(TOP_HOOKS)/config.mk $(TOP_ROOT)/flow/common/platform.mk $(TOP_ROOT)/flow/common/design.mk
-TOP_RTL = $(sort $(wildcard $(TOP_ROOT)/rtl/*.v))
+TOP_CONFIG = $(TOP_HOOKS)/config.mk $(TOP_ROOT)/flow/common/platform.mk
+TOP_RTL = $(sort $(wildcard $(TOP_ROOT)/rtl/*.v)) $(TOP_ROOT)/rtl/sde_config.vh
 
 # PARTITION VIEWS
 # The group's views are written from its final database, the ECO's, with
@@ -66,8 +66,8 @@ group-abstract:
 
 top-synth: group-abstract $(HEADER_SRAM_VIEWS)
 	$(TOP_STAGE) $(TOP_STAMPS)/top-synth \
-	  $(TOP_RTL) $(TOP_ROOT)/constraints/sde_top.sdc $(TOP_CONFIG) $(TOP_HOOKS)/synth_groups.tcl \
-	  $(GROUP_VIEW_FILES) $(HEADER_SRAM_VIEWS) -- \
+	  $(TOP_RTL) $(TOP_ROOT)/constraints/sde_top.sdc $(TOP_CONFIG) $(GROUP_VIEW_FILES) \
+	  $(HEADER_SRAM_VIEWS) -- \
 	  $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc -- \
 	  $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 

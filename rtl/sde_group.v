@@ -1,7 +1,5 @@
 // Scan channel group with four decode engines and the lane crossbar.
-module sde_group #(
-  parameter NUM_MAPS = 3
-) (
+module sde_group (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         test_mode,
@@ -32,6 +30,8 @@ module sde_group #(
   output wire         ch_shift,
   output wire         ch_first
 );
+
+  `include "sde_config.vh"
 
   // Scan chains are stitched by the flow.
   assign scan_out = 4'b0000;

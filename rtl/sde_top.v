@@ -1,7 +1,5 @@
 // Top level of Sandflat-SDE with the hub logic, header banks and four channel groups.
-module sde_top #(
-    parameter NUM_MAPS = 3
-) (
+module sde_top (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         axi_rst_n,
@@ -37,6 +35,8 @@ module sde_top #(
     output wire [3:0]   ch_shift,
     output wire [3:0]   ch_first
 );
+
+    `include "sde_config.vh"
 
     // CLOCKS AND RESETS
     wire core_reset_n;
@@ -316,9 +316,7 @@ module sde_top #(
     );
 
     // GROUPS
-    sde_group #(
-        .NUM_MAPS (NUM_MAPS)
-    ) u_group_nw (
+    sde_group u_group_nw (
         .clk       (clk),
         .rst_n     (core_reset_n),
         .test_mode (test_mode),
@@ -345,9 +343,7 @@ module sde_top #(
         .ch_first  (ch_first[0])
     );
 
-    sde_group #(
-        .NUM_MAPS (NUM_MAPS)
-    ) u_group_ne (
+    sde_group u_group_ne (
         .clk       (clk),
         .rst_n     (core_reset_n),
         .test_mode (test_mode),
@@ -374,9 +370,7 @@ module sde_top #(
         .ch_first  (ch_first[1])
     );
 
-    sde_group #(
-        .NUM_MAPS (NUM_MAPS)
-    ) u_group_sw (
+    sde_group u_group_sw (
         .clk       (clk),
         .rst_n     (core_reset_n),
         .test_mode (test_mode),
@@ -403,9 +397,7 @@ module sde_top #(
         .ch_first  (ch_first[2])
     );
 
-    sde_group #(
-        .NUM_MAPS (NUM_MAPS)
-    ) u_group_se (
+    sde_group u_group_se (
         .clk       (clk),
         .rst_n     (core_reset_n),
         .test_mode (test_mode),

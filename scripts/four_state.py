@@ -49,7 +49,8 @@ def main():
     if os.path.exists(simulation):
         os.remove(simulation)
     log = os.path.join(args.work, "iverilog.log")
-    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "four_state_tb", "-o", simulation,
+    includes = [f"-I{folder}" for folder in sorted({os.path.dirname(os.path.abspath(source)) for source in sources})]
+    command = ["iverilog", "-g2012", "-DFUNCTIONAL", *includes, "-s", "four_state_tb", "-o", simulation,
                os.path.join(SCRIPTS, "four_state_tb.v"), *sources, *SRAM_MODELS, *CELL_MODELS]
     with open(log, "w") as handle:
         result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)

@@ -20,12 +20,14 @@ BENCH_KIT := $(BENCH_SRAM_VIEWS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 BENCH_BINARY := $(BENCH_DIR)/obj/Vsde_tb
 BENCH_VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module sde_tb \
   +define+FUNCTIONAL --build-jobs $(BENCH_JOBS)
-BENCH_FILES = $(BENCH_SOURCES) $(BENCH_RTL) $(BENCH_KIT) -v $(BENCH_CELL_VIEWS)/sg13g2_stdcell.v
+BENCH_INCLUDE = $(sort $(dir $(BENCH_RTL)))
+BENCH_FILES = $(addprefix -I,$(BENCH_INCLUDE)) $(BENCH_SOURCES) $(BENCH_RTL) $(BENCH_KIT) \
+  -v $(BENCH_CELL_VIEWS)/sg13g2_stdcell.v
 
 .PHONY: bench bench-build
 bench-build: $(BENCH_BINARY)
 
-$(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_RTL)
+$(BENCH_BINARY): $(BENCH_SOURCES) $(BENCH_RTL) $(wildcard $(addsuffix sde_config.vh,$(BENCH_INCLUDE)))
 	@mkdir -p $(BENCH_DIR)
 	$(BENCH_VERILATOR) -Mdir $(BENCH_DIR)/obj -o Vsde_tb $(BENCH_FILES) \
 	  > $(BENCH_DIR)/build.log 2>&1 || (tail -40 $(BENCH_DIR)/build.log; exit 1)
@@ -85,28 +87,25 @@ bench-random-start: $(BENCH_BINARY)
 
 # OTHER MAP COUNTS
 # Each count gets its own build, and only the runs that need no case are run
-# there, since every case is made for NUM_MAPS = 3.
+# there, since every case is made for NUM_MAPS = 3. Both levels take
+# NUM_MAPS from rtl/sde_config.vh, so each build compiles a copy of the RTL
+# whose setting is written here, and the bench's own NUM_MAPS follows by -G.
 BENCH_MAP_COUNTS ?= 1 4
 BENCH_MAP_RUNS ?= num_maps
 
-# Sign-off does not let the bench override the design's parameters, so
-# tb/sde_tb.sv instantiates the dut at its default. These builds take a
-# copy that passes the bench's NUM_MAPS on, and stop if the edit missed.
-BENCH_MAP_SOURCE = $(BENCH_DIR)/num-maps/sde_tb.sv
-BENCH_MAP_OVERRIDE := sde_top \#(.NUM_MAPS (NUM_MAPS)) dut (
-
-$(BENCH_MAP_SOURCE): $(BENCH_SOURCES)
+$(BENCH_DIR)/maps%/rtl/sde_config.vh: rtl/sde_config.vh $(BENCH_RTL)
 	@mkdir -p $(@D)
+	cp $(BENCH_RTL) $(@D)/
 	sed -e '1i // Written by the bench-num-maps target of tb/bench.mk from $<' \
-	  -e 's/^\(  *\)sde_top dut (/\1$(BENCH_MAP_OVERRIDE)/' $< > $@.new
-	@test "$$(grep -c -F '$(BENCH_MAP_OVERRIDE)' $@.new)" -eq 1 \
-	  || (echo "bench-num-maps: $@ does not pass NUM_MAPS to the dut exactly once"; rm -f $@.new; exit 1)
+	  -e 's/^localparam NUM_MAPS = [0-9]*;/localparam NUM_MAPS = $*;/' $< > $@.new
+	@grep -q '^localparam NUM_MAPS = $*;' $@.new \
+	  || (echo "bench-num-maps: $@ does not set NUM_MAPS to $*"; rm -f $@.new; exit 1)
 	@mv $@.new $@
 
-$(BENCH_DIR)/obj-maps%/Vsde_tb: $(BENCH_MAP_SOURCE) $(BENCH_RTL)
-	@mkdir -p $(BENCH_DIR)
+$(BENCH_DIR)/obj-maps%/Vsde_tb: $(BENCH_DIR)/maps%/rtl/sde_config.vh $(BENCH_SOURCES)
 	$(BENCH_VERILATOR) -GNUM_MAPS=$* -Mdir $(BENCH_DIR)/obj-maps$* -o Vsde_tb \
-	  $(BENCH_MAP_SOURCE) $(BENCH_RTL) $(BENCH_KIT) -v $(BENCH_CELL_VIEWS)/sg13g2_stdcell.v \
+	  -I$(BENCH_DIR)/maps$*/rtl $(BENCH_SOURCES) $(addprefix $(BENCH_DIR)/maps$*/rtl/,$(notdir $(BENCH_RTL))) \
+	  $(BENCH_KIT) -v $(BENCH_CELL_VIEWS)/sg13g2_stdcell.v \
 	  > $(BENCH_DIR)/build-maps$*.log 2>&1 || (tail -40 $(BENCH_DIR)/build-maps$*.log; exit 1)
 
 .PHONY: bench-num-maps

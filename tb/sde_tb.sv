@@ -74,8 +74,8 @@ module sde_tb #(
   wire  [3:0]   ch_shift;
   wire  [3:0]   ch_first;
 
-  // The design keeps its default NUM_MAPS, which must equal the bench's own.
-  // make bench-num-maps builds a copy of this file that passes NUM_MAPS on.
+  // The design's NUM_MAPS comes from rtl/sde_config.vh and must equal the
+  // bench's own.
   sde_top dut (
     .clk           (clk),
     .rst_n         (rst_n),

@@ -3,5 +3,4 @@
 export LIB_FILES = $(SLOW_LIB_FILES)
 export ABC_CLOCK_PERIOD_IN_PS = 8333
 export SYNTH_HIERARCHICAL = 0
-include $(SDE_FLOW)/common/design.mk
-export VERILOG_TOP_PARAMS = NUM_MAPS $(NUM_MAPS)
+export VERILOG_INCLUDE_DIRS = $(SDE_ROOT)/rtl

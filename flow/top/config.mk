@@ -29,19 +29,12 @@ export ADDITIONAL_TYP_LIBS = $(SRAM_VIEWS)/$(HEADER_SRAM)_typ_1p20V_25C.lib $(GR
 # The group is a hardened macro here, so its RTL is left as a black box and
 # the Liberty view stands in. ABC's area script maps faster logic on this
 # kit than its speed script (signoff help closing, ihp-sg13g2 at size).
-# The group's Liberty view has no NUM_MAPS, which the top passes to the
-# group instances, so synthesis elaborates the group from its RTL, with
-# its SRAM's view, and then blackboxes it (synth_groups.tcl). Placement
-# and later steps read every view by corner.
-export LIB_FILES = $(filter-out %/sde_group_slow.lib,$(SLOW_LIB_FILES)) \
-  $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
 export SYNTH_BLACKBOXES = sde_group
 export SYNTH_HIERARCHICAL = 0
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8333
-include $(SDE_FLOW)/common/design.mk
-export VERILOG_TOP_PARAMS = NUM_MAPS $(NUM_MAPS)
-export SYNTH_CANONICALIZE_TCL = $(TOP_HOOKS)/synth_groups.tcl
+export VERILOG_INCLUDE_DIRS = $(SDE_ROOT)/rtl
 
 # FLOORPLAN
 # The die is two group boxes wide and two high, with the channels between
