@@ -16,64 +16,36 @@ placed four times in L outlines around the hub.
 
 The design is **not signed off**.
 
-- The partition is at **SIGNOFF PASS sde_group** on group-eco-5 (036e614,
-  runs/sde_group_route5.rst). It has since been built again with a clock
-  tree of smaller buffers (group-eco-6, a34fd81, doc/floorplan.rst): every
-  check of its whole run passed (setup +0.112 ns, hold +0.051 ns, 660,799
-  um2 of cells against 704,305, 27.70 mW against 33.99), and the run
-  failed only `record`, since its cell area and power no longer matched
-  runs/signoff.csv. Its whole run with `--record` (closing-run checkout,
-  793c799, signoff 1.6d, 5 threads) ended **SIGNOFF PASS sde_group** (29
-  checks passed), and runs/signoff.csv holds its figures. The closing
-  run's own whole run of the partition, without `--record` (checkout of
-  9a1f357, 3 threads, 5,886 s), passed all 30 checks, `record` among them:
-  **SIGNOFF PASS sde_group**.
-- The top's last whole run, on top-eco-5 (top-route-13 with two ECO passes,
-  on group-eco-5's views), gives **SIGNOFF FAIL sde_top**: setup -0.052 ns
-  on one endpoint of the word order (`u_router.u_order.value[14][14]`),
-  the two tool rows, and the pending rows of electrical and routing, whose
-  checks now pass (so the rows were removed). DRC, LVS and antennas pass,
-  and hold is met (+0.087 ns). The `levels` check also failed, because the
-  partition's report of record (group-eco-5) predates the header store
-  change of fc6b5d4. The closing run's top reads the closing run's own
-  partition report, which passed, so the pending row for `levels` is
-  removed ahead of its whole run.
-- The misses of top-eco-4 are closed at their causes: the header FIFO's
-  total meets timing since the header word is registered before the sum
-  (fc6b5d4), every outer-edge port has a buffer at its group pin in all
-  four contexts (`port_buffers` passes), the router holds same-net
-  TopMetal1 shapes apart (no notch), and the TopMetal2 grid of 2.2 um
-  straps every 9 um leaves no TM2.bR violation (the base layout's DRC gate
-  passed).
-- The ECO's own reading of its routed result now equals sign-off's
-  (-0.052 ns both, runs/sde_top_route.rst). Sizing has nothing left on the
-  word order's last path, whose capture register is clocked 0.385 ns ahead
-  of its launch. The ECO now delays such a capture clock (68044c2). A
-  trial pass with it on top-eco-5's first-pass layout delayed the clock
-  pin of value[14][14] alone and routed clean; its own extraction reads
-  +0.080 ns of setup and +0.086 ns of fast hold (runs/sde_top_route.rst).
-  That layout has no sign-off run.
-- The closing run (`make signoff` from a clean checkout into an empty build
-  folder, closing-1 in runs/runs.rst) was started on a34fd81. It built the
-  partition (group-eco-6 above), whose whole run passed. Its first top
-  route did not finish in 11 h 51 min: the router kept markers between the
-  clock pin and its neighbours, and where the header word registers'
-  inputs came down off TopMetal1 at the upper header SRAM's edge. With the
-  clock pin given free tracks and the word registers held in the band
-  between the SRAMs through placement (05b7fb3, doc/floorplan_top.rst),
-  the top was placed again in the same build folder, and its detailed
-  route reached no violation in 1 h 20 min (runs/sde_top_route.rst). The
-  base layout's DRC gate passed. The first ECO pass left setup -0.190 ns
-  on sign-off's extraction, on three ends of the word order's select, and
-  hold +0.066 ns. The second pass kept a sizing round that read worse, and
-  its own extraction reads setup -0.234 ns and hold +0.077 ns, so the
-  top's setup miss on the word order stays (`sde_top:slack`). The route
-  fix, its DRC gate, the top's whole run and the own checks had not run at
-  this landing; the run goes on from the same build folder, whose stages
-  are kept by the content of their inputs.
-- The release run (release-1) runs in a second empty build folder beside
-  it, on the same commits: its partition, placed top and detailed route
-  match the closing run's figures. Release 1.0 waits for both runs.
+- The RTL was mended after its last layout. `rst_n` now passes one
+  synchronizer whose second stage runs on `clk_axi` and also gates the AXI
+  readies, so the core enters and leaves reset at `clk_axi` edges and no
+  ready is high at a `clk_axi` edge inside a core reset. A core access that
+  would go while the core is in reset is answered SLVERR by the AXI side
+  and never reaches the core (c8ddb7a). NUM_MAPS is set once for both
+  levels, in `rtl/sde_config.vh`, and the hardened group is instantiated
+  without a parameter override (b9307a5). The bench (parts `reset_held`
+  and `reset_ready` of `reset_core`, `make bench-num-maps`) and the
+  four-state check fail on the RTL before these mends and pass on it
+  (doc/testbench.rst, doc/own_checks.rst).
+- No layout of the mended RTL has a sign-off run yet. The closing run
+  closing-2 builds both levels again from a clean checkout into an empty
+  build folder (runs/runs.rst). The partition synthesizes to 17,540 cells,
+  against 17,936 before, so it is laid out and signed off again before the
+  top.
+- The last layouts are closing-1's, of the RTL before the mends, and their
+  build folders went with the machine that held them. Its partition
+  (group-eco-6) passed its whole run, **SIGNOFF PASS sde_group** with 30
+  checks. Its top (placed at 05b7fb3, whole run at a3c0d08) ended
+  **SIGNOFF FAIL sde_top**: setup -0.234 ns on two ends of the word
+  order's select, the two tool rows open, and `record` failed on power and
+  setup against runs/signoff.csv. Hold (+0.103 ns), DRC, LVS and antennas
+  passed. The release run release-1 did not finish.
+- The ECO now undoes a sizing round that reads worse than the timing before
+  it (6a24313), which closing-1's second pass kept (-0.190 to -0.234 ns).
+  It has not yet run on a top.
+- The locked cell counts are the plan's (18,000 for the partition, 10,000
+  for the top). The top's synthesized count misses its bar and stands in
+  `signoff/pending`.
 
 The partition's port budgets were rebudgeted once from the first flat run
 and are frozen (doc/constraints.rst). The own flat run reads sign-off's
@@ -83,6 +55,8 @@ with every port group passing in all four contexts. Each open item stands
 in `signoff/pending` with its figure.
 
 ## Targets and results
+
+The layout figures below come from runs of the RTL before c8ddb7a.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -142,11 +116,12 @@ was still in its Metal3 step, so the antenna diodes at the group pins are
 not yet checked beyond the sign-off command's antenna check. It is not
 part of `make own-checks`.
 
-The hand-off views (`make handoff`, doc/integration.rst) are written from
-top-eco-5 (layout 1d27da1, sign-off run 793c799) and group-eco-5 (036e614),
-with sign-off's SPEF at each corner and the own flat run's reports; the
-manifest in the output folder gives each file's run, commit and sha256.
-They will be written again from the closing run.
+The hand-off views (`make handoff`, doc/integration.rst) hold the GDS,
+LEF, Liberty, netlist, SDC and sign-off's SPEF at each corner of both
+levels, with the own flat run's reports; the manifest in the output folder
+gives each file's run, commit and sha256. The last set, from top-eco-5 and
+group-eco-5, was in a build folder that no longer exists, and none has
+been written from the mended RTL.
 
 The project's own checks (`make own-checks`, doc/own_checks.rst) cover scan
 shift, the four-state reset run, flat timing, the targets above that the
