@@ -62,17 +62,19 @@ Bounding box and notch
 A first box kept the plan's proportion of 1,700 to 1,600 with the notch a
 quarter of it: 1742.40 x 1640.52 with a notch of 871.20 x 819.42. Its
 corridor was 86.72 um wide, and global routing failed there. The notch is
-now narrower, so that the corridor is 140 um wide (see Corridor), and the
-box is narrower by the same L area. Widths are whole sites (0.48) and
-heights whole rows (3.78).
+narrower, so that the corridor is 125.6 um wide (see Corridor), and the
+box is narrower by about the same L area. Widths are whole sites (0.48)
+and heights whole rows (3.78). The notch's width is also a whole number of
+global-routing cells (7.2 um) away from the top's tuned value, so that the
+notch pins keep their place in their cells at the top.
 
 ==========================  =====================================  =============
 item                        size                                   area (um2)
 ==========================  =====================================  =============
 bounding box                1687.68 x 1640.52 (3516 sites, 434     2,768,675
                             rows)
-notch (SE corner)           763.20 x 819.42                        625,381
-L                                                                  2,143,294
+notch (SE corner)           777.60 x 819.42                        637,181
+L                                                                  2,131,494
 core rows                   y 3.78 to 1636.74 (432 rows)
 ==========================  =====================================  =============
 
@@ -121,7 +123,7 @@ Corridor
 The SRAMs block Metal1 to Metal4 over the whole width of the column, and
 Metal3 and Metal5 run horizontally. Every vertical wire between the lower
 and the upper half of the L therefore passes through the corridor between
-the SRAMs' east ends (x 784.48) and the notch's west edge (x 924.48).
+the SRAMs' east ends (x 784.48) and the notch's west edge (x 910.08).
 
 * Demand. After global placement 230 nets have pins in both halves: the
   write bus to engines 2 and 3 (128), the lanes of engines 0 and 1 to the
@@ -134,8 +136,8 @@ the SRAMs' east ends (x 784.48) and the notch's west edge (x 924.48).
   first 86.72 um corridor.
 * Fix. A net with loads in both halves gets one buffer among its loads in
   the far half before any other buffering (``resize.tcl``), so that it
-  crosses once, and the corridor is 140 um wide, about 19 routing cells and
-  360 tracks for about 250 crossing nets.
+  crosses once, and the corridor is 125.6 um wide, about 17 routing cells
+  and 320 tracks for about 250 crossing nets.
 
 Pins
 ----

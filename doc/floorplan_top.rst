@@ -19,7 +19,7 @@ Die and groups
 
 The group's bounding box is W x H with a notch of w x h at its SE corner,
 all read from the abstract. With the current group these are
-W = 1,687.68, H = 1,640.52, w = 763.20 and h = 819.42.
+W = 1,687.68, H = 1,640.52, w = 777.60 and h = 819.42.
 
 The channels are whole track pitches, so that a mirrored copy keeps its pins
 on the top's tracks. A copy mirrored in x maps a pin at x to W - x, and one

@@ -30,7 +30,7 @@ Block
   one row away.
 
 Each group is an L in its bounding box of 1,687.68 x 1,640.52 um, with a
-notch of 763.20 x 819.42 um cut from one corner. The hub's cells and the
+notch of 777.60 x 819.42 um cut from one corner. The hub's cells and the
 header SRAMs stand in the notches, inside the groups' bounding boxes. The
 groups are fixed as follows in the new floorplan (die coordinates in um,
 origin at the SW corner).

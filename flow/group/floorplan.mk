@@ -5,7 +5,7 @@
 # no Metal1 rail reaches past the outline.
 export GROUP_WIDTH = 1687.68
 export GROUP_HEIGHT = 1640.52
-export NOTCH_WIDTH = 763.20
+export NOTCH_WIDTH = 777.60
 export NOTCH_HEIGHT = 819.42
 export DIE_AREA = 0 0 $(GROUP_WIDTH) $(GROUP_HEIGHT)
 export CORE_AREA = 0 3.78 $(GROUP_WIDTH) 1636.74
