@@ -268,15 +268,13 @@ routed figures count every standard cell but fill.
 stage                  database                     standard cells   utilization
                                                     (um2)
 =====================  ===========================  ===============  ===========
-global placement       ``base/3_3_place_gp.odb``    492,943          51.0%
-placement              ``base/3_place.odb``         590,317          55.6%
-route, group-eco-5     ``eco/6_final.odb``          704,305          60.9%
+global placement       ``base/3_3_place_gp.odb``    491,055          51.2%
+placement              ``base/3_place.odb``         588,174          55.8%
 =====================  ===========================  ===============  ===========
 
-The SRAMs add 600,410 um2 in each row, and the L is 2,143,291 um2. Only the
-first row is held. It lies 0.01 point above the lower limit, about 270 um2.
-The first synthesis gave 52.0% because it counted the synthesis buffers,
-and the netlist of group-eco-5 gives 52.1% with them.
+The figures are closing-2's (aadab22). The SRAMs add 600,410 um2 in each
+row, and the L is 2,131,492 um2. Only the first row is held. It lies 0.21
+point above the lower limit, about 4,400 um2.
 
 ``scripts/area_growth.tcl`` breaks down the growth of the standard cells
 from the synthesized netlist to the routed database, and fails unless its

@@ -436,7 +436,7 @@ corner. On sign-off's own extraction the flat run reads setup -0.074 ns
 (slow, func) on the same six ``fifo_total`` endpoints as sign-off and hold
 +0.050 ns (fast), with every port group passing
 (runs/sde_group_rebudget.rst). The utilization target now holds the
-partition at global placement and passes (51.01%).
+partition at global placement and passes (51.21% on closing-2, aadab22).
 
 Bad inputs
 ----------

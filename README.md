@@ -69,7 +69,7 @@ The layout figures below come from runs of the RTL before c8ddb7a.
 | start to first bit | <= 12 cycles, spread 0 | 8 cycles on all 256 channels | bench `latency`, commit fc6b5d4 |
 | mutants | 26 of 30, 14 of 20 in control | top 28 and 20, partition 27 and 18; no survivor reaches a port of `sde_top` (doc/testbench.rst), but partition mutant 93 moves credits on `cr_return` by a cycle, which only a bench of the partition alone could catch, and none is written | `signoff run --only lock,design,bench,coverage,mutants` on 8c0f004 (RTL of b9307a5) |
 | coverage | 90% lines and branches | top 100% lines, 99.7% branches; partition 100% and 100% | same runs |
-| partition utilization | 52% over the L | 51.01% at global placement (synthesized cells after scan replacement and the SRAMs); placed 55.6%, routed 60.9% (group-eco-5), routed 58.8% (group-eco-6) | `make ci-group-place` on group-eco-5's base run (acd785d); group-eco-6 |
+| partition utilization | 52% over the L | 51.21% at global placement (synthesized cells after scan replacement and the SRAMs), placed 55.8% | `make group-check-place` on closing-2 (aadab22) |
 | die area | sde_group at most 2,780,000 um2, sde_top at most 11,770,000 um2 | 2,768,673 um2; top 11,633,053 um2 (3,405.60 x 3,415.86) | group-eco-5; top floorplan of top-grt-12 |
 | plain channels | <= 40 um | 30.24 um north and south, 32.34 um east; spine 100.38 um | `make top-floorplan-check` on the placed top of top-grt-13 |
 | static IR drop | 1.5% per level, 3% in all | partition VSS 0.114%, VDD 0.081%; top 0.116% (top-eco-5, worst net); in all VSS 0.243%, VDD 0.182% on top-eco-4 and group-eco-5 | sign-off runs of group-eco-5 and top-eco-5 |
