@@ -360,6 +360,15 @@ standard-cell area without the SRAMs.
      - 0
      - router 0 (1 h 20 min); DRC, LVS and antennas pass; SIGNOFF FAIL sde_top (record, slack and the two tool rows)
      - 614,050
+   * - closing-2 (sde_group)
+     - sde_group on the mended RTL, NUM_MAPS from rtl/sde_config.vh, notch 777.60 um (aadab22)
+     - detailed route, running at this landing
+     - +0.16 at global route (flow report, slow)
+     - 0
+     - not read
+     - 0
+     - not read
+     - 588,174 placed
 
 * group-place-1 to 2: the stock repair had strung 23 buffers on the start
   broadcast. Removing the synthesis buffers, buffering high-fanout nets by
@@ -521,6 +530,20 @@ standard-cell area without the SRAMs.
   not see; those endpoints were not traced. Scan shift, four-state,
   targets and SRAM wells passed. The machine was then replaced, and the
   build folders of closing-1 and release-1 went with it.
+* closing-2: ``make group-eco`` then ``make top-eco`` (chained, 8 and 12
+  threads) on a clean checkout into an empty build folder on the new
+  machine, with the partition's whole run (``signoff run
+  signoff/sde_group.toml --record -j 3``) beside the top. Started at
+  a3c0d08, it built the partition to its ECO in 2 h 02 min (route stage
+  1 h 22 min), and the synthesized netlist stayed byte for byte the same
+  when the partition's NUM_MAPS moved into one make setting. It was
+  restarted at b9307a5, where NUM_MAPS moved into ``rtl/sde_config.vh``:
+  the partition then synthesizes to 17,540 cells against 17,936, since the
+  flow's chparam no longer re-elaborates it, and the L fell to 50.92% at
+  global placement, below the 52% target's band (CI trial of 8c0f004).
+  It was restarted again at aadab22 with the notch 14.4 um wider: 51.21%
+  at global placement, 55.8% placed. The partition was in detailed route
+  at this landing, and the top waits for its views.
 * top-ecoskew (sde_top_route.rst): a trial of the ECO's useful-skew step as
   a second pass on top-eco-5's first-pass layout, in the main build folder
   at 3 threads. It delayed the clock pin of value[14][14] only, routed
