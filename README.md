@@ -97,8 +97,10 @@ cells 660,799 um2 (doc/floorplan.rst).
 
 `make signoff` builds both levels with their ECOs, runs the command on both
 and the own checks. From an empty build folder it takes longer than one
-working session here: the partition's whole run took 5,886 s at 3 threads
-(closing-1) and about 2 h at 5 (group-eco-6 with `--record`), the top's
+working session here: the partition's flow to its ECO took 2 h 02 min at
+8 threads (closing-2's first start, route stage 1 h 22 min), its whole run
+5,886 s at 3 threads (closing-1) and about 2 h at 5 (group-eco-6 with
+`--record`), the top's
 placement, tree and global route about 45 minutes, its route stage 1 h
 30 min on top-route-13 and 2 h 04 min on closing-1's second placement
 (closing-1's first top route did not finish in 11 h 51 min,
@@ -166,11 +168,14 @@ clock slew, so there is no clock slew script.
     make ci                  # what CI runs (.ci/run)
 
 The test command that CI runs is `make ci`: model tests, the bench from
-random start values, the num_maps run at NUM_MAPS 1 and 4, `signoff run --only lock,design,bench,coverage,mutants`
-on both levels, the partition flow through global placement with the
-floorplan, utilization and placement checks (each also run on its bad case,
-which must fail), `signoff run --early` on both levels, the DRC verdict's
-bad reports and the L outline check's cases.
+random start values, the num_maps run at NUM_MAPS 1 and 4, `signoff run
+--only lock,design,bench,coverage,mutants` on both levels, the partition
+flow through global placement with the floorplan, utilization and
+placement checks (each also run on its bad case, which must fail),
+`signoff run --early` on both levels, the DRC verdict's bad reports and the
+L outline check's cases. A trial of `.ci/run` on a clean clone of fb94dd2
+with an empty HOME passed in 1,983 s, at nice 19 beside the partition's
+detailed route at 8 threads, so over the 20 minutes aimed at.
 
 ## Layout of the repository
 
