@@ -188,7 +188,7 @@ No requirement was eased.
        or outline fails it. The placed and routed figures are recorded
        beside it, and their growth is broken down by class.
      - utilization rule of ``scripts/check_floorplan.tcl`` at global
-       placement in CI (51.01% on group-eco-5's base run) and
+       placement in CI (51.21% on closing-2, aadab22) and
        ``make group-utilization-bad``; ``scripts/area_growth.tcl`` on the
        routed partition; die-area goals in both whole runs.
    * - C2
