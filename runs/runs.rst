@@ -362,10 +362,10 @@ standard-cell area without the SRAMs.
      - 614,050
    * - closing-2 (sde_group)
      - sde_group on the mended RTL, NUM_MAPS from rtl/sde_config.vh, notch 777.60 um (aadab22)
-     - route stage done (1 h 29 min, five antenna rounds); ECO running at this landing
-     - +0.16 at global route (flow report, slow)
+     - ECO routed; whole run and the top started at this landing
+     - +0.11 after the ECO (flow report, slow); +0.16 at global route
      - 0
-     - not read
+     - no violation (flow report after the ECO)
      - 0
      - router 0
      - 588,174 placed
@@ -543,8 +543,9 @@ standard-cell area without the SRAMs.
   global placement, below the 52% target's band (CI trial of 8c0f004).
   It was restarted again at aadab22 with the notch 14.4 um wider: 51.21%
   at global placement, 55.8% placed. Its route stage ended with no router
-  violation and no antenna violation after 1 h 29 min. The partition was
-  in its ECO at this landing, and the top waits for its views.
+  violation and no antenna violation after 1 h 29 min, and its ECO ended at
+  +0.11 ns of setup with no hold violation in the flow's report. Its whole
+  run and the top's flow had just started at this landing.
 * top-ecoskew (sde_top_route.rst): a trial of the ECO's useful-skew step as
   a second pass on top-eco-5's first-pass layout, in the main build folder
   at 3 threads. It delayed the clock pin of value[14][14] only, routed
