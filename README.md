@@ -75,7 +75,7 @@ The layout figures below come from runs of the RTL before c8ddb7a.
 | static IR drop | 1.5% per level, 3% in all | partition VSS 0.114%, VDD 0.081%; top 0.116% (top-eco-5, worst net); in all VSS 0.243%, VDD 0.182% on top-eco-4 and group-eco-5 | sign-off runs of group-eco-5 and top-eco-5 |
 | DRC, LVS, antennas | clean | partition pass at sign-off (group-eco-5 and group-eco-6); top-eco-5 DRC, LVS and antennas pass (the command does not check the antennas of nets into the groups, see `make own-antenna`) | sign-off runs of both levels |
 | partition size | about 18,000 cells (sign-off bars 27,000) | met: 17,540 cells at synthesis with three maps, 14,866 without buffers and ties | `make group-synth` with rtl/sde_config.vh, doc/specification.rst |
-| top size | about 10,000 cells (sign-off bars 15,000) | missed: 24,136 logic cells, 26,913 with buffers and ties; the word order 12,878 of them when synthesized apart | top synthesis at fc6b5d4, doc/specification.rst, `signoff/pending` |
+| top size | about 10,000 cells (sign-off bars 15,000) | missed: 24,093 logic cells, 26,849 with buffers and ties (24,136 and 26,913 at fc6b5d4); the word order 12,878 of them when synthesized apart at fc6b5d4 | closing-2's top synthesis (aadab22), doc/specification.rst, `signoff/pending` |
 
 Figures from placement and global route rest on estimated wires, and the
 top's rest on abstract views of the partition, so they are estimates.
