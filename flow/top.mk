@@ -84,7 +84,7 @@ top-place: top-floorplan
 	$(TOP_STAGE) $(TOP_STAMPS)/top-place \
 	  $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_CONFIG) $(GROUP_VIEW_FILES) \
 	  $(addprefix $(TOP_HOOKS)/,io_constraints.tcl outline.tcl scan_stitch.tcl resize_pre.tcl buffer_chains.tcl \
-	    port_buffers.tcl word_registers.tcl) \
+	    port_buffers.tcl constant_ports.tcl word_registers.tcl) \
 	  $(wildcard $(TOP_HOOKS)/*_place_*.tcl) $(TOP_ROOT)/scripts/check_l_overlap.tcl -- \
 	  $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc -- \
 	  $(TOP_ORFS) do-place

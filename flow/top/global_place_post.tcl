@@ -10,3 +10,6 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # OUTER EDGE PORT BUFFERS
 source [file join [file dirname [info script]] port_buffers.tcl]
+
+# CONSTANT OUTPUT PORTS
+source [file join [file dirname [info script]] constant_ports.tcl]

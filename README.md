@@ -143,7 +143,7 @@ clock slew, so there is no clock slew script.
 ## Use
 
     make model-test          # reference model self-tests and case check
-    make bench               # the fifteen bench runs on the RTL
+    make bench               # the twelve bench runs on the RTL
     make bench-random-start  # the same runs from random start values
     make bench-num-maps      # the num_maps run at NUM_MAPS 1 and 4
     make model               # Murphi models (outside CI)
