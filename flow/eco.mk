@@ -27,8 +27,8 @@ GROUP_ECO_HOLD_MARGIN = 0.05
 GROUP_ECO_SETUP_MARGIN = 0.1
 
 GROUP_ECO_INPUTS = $(GROUP_STAMPS)/final $(SDE_FLOW_DIR)/eco.mk \
-  $(addprefix $(SDE_FLOW_DIR)/group/,eco.tcl eco_check.tcl)
-GROUP_ECO_TARGETS = FLOW_VARIANT=eco \
+  $(addprefix $(SDE_FLOW_DIR)/group/,eco.tcl eco_check.tcl) $(SDE_FLOW_DIR)/common/eco_repair.tcl
+GROUP_ECO_TARGETS = FLOW_VARIANT=eco ECO_PREFIX=eco \
   ECO_BASE_ODB=$(GROUP_RESULTS)/6_final.odb ECO_BASE_SDC=$(GROUP_RESULTS)/6_final.sdc \
   'ECO_SPEFS=$(GROUP_ECO_SPEFS)' ECO_HOLD_MARGIN=$(GROUP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(GROUP_ECO_SETUP_MARGIN) \
   RUN_SCRIPT=$(SDE_FLOW_DIR)/group/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \

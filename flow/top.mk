@@ -219,8 +219,8 @@ top-image-route: top-eco
 # from it (eco.tcl), in two passes, each an ORFS variant of its own: eco on
 # the base layout, then eco2 on eco's result. The repair times the nets
 # that it changes on their placement estimate, and each pass ends by
-# extracting and timing its routed result as sign-off does (eco.tcl,
-# TIMING OF THE RESULT). The second pass starts again from sign-off's
+# extracting and timing its routed result as sign-off does
+# (flow/common/eco_repair.tcl, TIMING OF THE RESULT). The second pass starts again from sign-off's
 # extraction of the first. Sign-off, the hand-off and the own checks take
 # the second pass's layout.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/sde_top/eco
@@ -262,7 +262,7 @@ $(TOP_STAGE) $(TOP_STAMPS)/$(4) \
   $(2)/6_final.odb $(2)/6_final.sdc $(addprefix $(3)/parasitics/,$(TOP_SPEF_NAMES)) \
   $(TOP_CONFIG) $(GROUP_GDS) $(GROUP_VIEW_FILES) $(TOP_ROOT)/constraints/sde_top.sdc \
   $(addprefix $(TOP_HOOKS)/,eco.tcl outline.tcl final_pre.tcl) \
-  $(TOP_ROOT)/flow/group/eco_check.tcl $(TOP_ROOT)/scripts/check_l_overlap.tcl -- \
+  $(TOP_ROOT)/flow/group/eco_check.tcl $(TOP_ROOT)/flow/common/eco_repair.tcl $(TOP_ROOT)/scripts/check_l_overlap.tcl -- \
   $(addprefix $(TOP_WORK)/results/ihp-sg13g2/sde_top/$(1)/,6_final.odb 6_final.spef 6_final.gds) -- \
   $(TOP_ORFS) FLOW_VARIANT=$(1) ECO_PREFIX=$(1) \
     ECO_BASE_ODB=$(2)/6_final.odb ECO_BASE_SDC=$(2)/6_final.sdc \

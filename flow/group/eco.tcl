@@ -1,4 +1,14 @@
+# GROUP ECO
+# Timing repair of the routed group on the parasitics that sign-off
+# extracts from it, in an ORFS variant of its own (flow/eco.mk): port
+# buffer names that the timer cannot match to its SPEF, nets over the slew
+# limit, setup by weak-driver buffers and sizing (flow/common/eco_repair.tcl),
+# and hold. Only the nets whose pins changed are routed again, and the
+# routed result is extracted and timed as sign-off does.
 source [file join [file dirname [info script]] eco_check.tcl]
+source [file join [file dirname [info script]] ../common/eco_repair.tcl]
+set ::eco_tag "eco"
+set ::eco_prefix $::env(ECO_PREFIX)
 
 # LIBRARIES AND LAYOUT
 set corners [dict keys $::env(ECO_SPEFS)]
@@ -11,6 +21,10 @@ foreach corner $corners {
 read_db $::env(ECO_BASE_ODB)
 set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# WIRES OF CHANGED NETS
+# Estimated at 1.35 times the platform's capacitance (eco_repair.tcl).
+::eco_scale_wires
 
 # SIGN-OFF PARASITICS
 # The repair reads the parasitics that sign-off extracted from this very
@@ -30,36 +44,25 @@ set bracketed [eco_bracket_insts $block]
 foreach name $bracketed {
   [$block findInst $name] rename [string map {[ \\[ ] \\]} $name]
 }
-proc read_parasitics {} {
-  dict for {corner spef} $::env(ECO_SPEFS) {
-    read_spef -corner $corner $spef
-  }
-}
-read_parasitics
 
 # CONSTRAINTS
-# The flow SDC with the tree built, as after the clock tree. It times the
-# design to find the mean clock arrival, and the timer keeps the nets that
-# it reduced then, so the SPEF is read again afterwards, as sign-off does.
+# The flow SDC with the tree built, as after the clock tree. Placement is
+# estimated first, so that the repair estimates from it each net that it
+# changes, and the SPEFs take the place of the estimate for every net that
+# they name (eco_repair.tcl). They are read again after the SDC, since
+# timing the design for the mean clock arrival reduces the nets that it
+# has seen by then. Without the estimate, closing-2's ECO read +0.116 ns
+# after sizing seven cells, and sign-off read -0.461 ns on its result.
+estimate_parasitics -placement
+eco_read_parasitics
 set ::clock_tree_built 1
 read_sdc $::env(GROUP_SDC)
 set_propagated_clock [all_clocks]
-read_parasitics
+eco_read_parasitics
 
-proc eco_report {tag {slews 1}} {
-  foreach corner [dict keys $::env(ECO_SPEFS)] {
-    set scene [sta::find_scene $corner]
-    puts [format "eco %s: %s setup %.3f ns, hold %.3f ns" $tag $corner \
-      [expr {[sta::worst_slack_scene $scene max] * 1e9}] \
-      [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
-  }
-  puts "eco $tag: [sta::endpoint_violation_count min] hold endpoints below zero"
-  if {$slews} {
-    puts "eco $tag: [sta::max_slew_violation_count] slew violations"
-  }
-}
 eco_report before
 report_check_types -max_slew -violators -no_line_splits
+report_checks -path_delay max -digits 3 -fields {capacitance slew fanout}
 
 # STATE BEFORE THE EDITS
 remove_fillers
@@ -67,19 +70,9 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getId] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getId]:[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
 set connections [dict create]
 foreach net [$block getNets] {
-  dict set connections [$net getId] [net_pins $net]
+  dict set connections [$net getId] [::eco_net_pins $net]
 }
 
 source $::env(FASTROUTE_TCL)
@@ -99,6 +92,9 @@ foreach line [split $text \n] {
   }
 }
 set index 0
+if {[dict size $slew_nets]} {
+  ::eco_insert_begin
+}
 dict for {name net} $slew_nets {
   set driver [lindex [sta::net_driver_pins $net] 0]
   lassign [[sta::sta_to_db_inst [$driver instance]] getLocation] x y
@@ -112,23 +108,21 @@ dict for {name net} $slew_nets {
   puts "eco: buffered $name after [sta::get_full_name $driver]"
   incr index
 }
+::eco_refresh $block $connections
 
 # SETUP
-# On the sign-off parasitics of the re-implemented base the slow corner
-# missed by 0.403 ns (u_ctrl.config_addr to u_xbar.read_data, 11
-# endpoints), where the flow's own report read +0.12 ns. Weak cells drive
-# long wires there. Only sizing and pin swaps are used, so that every net
-# keeps its extracted wire.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap" \
-  -skip_last_gasp -verbose
-eco_report sized 0
+# Weak-driver buffers and sizing rounds (eco_repair.tcl, SETUP). On
+# closing-2 the slow corner missed by 0.461 ns at sign-off, from
+# u_xbar.map_copies[3].select[0] to u_xbar.ch_out[26]: a nor2b_2 on
+# 235 fF, a nor2_2 on 150 fF and an a221oi_1 on 70 fF, none of which has
+# a stronger variant, put 3.7 ns into that path.
+::eco_setup_rounds $block $connections
 
 # HOLD
 # The margin leaves room for the wires that the new cells still lack here.
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-# A split net's driver half keeps the whole net's SPEF here, so slews are
-# judged after routing only.
-eco_report repaired 0
+::eco_refresh $block $connections
+eco_report repaired
 
 # PLACEMENT
 # Only new and resized cells may move.
@@ -176,7 +170,7 @@ foreach inst [$block getInsts] {
 }
 foreach net [$block getNets] {
   set id [$net getId]
-  if {![dict exists $connections $id] || [dict get $connections $id] ne [net_pins $net]} {
+  if {![dict exists $connections $id] || [dict get $connections $id] ne [::eco_net_pins $net]} {
     dict set touched $id $net
   }
 }
@@ -247,3 +241,7 @@ write_db $::env(RESULTS_DIR)/6_1_fill.odb
 foreach name {6_1_fill.sdc 6_final.sdc} {
   file copy -force $::env(ECO_BASE_SDC) $::env(RESULTS_DIR)/$name
 }
+
+# TIMING OF THE RESULT
+# Extracted and timed again as sign-off does (eco_repair.tcl).
+::eco_routed_timing
