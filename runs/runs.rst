@@ -545,7 +545,18 @@ standard-cell area without the SRAMs.
   at global placement, 55.8% placed. Its route stage ended with no router
   violation and no antenna violation after 1 h 29 min, and its ECO ended at
   +0.11 ns of setup with no hold violation in the flow's report. Its whole
-  run and the top's flow had just started at this landing.
+  run (``--record``) then read setup -0.461 ns at the slow corner in mode
+  func (u_xbar.map_copies[3].select[0] to u_xbar.ch_out[26], 6 of 10,402
+  endpoints); size, structure, equiv, rtl, crossings, placement, macros,
+  grid, antenna, parasitics, electrical, corners, lvs, routing, bench,
+  power and coverage passed, and it was stopped in its mutants with the
+  working session. The ECO had sized seven cells with no estimate behind
+  the nets that it changed; a trial second pass read -0.347 ns at
+  sign-off. The top, placed on the views of that ECO, read setup -0.364 ns
+  and hold -0.240 ns in its placement report, and its global route failed
+  (GRT-0116, overflow 113, every overflow on s_axi_bresp[0] across the SW
+  group's lower arm): that port's tie and buffer had been placed over the
+  group and legalized below its arm. Not finished.
 * top-ecoskew (sde_top_route.rst): a trial of the ECO's useful-skew step as
   a second pass on top-eco-5's first-pass layout, in the main build folder
   at 3 threads. It delayed the clock pin of value[14][14] only, routed
