@@ -131,6 +131,32 @@ proc ::eco_report {tag} {
 }
 
 # PINS OF A NET
+# NAMES
+# The resizer numbers the cells and the nets that it names from separate
+# counts, so a buffer and a net can come out with the same name (closing-2's
+# first run of this repair: cell and net eco_weak_7463), which the
+# written netlist cannot hold. Nets take names of their own, and the
+# result is checked before it is written.
+proc ::eco_name_clashes {block} {
+  set nets [dict create]
+  foreach net [$block getNets] {
+    dict set nets [$net getName] 1
+  }
+  set clashes {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $nets [$inst getName]]} {
+      lappend clashes [$inst getName]
+    }
+  }
+  return $clashes
+}
+proc ::eco_check_names {block} {
+  set clashes [::eco_name_clashes $block]
+  if {[llength $clashes]} {
+    error "$::eco_tag: [llength $clashes] cells share a net's name: [lrange $clashes 0 9]"
+  }
+}
+
 proc ::eco_net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -237,7 +263,7 @@ proc ::eco_buffer_weak {min_cap_ff slack_max} {
     lassign [$inst getLocation] x y
     insert_buffer -net $net -buffer_cell $cell \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name ${::eco_prefix}_weak_ -net_name ${::eco_prefix}_weak_
+      -buffer_name ${::eco_prefix}_weak_ -net_name ${::eco_prefix}_weak_net_
     puts [format "$::eco_tag: %s after %s (%s, %.1f fF of wire)" $cell [$inst getName] \
       [[$inst getMaster] getName] $cap]
     incr ::eco_weak

@@ -100,7 +100,7 @@ dict for {name net} $slew_nets {
   lassign [[sta::sta_to_db_inst [$driver instance]] getLocation] x y
   set buffer [insert_buffer -net $net -buffer_cell sg13g2_buf_4 \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name eco_slew_ -net_name eco_slew_]
+    -buffer_name eco_slew_ -net_name eco_slew_net_]
   # The resizer numbers the names that it is given.
   set buffer [sta::sta_to_db_inst $buffer]
   $buffer rename eco_slew_$index
@@ -237,6 +237,7 @@ set violations [check_antennas]
 puts "eco: $violations antenna violations after $rounds repairs"
 
 # RESULT
+::eco_check_names $block
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 foreach name {6_1_fill.sdc 6_final.sdc} {
   file copy -force $::env(ECO_BASE_SDC) $::env(RESULTS_DIR)/$name

@@ -114,7 +114,7 @@ dict for {name net} $heavy {
   lassign [$driver_inst getLocation] x y
   set buffer [insert_buffer -net $net -buffer_cell sg13g2_buf_8 \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name ${::eco_prefix}_load_ -net_name ${::eco_prefix}_load_]
+    -buffer_name ${::eco_prefix}_load_ -net_name ${::eco_prefix}_load_net_]
   set buffer [sta::sta_to_db_inst $buffer]
   $buffer rename ${::eco_prefix}_load_$index
   [[$buffer findITerm A] getNet] rename ${::eco_prefix}_load_${index}_in
@@ -403,6 +403,7 @@ set violations [check_antennas]
 puts "top eco: $violations antenna violations after $rounds repairs"
 
 # RESULT
+::eco_check_names $block
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 foreach name {6_1_fill.sdc 6_final.sdc} {
   file copy -force $::env(ECO_BASE_SDC) $::env(RESULTS_DIR)/$name
