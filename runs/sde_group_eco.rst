@@ -143,3 +143,49 @@ from ``scan_en`` to a clock gate's ``SCE`` at 120 MHz. Neither sign-off
 mode times that path: ``func`` holds ``scan_en`` at 0, and ``shift`` runs
 at 40 ns. ``scan_stitch.tcl`` still gives the bare names, so a new base
 layout brings them back, and the ECO renames them again.
+
+closing-2: the mended RTL, weak drivers and estimated nets
+-----------------------------------------------------------
+
+closing-2 (aadab22) laid the partition out again from the mended RTL
+(17,540 synthesized cells). Its ECO, the one above, sized seven cells and
+read setup +0.116 ns at slow; sign-off's whole run then read::
+
+    FAIL  slack  setup/func/slow_1p08V_125C: -0.46067 ns, u_xbar.map_copies[3].select[0]$_DFF_PN0_/Q to u_xbar.ch_out[26]$_DFF_PN0_/D; 6 of 10402 endpoints miss, by 1.679 ns in all
+
+Read on sign-off's SPEF of that result, the path's delay sits in cells
+with no stronger variant, on long wires::
+
+    0.235 pF  slew 1.508  delay 1.198  _18047_/Y (sg13g2_nor2b_2)
+    0.150 pF  slew 0.738  delay 1.112  _18050_/Y (sg13g2_nor2_2)
+    0.070 pF  slew 1.412  delay 1.399  _18200_/Y (sg13g2_a221oi_1)
+
+The ECO's session read no estimate for the nets that its edits changed,
+so its figure after sizing stood 0.58 ns above what the routed result
+gave. The top's ECO had met the same gap and closed it (placement
+estimate first, each changed net renamed so that the SPEFs no longer
+name it, weak-driver buffers, sizing rounds that are undone when they
+read worse, and the routed result extracted and timed again as sign-off
+does). Those parts now sit in ``flow/common/eco_repair.tcl`` and both
+ECOs use them (8c20bf4). The first run of it named 17 buffers and nets
+alike (``eco_weak_7463``), which sign-off's netlist read refused; new nets
+now take names of their own and the ECO stops on such a clash (00b663c).
+
+The run of 00b663c on closing-2's base layout (8 threads, 26 minutes to
+its GDS) read, on sign-off's SPEFs of the base::
+
+    eco before: slow setup -0.681 ns, hold 0.066 ns
+    eco before: fast setup 1.951 ns, hold -0.007 ns
+    eco setup round 1 (18 weak drivers buffered): slow setup 0.116 ns, hold 0.066 ns
+    eco repaired: fast setup 1.951 ns, hold 0.046 ns
+    eco: 60 cells added, 1 resized, 124 nets to route again
+    eco: 0 antenna violations after 1 repairs
+    eco routed: slow setup 0.098 ns, hold 0.119 ns
+    eco routed: fast setup 1.951 ns, hold 0.046 ns
+
+It buffered 18 weak drivers (10 ``sg13g2_buf_8``, 8 ``sg13g2_buf_4``;
+among them the three cells above), sized one cell and added 42 delay
+cells for hold. Sign-off's slack check on the result (a whole run at
+``--record``, stopped after its slack check because the pending row was
+still listed) read setup +0.0980 ns at slow and hold +0.0462 ns at fast,
+func and shift alike: the ECO's own routed figures to the picosecond.
