@@ -556,7 +556,21 @@ standard-cell area without the SRAMs.
   and hold -0.240 ns in its placement report, and its global route failed
   (GRT-0116, overflow 113, every overflow on s_axi_bresp[0] across the SW
   group's lower arm): that port's tie and buffer had been placed over the
-  group and legalized below its arm. Not finished.
+  group and legalized below its arm.
+  The partition's ECO then took the top's repair (8c20bf4, 00b663c;
+  runs/sde_group_eco.rst) and ran again: 18 weak drivers buffered, setup
+  +0.098 ns and hold +0.046 ns in its own routed reading. Its whole run at
+  5962eb3 (``--record -j 3``, 6,800 s) gave SIGNOFF PASS sde_group with 29
+  checks: setup +0.098 ns, hold +0.046 ns, 24.94 mW, IR drop 0.222%, DRC,
+  LVS and antennas clean, mutants 27 of 30 and 18 of 20 (survivors 4, 16,
+  22, 93 and 104); runs/signoff.csv takes its figures. A trial of the two
+  tool rows on the earlier top at global route (858d8ea, ``--only
+  placement,macros``) failed as before. The top (``make top-eco``, 12
+  threads) started again on the signed-off partition's views: placement
+  report setup -0.329 ns and hold -0.251 ns, floorplan check passing, the
+  constant ports' cells at their pins, global route with no overflow
+  (setup -0.186 ns, hold +0.063 ns); its detailed route was under way at
+  this landing. Not finished.
 * top-ecoskew (sde_top_route.rst): a trial of the ECO's useful-skew step as
   a second pass on top-eco-5's first-pass layout, in the main build folder
   at 3 threads. It delayed the clock pin of value[14][14] only, routed

@@ -3,18 +3,18 @@ sde_group,bench_compression_ratio,1.996
 sde_group,bench_shift_pct,99.54
 sde_group,bench_start_latency_max_cycles,8
 sde_group,bench_start_latency_min_cycles,8
-sde_group,cell_area_um2,660799
+sde_group,cell_area_um2,653521
 sde_group,core_area_um2,2.75591e+06
 sde_group,die_area_um2,2.76867e+06
 sde_group,excepted_endpoints,0
 sde_group,exceptions,4
-sde_group,hold_slack_ns,0.051366
+sde_group,hold_slack_ns,0.046185
 sde_group,period_ns,8.333
-sde_group,power_mw,27.6994
-sde_group,setup_slack_ns,0.112402
-sde_group,synth_cells,17936
+sde_group,power_mw,24.9386
+sde_group,setup_slack_ns,0.098029
+sde_group,synth_cells,17540
 sde_group,timed_endpoints,30944
-sde_group,wire_length_um,3.76806e+06
+sde_group,wire_length_um,3.79643e+06
 sde_top,bench_compression_ratio,1.996
 sde_top,bench_shift_pct,99.54
 sde_top,bench_start_latency_max_cycles,8

@@ -12,9 +12,10 @@ placed four times in L outlines around the hub.
 
 ![sde_top routed (the closing run's routed base layout, placed at 05b7fb3): four L-shaped groups around the hub, with the two header SRAMs in the middle](runs/sde_top_route.png)
 
-![sde_group routed (group-eco-6's routed base layout, closing run): the L outline with its four SRAMs](runs/sde_group_route.png)
+![sde_group routed (closing-2's ECO layout, 00b663c, signed off): the L outline with its four SRAMs](runs/sde_group_route.png)
 
-The design is **not signed off**.
+The design is **not signed off**: the partition is (**SIGNOFF PASS
+sde_group** on the mended RTL), the top is not.
 
 - The RTL was mended after its last layout. `rst_n` now passes one
   synchronizer whose second stage runs on `clk_axi` and also gates the AXI
@@ -27,11 +28,24 @@ The design is **not signed off**.
   and `reset_ready` of `reset_core`, `make bench-num-maps`) and the
   four-state check fail on the RTL before these mends and pass on it
   (doc/testbench.rst, doc/own_checks.rst).
-- No layout of the mended RTL has a sign-off run yet. The closing run
-  closing-2 builds both levels again from a clean checkout into an empty
-  build folder (runs/runs.rst). The partition synthesizes to 17,540 cells,
-  against 17,936 before, so it is laid out and signed off again before the
-  top.
+- The partition of the mended RTL is signed off: closing-2's whole run
+  (`signoff run signoff/sde_group.toml --record`, 3 threads, 5962eb3 on
+  the layout of 00b663c) gave **SIGNOFF PASS sde_group** with 29 checks,
+  setup +0.098 ns at slow, hold +0.046 ns at fast, 24.94 mW, and mutants
+  27 of 30 and 18 of 20 with the five known survivors. It synthesizes to
+  17,540 cells. Its first ECO had read +0.116 ns, and sign-off -0.461 ns:
+  the ECO sized cells with no estimate behind the nets that it changed,
+  and weak drivers on long select nets carried the path. The partition's
+  ECO now shares the top's repair (`flow/common/eco_repair.tcl`): it
+  buffered 18 weak drivers, and its own routed reading equals sign-off's
+  (runs/sde_group_eco.rst).
+- The top of the mended RTL is being laid out (closing-2, runs/runs.rst)
+  and has no sign-off run yet. On the signed-off partition's views it
+  placed with every floorplan rule passing and global-routed with no
+  overflow (setup -0.186 ns, hold +0.063 ns on global-route parasitics).
+  Its first global route had failed with 113 overflows on
+  `s_axi_bresp[0]`, whose tie and buffer the placer had put over a group;
+  the cells of constant output ports are now put at their pins (858d8ea).
 - The last layouts are closing-1's, of the RTL before the mends, and their
   build folders went with the machine that held them. Its partition
   (group-eco-6) passed its whole run, **SIGNOFF PASS sde_group** with 30
@@ -40,9 +54,10 @@ The design is **not signed off**.
   order's select, the two tool rows open, and `record` failed on power and
   setup against runs/signoff.csv. Hold (+0.103 ns), DRC, LVS and antennas
   passed. The release run release-1 did not finish.
-- The ECO now undoes a sizing round that reads worse than the timing before
-  it (6a24313), which closing-1's second pass kept (-0.190 to -0.234 ns).
-  It has not yet run on a top.
+- The top's ECO now undoes a sizing round that reads worse than the timing
+  before it (6a24313), which closing-1's second pass kept (-0.190 to
+  -0.234 ns). It has run on the partition (no round undone there), not
+  yet on a top.
 - The locked cell counts are the plan's (18,000 for the partition, 10,000
   for the top). The top's synthesized count misses its bar and stands in
   `signoff/pending`.
@@ -56,12 +71,12 @@ in `signoff/pending` with its figure.
 
 ## Targets and results
 
-The layout figures below come from runs of the RTL before c8ddb7a.
+The partition's layout figures below come from closing-2 (the mended RTL) where they name it; the top's come from runs of the RTL before c8ddb7a.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner with OCV | 8.333 ns, WNS >= 0 | partition +0.117 ns (group-eco-5), +0.112 ns (group-eco-6); top -0.052 ns on one endpoint of the word order (top-eco-5), the same in the own flat run | `signoff run` on group-eco-5 (036e614), group-eco-6 (a34fd81) and top-eco-5 (793c799); `make own-flat-timing` on top-eco-5 |
-| hold, fast corner | >= 0 | partition +0.050 ns (group-eco-5), +0.051 ns (group-eco-6); top +0.087 ns at sign-off (top-eco-5); flat +0.050 ns | same runs |
+| core clock, slow corner with OCV | 8.333 ns, WNS >= 0 | partition +0.098 ns (closing-2, mended RTL), +0.112 ns (group-eco-6); top -0.052 ns on one endpoint of the word order (top-eco-5), the same in the own flat run | `signoff run` on closing-2's partition (5962eb3), group-eco-6 (a34fd81) and top-eco-5 (793c799); `make own-flat-timing` on top-eco-5 |
+| hold, fast corner | >= 0 | partition +0.046 ns (closing-2), +0.051 ns (group-eco-6); top +0.087 ns at sign-off (top-eco-5); flat +0.050 ns | same runs |
 | AXI4-Lite clock | 16.666 ns, divided from `clk` | top placed: clk_axi +2.134 ns | top-grt-6, placement report |
 | link input, channel output, AXI delays | 4.2, 3.3, 7.5 ns | every port group passes flat in all four contexts at both corners (least setup +2.007 ns, least hold +0.119 ns in func) | `make own-flat-timing` on top-eco-5 and group-eco-5 |
 | shift_pct (sustained workload) | >= 99 | 99.54 | bench `workload`, commit fc6b5d4 |
@@ -72,8 +87,8 @@ The layout figures below come from runs of the RTL before c8ddb7a.
 | partition utilization | 52% over the L | 51.21% at global placement (synthesized cells after scan replacement and the SRAMs), placed 55.8% | `make group-check-place` on closing-2 (aadab22) |
 | die area | sde_group at most 2,780,000 um2, sde_top at most 11,770,000 um2 | 2,768,673 um2; top 11,633,053 um2 (3,405.60 x 3,415.86) | group-eco-5; top floorplan of top-grt-12 |
 | plain channels | <= 40 um | 30.24 um north and south, 32.34 um east; spine 100.38 um | `make top-floorplan-check` on the placed top of top-grt-13 |
-| static IR drop | 1.5% per level, 3% in all | partition VSS 0.114%, VDD 0.081%; top 0.116% (top-eco-5, worst net); in all VSS 0.243%, VDD 0.182% on top-eco-4 and group-eco-5 | sign-off runs of group-eco-5 and top-eco-5 |
-| DRC, LVS, antennas | clean | partition pass at sign-off (group-eco-5 and group-eco-6); top-eco-5 DRC, LVS and antennas pass (the command does not check the antennas of nets into the groups, see `make own-antenna`) | sign-off runs of both levels |
+| static IR drop | 1.5% per level, 3% in all | partition 0.222% (closing-2, worst net; group-eco-5 VSS 0.114%, VDD 0.081%); top 0.116% (top-eco-5, worst net); in all VSS 0.243%, VDD 0.182% on top-eco-4 and group-eco-5 | sign-off runs of closing-2's partition, group-eco-5 and top-eco-5 |
+| DRC, LVS, antennas | clean | partition pass at sign-off (closing-2 and group-eco-6); top-eco-5 DRC, LVS and antennas pass (the command does not check the antennas of nets into the groups, see `make own-antenna`) | sign-off runs of both levels |
 | partition size | about 18,000 cells (sign-off bars 27,000) | met: 17,540 cells at synthesis with three maps, 14,866 without buffers and ties | `make group-synth` with rtl/sde_config.vh, doc/specification.rst |
 | top size | about 10,000 cells (sign-off bars 15,000) | missed: 24,093 logic cells, 26,849 with buffers and ties (24,136 and 26,913 at fc6b5d4); the word order 12,878 of them when synthesized apart at fc6b5d4 | closing-2's top synthesis (aadab22), doc/specification.rst, `signoff/pending` |
 
