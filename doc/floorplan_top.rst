@@ -373,9 +373,10 @@ In each pass every net is first timed on its extracted wire. Setup is
 then repaired in rounds. In each round a logic cell of drive 1 or 2 with
 no stronger variant in the library (``o21ai_1``, ``nand3b_1``,
 ``a22oi_1`` and others) gets a buffer beside it where it drives 20 fF or
-more of wire on a path below the setup margin, or 60 fF or more on a path
-up to 0.3 ns above it (``TOP_ECO_WEAK_WINDOW``, the size of the gap
-above), and the resizer sizes cells and swaps pins. After each edit the
+more of wire on one of the five worst paths to an endpoint below the setup
+margin (``sg13g2_buf_8`` from 60 fF, ``sg13g2_buf_4`` below), and the
+resizer sizes cells and swaps pins. A sizing round that reads worse than
+the timing after its buffers is undone, and the rounds end. After each edit the
 nets whose pins changed are renamed, or for port nets left out of
 filtered copies of the SPEFs, every net is estimated from placement with
 1.35 times the platform's wire capacitance, and the SPEFs are read again.
@@ -388,7 +389,12 @@ the hold repair leaves below zero gets a delay cell
 1 ns. The new cells are placed with all others locked, only the changed
 nets are routed again, and up to five antenna rounds follow, each
 repairing to 20% below the ratio limit. Fill cells and the placement,
-outline and open-net checks end the stage.
+outline and open-net checks end the stage. The result is then extracted
+with the database's cut resistances taken from the technology LEF and the
+nominal rules scaled as sign-off scales them, and timed again. The setup
+rounds, the estimate of changed nets and that last timing are in
+``flow/common/eco_repair.tcl``, which the partition's ECO
+(``flow/group/eco.tcl``) uses too.
 
 The last stage, ``flow/top/eco_route_fix.tcl``, reads the router's last
 report of the second pass. Each signal net that it names loses its wires
