@@ -188,9 +188,10 @@ random start values, the num_maps run at NUM_MAPS 1 and 4, `signoff run
 flow through global placement with the floorplan, utilization and
 placement checks (each also run on its bad case, which must fail),
 `signoff run --early` on both levels, the DRC verdict's bad reports and the
-L outline check's cases. A trial of `.ci/run` on a clean clone of fb94dd2
-with an empty HOME passed in 1,983 s, at nice 19 beside the partition's
-detailed route at 8 threads, so over the 20 minutes aimed at.
+L outline check's cases. A trial of `.ci/run` on a clean clone of 8994b5f
+with an empty HOME passed in 1,609 s, at nice 19 beside the top's
+detailed route at 12 threads (fb94dd2: 1,983 s beside the partition's),
+so over the 20 minutes aimed at.
 
 ## Layout of the repository
 
