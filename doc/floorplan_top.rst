@@ -269,6 +269,15 @@ first top route never cleared its markers; held in the band, the crossing
 wires are their outputs, and the route reached no violation in 1 h 20 min
 (runs/sde_top_route.rst).
 
+The two constant output ports, ``s_axi_bresp[0]`` and ``s_axi_rresp[0]``,
+are each driven by a tie cell and a buffer that no timed path holds.
+After the second global placement ``constant_ports.tcl`` puts both cells
+at the port's pin, and the detailed placer legalizes them in the spine
+beside it. Left to the placer, closing-2's pair for ``s_axi_bresp[0]``
+stood over the SW group, was legalized below the group's lower arm, and
+its net crossed the arm, where global route found no free track (113
+overflows).
+
 Global placement is wirelength and routability driven (density 0.55),
 because timing-driven placement removes buffers and resizes scan cells.
 Before the stock repair, the reset, scan enable and test nets are buffered
