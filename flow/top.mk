@@ -220,8 +220,8 @@ top-image-route: top-eco
 # the base layout, then eco2 on eco's result. The repair times the nets
 # that it changes on their placement estimate, and each pass ends by
 # extracting and timing its routed result as sign-off does
-# (flow/common/eco_repair.tcl, TIMING OF THE RESULT). The second pass starts again from sign-off's
-# extraction of the first. Sign-off, the hand-off and the own checks take
+# (flow/common/eco_repair.tcl, TIMING OF THE RESULT). The second pass
+# starts again from sign-off's extraction of the first. Sign-off, the hand-off and the own checks take
 # the second pass's layout.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/sde_top/eco
 TOP_ECO2_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/sde_top/eco2
