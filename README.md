@@ -24,10 +24,12 @@ sde_group** on the mended RTL), the top is not.
   would go while the core is in reset is answered SLVERR by the AXI side
   and never reaches the core (c8ddb7a). NUM_MAPS is set once for both
   levels, in `rtl/sde_config.vh`, and the hardened group is instantiated
-  without a parameter override (b9307a5). The bench (parts `reset_held`
-  and `reset_ready` of `reset_core`, `make bench-num-maps`) and the
-  four-state check fail on the RTL before these mends and pass on it
-  (doc/testbench.rst, doc/own_checks.rst).
+  without a parameter override (b9307a5). Part `reset_held` of
+  `reset_core` and `make bench-num-maps` fail on the RTL before these
+  mends and pass on it (doc/testbench.rst). Part `reset_ready`,
+  `reset_both` and the four-state check pass on both: they find the
+  core's reset entry from `axi_phase`, at the `clk_axi` edge that the
+  specification now gives, and judge the readies from there.
 - The partition of the mended RTL is signed off: closing-2's whole run
   (`signoff run signoff/sde_group.toml --record`, 3 threads, 5962eb3 on
   the layout of 00b663c) gave **SIGNOFF PASS sde_group** with 29 checks,
