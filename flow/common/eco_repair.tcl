@@ -273,12 +273,12 @@ proc ::eco_buffer_weak {min_cap_ff slack_max} {
 
 # SETUP
 # Rounds of weak-driver buffers, then sizing and pin swaps, while the worst
-# setup slack over both corners lies below the margin and still improves.
-# Changed nets are timed on their placement estimate, which reads shorter
-# than their routed wires, so a second pass starts from sign-off's
-# extraction of the first. The resizer's own
-# buffering is left out: it rebuilds a net from global routes, which a
-# routed database read back does not have (RSZ-0074).
+# setup slack over the corners of ECO_SPEFS lies below the margin and still
+# improves. Changed nets are timed on their placement estimate, which reads
+# shorter than their routed wires; the result is timed again on its own
+# extraction at the end (TIMING OF THE RESULT). The resizer's own buffering
+# is left out: it rebuilds a net from global routes, which a routed
+# database read back does not have (RSZ-0074).
 proc ::eco_setup_wns {} {
   expr {[sta::worst_slack_cmd max] * 1e9}
 }
