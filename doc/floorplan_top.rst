@@ -362,6 +362,25 @@ The balance holds at the slow corner, where the group pins lie within
 0.04 ns of the register mean. At the fast corner they arrive 0.04 to 0.14 ns
 early, which the channel outputs' hold budget sees.
 
+Detailed route and antenna repair
+---------------------------------
+
+``make top-route`` runs the flow's detailed route with its antenna loop
+skipped (``SKIP_ANTENNA_REPAIR_POST_DRT=1`` on the stage's command line)
+and keeps the result as ``5_2_route_main.odb``. ``make top-route-antenna``
+then runs ``flow/top/antenna_repair.tcl`` on that database: the flow's own
+loop, a diode on each net that ``check_antennas`` finds in violation and a
+detailed route after each round, up to five rounds
+(``MAX_REPAIR_ANTENNAS_ITER_DRT`` in ``flow/top/route.mk``), with the
+router's arguments of the flow's step. The flow's fill follows in the same
+stage. The two were one stage until closing-2, whose first detailed route
+ended with no violation after 9,616 s and 72 antenna violations. The
+first repair round then inserted 151 diodes and moved 131 cells, the
+first iteration of its reroute left 3,284 violations, and the run was cut
+off in the 34th iteration of that reroute (113 violations after the 33rd)
+with nothing of the route kept. Split, a stop during the repair starts
+again from the routed database.
+
 ECO on sign-off's parasitics
 ----------------------------
 

@@ -55,7 +55,7 @@ TOP_ORFS = env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES TMPDIR=/tmp \
   WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) GROUP_VIEWS=$(GROUP_VIEWS) \
   SRAM_VIEWS=$(SRAM_VIEWS) GROUP_GDS=$(GROUP_GDS)
 
-.PHONY: group-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final \
+.PHONY: group-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-route-antenna top-final \
   top-image-route
 
 group-abstract:
@@ -182,18 +182,35 @@ top-grt: top-cts
 	$(TOP_HOOKS)/check_grt.sh $(TOP_LOGS)/5_1_grt.log $(TOP_REPORTS)/grt_summary.txt \
 	  $(TOP_GRT_SETUP_LIMIT) $(TOP_GRT_HOLD_LIMIT)
 
+# DETAILED ROUTE
+# The detailed route and the antenna repair that follows it are stages of
+# their own, so that the routed database is kept ahead of the repair's
+# reroutes. The route stage skips the stock repair loop and keeps its
+# result as 5_2_route_main.odb.
 top-route: top-grt
 	$(TOP_STAGE) $(TOP_STAMPS)/top-route \
 	  $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_CONFIG) \
-	  $(addprefix $(TOP_HOOKS)/,route.mk detail_route_pre.tcl detail_route_post.tcl fillcell_pre.tcl fillcell_post.tcl \
-	    outline.tcl) \
+	  $(addprefix $(TOP_HOOKS)/,route.mk detail_route_pre.tcl detail_route_post.tcl) -- \
+	  $(TOP_RESULTS)/5_2_route_main.odb -- \
+	  sh -c '$(TOP_ORFS) SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route && \
+	    cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_main.odb'
+
+# ANTENNA REPAIR AND FILL
+# The repair loop on the routed database (antenna_repair.tcl), then the
+# flow's fill and the route's result.
+top-route-antenna: top-route
+	$(TOP_STAGE) $(TOP_STAMPS)/top-route-antenna \
+	  $(TOP_RESULTS)/5_2_route_main.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_CONFIG) \
+	  $(addprefix $(TOP_HOOKS)/,route.mk antenna_repair.tcl detail_route_post.tcl fillcell_pre.tcl \
+	    fillcell_post.tcl outline.tcl) \
 	  $(TOP_ROOT)/scripts/check_l_overlap.tcl -- \
 	  $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc -- \
-	  $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  $(TOP_ORFS) RUN_SCRIPT=$(TOP_HOOKS)/antenna_repair.tcl RUN_LOG_NAME_STEM=5_2_route_antenna \
+	    run do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The merged GDS holds the routed group, so the views must come from the
 # same routed database.
-top-final: top-route
+top-final: top-route-antenna
 	@test "$(GROUP_ABSTRACT_SOURCE)" = 6_final || \
 	  { echo "top-final: the group views come from $(GROUP_ABSTRACT_SOURCE), not 6_final"; exit 1; }
 	$(TOP_STAGE) $(TOP_STAMPS)/top-final \
