@@ -121,7 +121,8 @@ working session here: the partition's flow to its ECO took 2 h 02 min at
 placement, tree and global route about 45 minutes, its route stage 1 h
 30 min on top-route-13 and 2 h 04 min on closing-1's second placement
 (closing-1's first top route did not finish in 11 h 51 min,
-runs/sde_top_route.rst), its first ECO pass 1 h 37 min (closing-1), its
+runs/sde_top_route.rst), closing-2's detailed route 3 h 13 min before
+its antenna repair (11,545 s in the router, at 2e61704), its first ECO pass 1 h 37 min (closing-1), its
 two ECO passes about 1.5 h together on top-eco-5 and its whole run about
 1 h (top-eco-5). The closing run
 therefore goes on across sessions in one build folder, whose stages are
@@ -169,6 +170,8 @@ clock slew, so there is no clock slew script.
     make top-place           # top through placement
     make group-final         # partition to GDS
     make group-eco           # partition ECO on its routed database
+    make top-route           # top through detailed route (5_2_route_main.odb, antennas not yet repaired)
+    make top-route-antenna   # antenna repair rounds and fill on the routed top
     make top-final           # top to GDS
     make top-eco1            # first top ECO pass on sign-off's parasitics of the routed top
     make top-eco2            # second pass on sign-off's parasitics of the first
