@@ -569,8 +569,25 @@ standard-cell area without the SRAMs.
   threads) started again on the signed-off partition's views: placement
   report setup -0.329 ns and hold -0.251 ns, floorplan check passing, the
   constant ports' cells at their pins, global route with no overflow
-  (setup -0.186 ns, hold +0.063 ns); its detailed route was under way at
-  this landing. Not finished.
+  (setup -0.186 ns, hold +0.063 ns). Its first detailed route ended with
+  no violation after 9,616 s in the router, with 72 nets over the antenna
+  ratio; the flow's repair loop, then in the same stage, inserted 151
+  diodes, moved 131 cells, and its reroute went from 3,284 violations to
+  113 at its 33rd iteration when the run was cut off, with nothing of the
+  route kept. The route and the repair were then split into two stages
+  (2e61704). The route stage, started on 6eb57ce with the split's
+  flow/top.mk in the working tree (the content that 2e61704 committed,
+  and found current there), took 3 h 13 min (11,545 s in the router) to
+  the same result: no violation, 3,691,957 um of wire, 287,781 vias, 72
+  nets and 89 pins over the antenna ratio. Read with ``check_antennas
+  -verbose`` on its database, the 72 nets miss on Metal3 (48 layer
+  checks), Metal4 (46), Metal2 (5) and Metal5 (5), mostly just above the
+  cumulative ratio of 200 (the most, 1,282, on link_data[16]). The repair
+  stage (``make top-eco`` from 2e61704) inserted the same 151 diodes; its
+  first reroute, from a database read anew, started at 1,821 violations
+  and had 42 left after its 42nd iteration, 1 h 35 min into the stage, at
+  this landing. Not finished; the fill, the final stage, the ECO passes and
+  sign-off follow in the same build folder.
 * top-ecoskew (sde_top_route.rst): a trial of the ECO's useful-skew step as
   a second pass on top-eco-5's first-pass layout, in the main build folder
   at 3 threads. It delayed the clock pin of value[14][14] only, routed

@@ -45,6 +45,9 @@ sde_group** on the mended RTL), the top is not.
   and has no sign-off run yet. On the signed-off partition's views it
   placed with every floorplan rule passing and global-routed with no
   overflow (setup -0.186 ns, hold +0.063 ns on global-route parasitics).
+  Its detailed route ended with no violation and 72 nets over the antenna
+  ratio; the antenna repair, now a stage of its own
+  (doc/floorplan_top.rst), had not finished at this commit.
   Its first global route had failed with 113 overflows on
   `s_axi_bresp[0]`, whose tie and buffer the placer had put over a group;
   the cells of constant output ports are now put at their pins (858d8ea).
