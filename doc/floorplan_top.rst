@@ -375,8 +375,9 @@ detailed route after each round, up to five rounds
 router's arguments of the flow's step. The flow's fill follows in the same
 stage. The two were one stage until closing-2, whose first detailed route
 ended with no violation after 9,616 s and 72 antenna violations. The
-first repair round then inserted 151 diodes and moved 131 cells, the
-first iteration of its reroute left 3,284 violations, and the run was cut
+first repair round then inserted 151 diodes (131 of them legalized away
+from their first site), the first iteration of its reroute left 3,284
+violations, and the run was cut
 off in the 34th iteration of that reroute (113 violations after the 33rd)
 with nothing of the route kept. Split, a stop during the repair starts
 again from the routed database.

@@ -572,9 +572,11 @@ standard-cell area without the SRAMs.
   (setup -0.186 ns, hold +0.063 ns). Its first detailed route ended with
   no violation after 9,616 s in the router, with 72 nets over the antenna
   ratio; the flow's repair loop, then in the same stage, inserted 151
-  diodes, moved 131 cells, and its reroute went from 3,284 violations to
-  113 at its 33rd iteration when the run was cut off, with nothing of the
-  route kept. The route and the repair were then split into two stages
+  diodes (131 legalized away from their first site; a scratch repair with
+  a 20% ratio margin on the route stage's database below inserted the same
+  151 and moved no other cell), and its reroute went from 3,284 violations
+  to 113 at its 33rd iteration when the run was cut off, with nothing of
+  the route kept. The route and the repair were then split into two stages
   (2e61704). The route stage, started on 6eb57ce with the split's
   flow/top.mk in the working tree (the content that 2e61704 committed,
   and found current there), took 3 h 13 min (11,545 s in the router) to
