@@ -377,10 +377,9 @@ stage. The two were one stage until closing-2, whose first detailed route
 ended with no violation after 9,616 s and 72 antenna violations. The
 first repair round then inserted 151 diodes (131 of them legalized away
 from their first site), the first iteration of its reroute left 3,284
-violations, and the run was cut
-off in the 34th iteration of that reroute (113 violations after the 33rd)
-with nothing of the route kept. Split, a stop during the repair starts
-again from the routed database.
+violations, and the run was cut off in the 34th iteration of that
+reroute (113 violations after the 33rd) with nothing of the route kept.
+Split, a stop during the repair starts again from the routed database.
 
 ECO on sign-off's parasitics
 ----------------------------
