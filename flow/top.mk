@@ -106,25 +106,15 @@ top-place: top-floorplan
 # CLOCK TREE, ROUTING AND GDS
 # Detailed routing starts only from a global route without overflow and
 # with setup and hold at or above the limits below, worst over both
-# corners on global-route parasitics. Both limits are below zero: the
-# routed top is timed and repaired again on sign-off's parasitics, which
-# read the hub's long wires differently from global route (top-grt-6
-# read -0.597 ns, the flat run on its routed layout -0.556 and sign-off
-# -1.229), so closing at global route alone would not close the top.
-# top-grt-9, which top-route-10 routed, read -0.373 ns and -0.083 ns.
-# top-grt-12, on the floorplan with the west strips, read -0.783 ns on the
-# word order's select (u_router.u_order.fresh to value[13][14], 40 cells),
-# where the repair at global route stalled at -0.772 ns: the path runs
-# through single-size gates on 25 to 75 fF of wire (a22oi_1, o21ai_1,
-# nand2_2), which the routed ECO buffers: on top-route-12 the first ECO
-# pass took sign-off's reading from -2.010 ns to +0.103 ns on its
-# re-extracted result. top-grt-13, the same placement inputs on the new
-# TopMetal2 grid, read -0.969 ns on the same path, and the closing run's
-# global route with the header word registers held in the band between
-# the header SRAMs (05b7fb3) -1.071 ns on value[13][14], again the end of
-# the select, where the repair stalled at -1.064 ns. Three placements of
-# one netlist have read -0.783 to -1.071 ns on this path, and the routed
-# ECO has repaired it from -2.010 ns. The setup limit is -1.2 ns.
+# corners on global-route parasitics. Both limits are below zero because
+# the routed top is timed and repaired again on sign-off's parasitics,
+# which read the hub's long wires differently from global route (-0.597
+# ns at global route against -1.229 ns at sign-off on top-grt-6). The
+# word order's select (u_router.u_order.fresh to value[13][14], 40 cells
+# of single-size gates on 25 to 75 fF of wire) reads -0.783 to -1.071 ns
+# at global route on three placements of one netlist, where the repair
+# stalls, and the routed ECO buffers it (-2.010 to +0.103 ns at sign-off
+# on top-route-12). The setup limit is -1.2 ns.
 TOP_LOGS = $(TOP_WORK)/logs/ihp-sg13g2/sde_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/sde_top/base
 TOP_GRT_SETUP_LIMIT ?= -1.2
