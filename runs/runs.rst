@@ -371,12 +371,30 @@ standard-cell area without the SRAMs.
      - 588,174 placed
    * - closing-3 (sde_top)
      - sde_top of the mended RTL on the rebuilt partition's views, diode-only antenna repair at global route (75efcc4)
-     - detailed route
+     - detailed route, not finished (build folder lost with the machine)
      - -0.186 at global route
      - -0.706 at global route
      - +0.027 at global route
      - 0
      - not read
+     - not read
+   * - closing-4 (sde_group)
+     - sde_group rebuilt from an empty build folder (a7afc5e)
+     - ECO, GDS, whole sign-off run
+     - +0.098 (sign-off)
+     - 0
+     - +0.046 (sign-off, fast)
+     - 0
+     - SIGNOFF PASS sde_group, 30 checks; DRC, LVS and antennas pass
+     - 653,521 (sign-off's cell area)
+   * - closing-4 (sde_top)
+     - sde_top of the mended RTL on closing-4's partition views (a7afc5e)
+     - detailed route, not finished
+     - -0.186 at global route
+     - -0.706 at global route
+     - +0.027 at global route
+     - 0
+     - router 387 after iteration 15, 879 after iteration 19; still routing at this landing
      - not read
 
 * group-place-1 to 2: the stock repair had strung 23 buffers on the start
@@ -620,7 +638,30 @@ standard-cell area without the SRAMs.
   the stock repair: no jumper, and ``check_antennas`` clean at global
   route. Global route had no overflow, setup -0.186 ns (as in closing-2)
   and hold +0.027 ns (+0.063 ns in closing-2). The detailed route was
-  running at this landing.
+  running when the working session ended, and the machine was replaced
+  with its build folder.
+* closing-4: both levels built again from an empty build folder at
+  a7afc5e, with the same commands and thread counts as closing-3. The
+  partition took 1 h 22 min from synthesis to its ECO, whose routed
+  reading equals closing-2's (slow setup +0.098 ns, fast hold +0.046 ns).
+  Its whole run (``signoff run signoff/sde_group.toml -j 3``, without
+  ``--record``, 67 min beside the top) gave SIGNOFF PASS sde_group with 30
+  checks: ``record`` passed all 18 of its items against runs/signoff.csv,
+  mutants 27 of 30 and 18 of 20, DRC (4,312 s) and LVS clean. The top
+  repeated closing-3 up to global route, figure for figure: placement
+  report setup -0.329 ns, 1,020 diodes at the group pins, 1,284 diodes in
+  four diode-only rounds, no overflow, setup -0.186 ns and hold +0.027 ns.
+  A run of placement and macros alone on the global-routed top
+  (``signoff run signoff/sde_top.toml --only placement,macros``, 1.6d)
+  failed both tool rows as before (padding on all four groups, 34,490
+  overlaps), while ``check_l_overlap`` passed 38,987 instances clear of
+  the four outlines. The detailed route fell to 1,444 violations at its
+  fourth iteration and then stalled: 387 after iteration 15, 926 after
+  17 and 879 after 19, nearly all over the upper header SRAM, where 62
+  output nets of the header word registers cross it (sde_top_route.rst).
+  A scratch route of the same global route with Metal4 blocked over the
+  header SRAMs did worse (641 against 435 after iteration 8) and was
+  stopped. The route was still running at this landing, 2 h 50 min in.
 * top-ecoskew (sde_top_route.rst): a trial of the ECO's useful-skew step as
   a second pass on top-eco-5's first-pass layout, in the main build folder
   at 3 threads. It delayed the clock pin of value[14][14] only, routed
