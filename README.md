@@ -10,60 +10,48 @@ router, the pattern sequencer and an AXI4-Lite slave. The partition
 transpose crossbar with three register-held maps; it is hardened once and
 placed four times in L outlines around the hub.
 
-![sde_top routed (the closing run's routed base layout, placed at 05b7fb3): four L-shaped groups around the hub, with the two header SRAMs in the middle](runs/sde_top_route.png)
+![sde_top routed (closing-1's base layout, placed at 05b7fb3, the last finished top, of the RTL before c8ddb7a): four L-shaped groups around the hub, with the two header SRAMs in the middle](runs/sde_top_route.png)
 
 ![sde_group routed (closing-2's ECO layout, 00b663c, signed off): the L outline with its four SRAMs](runs/sde_group_route.png)
 
 The design is **not signed off**: the partition is (**SIGNOFF PASS
 sde_group** on the mended RTL), the top is not.
 
-- The RTL was mended after its last layout. `rst_n` now passes one
-  synchronizer whose second stage runs on `clk_axi` and also gates the AXI
-  readies, so the core enters and leaves reset at `clk_axi` edges and no
-  ready is high at a `clk_axi` edge inside a core reset. A core access that
-  would go while the core is in reset is answered SLVERR by the AXI side
-  and never reaches the core (c8ddb7a). NUM_MAPS is set once for both
-  levels, in `rtl/sde_config.vh`, and the hardened group is instantiated
-  without a parameter override (b9307a5). Part `reset_held` of
+- The RTL passes `rst_n` through one synchronizer whose second stage runs
+  on `clk_axi` and also gates the AXI readies, so the core enters and
+  leaves reset at `clk_axi` edges and no ready is high at a `clk_axi` edge
+  inside a core reset. An access that would reach a core in reset is
+  answered SLVERR on the AXI side (c8ddb7a). NUM_MAPS is set once for both
+  levels, in `rtl/sde_config.vh` (b9307a5). Part `reset_held` of
   `reset_core` and `make bench-num-maps` fail on the RTL before these
-  mends and pass on it (doc/testbench.rst). Part `reset_ready`,
-  `reset_both` and the four-state check pass on both: they find the
-  core's reset entry from `axi_phase`, at the `clk_axi` edge that the
-  specification now gives, and judge the readies from there.
+  mends and pass on it; parts `reset_ready` and `reset_both` pass on both
+  (doc/testbench.rst).
 - The partition of the mended RTL is signed off: closing-2's whole run
-  (`signoff run signoff/sde_group.toml --record`, 3 threads, 5962eb3 on
-  the layout of 00b663c) gave **SIGNOFF PASS sde_group** with 29 checks,
-  setup +0.098 ns at slow, hold +0.046 ns at fast, 24.94 mW, and mutants
-  27 of 30 and 18 of 20 with the five known survivors. It synthesizes to
-  17,540 cells. Its first ECO had read +0.116 ns, and sign-off -0.461 ns:
-  the ECO sized cells with no estimate behind the nets that it changed,
-  and weak drivers on long select nets carried the path. The partition's
-  ECO now shares the top's repair (`flow/common/eco_repair.tcl`): it
-  buffered 18 weak drivers, and its own routed reading equals sign-off's
-  (runs/sde_group_eco.rst).
-- The top of the mended RTL is being laid out (closing-3, runs/runs.rst)
-  and has no sign-off run yet. On the partition's views it placed with
-  every floorplan rule passing and global-routed with no overflow (setup
-  -0.186 ns, hold +0.027 ns on global-route parasitics, estimates). The
-  antenna repair at global route now inserts diodes first and leaves
-  jumpers, which the detailed router need not keep, to what diodes cannot
-  mend; it inserted 1,284 diodes and left no net over the ratio
-  (doc/floorplan_top.rst). Its detailed route was running at this commit.
-- The last layouts are closing-1's, of the RTL before the mends, and their
-  build folders went with the machine that held them. Its partition
-  (group-eco-6) passed its whole run, **SIGNOFF PASS sde_group** with 30
-  checks. Its top (placed at 05b7fb3, whole run at a3c0d08) ended
-  **SIGNOFF FAIL sde_top**: setup -0.234 ns on two ends of the word
-  order's select, the two tool rows open, and `record` failed on power and
-  setup against runs/signoff.csv. Hold (+0.103 ns), DRC, LVS and antennas
-  passed. The release run release-1 did not finish.
-- The top's ECO now undoes a sizing round that reads worse than the timing
-  before it (6a24313), which closing-1's second pass kept (-0.190 to
-  -0.234 ns). It has run on the partition (no round undone there), not
-  yet on a top.
-- The locked cell counts are the plan's (18,000 for the partition, 10,000
-  for the top). The top's synthesized count misses its bar and stands in
-  `signoff/pending`.
+  (`signoff run signoff/sde_group.toml --record`, 5962eb3 on the layout of
+  00b663c) gave **SIGNOFF PASS sde_group**, setup +0.098 ns at slow, hold
+  +0.046 ns at fast, 24.94 mW, mutants 27 of 30 and 18 of 20. closing-4
+  built it again from an empty build folder to the same figures, and its
+  whole run gave SIGNOFF PASS sde_group with 30 checks, `record` among
+  them. It synthesizes to 17,540 cells.
+- No finished layout carries the mended RTL at the top, so the mends are
+  not yet signed off. closing-4's top placed with every floorplan rule
+  passing and global-routed with no overflow (setup -0.186 ns, hold
+  +0.027 ns on global-route parasitics, estimates), with 1,284 antenna
+  diodes and no net over the ratio. Its detailed route stalled in the
+  hundreds of violations over the upper header SRAM, which 62 output nets
+  of the header word registers cross (runs/sde_top_route.rst), and was
+  still running at this commit. The fill, the final stage, both ECO
+  passes, the DRC gates and the top's whole run are still to come
+  (runs/runs.rst).
+- The last finished top is closing-1's, of the RTL before the mends
+  (placed at 05b7fb3, whole run at a3c0d08): **SIGNOFF FAIL sde_top**, with
+  setup -0.234 ns on two ends of the word order's select, the two tool
+  rows open, and `record` failed on power and setup. Hold (+0.103 ns),
+  DRC, LVS and antennas passed. Its build folder no longer exists.
+- The top's ECO undoes a sizing round that reads worse than the timing
+  before it (6a24313). It has run on the partition, not yet on a top.
+- The top's synthesized count, 26,849 cells against the bar of 15,000,
+  stands in `signoff/pending` with the top's setup.
 
 The partition's port budgets were rebudgeted once from the first flat run
 and are frozen (doc/constraints.rst). The own flat run reads sign-off's
@@ -74,12 +62,12 @@ in `signoff/pending` with its figure.
 
 ## Targets and results
 
-The partition's layout figures below come from closing-2 (the mended RTL) where they name it; the top's come from runs of the RTL before c8ddb7a.
+The partition's layout figures below come from closing-2 and closing-4 (the mended RTL) where they name them; the top's come from runs of the RTL before c8ddb7a.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner with OCV | 8.333 ns, WNS >= 0 | partition +0.098 ns (closing-2, mended RTL), +0.112 ns (group-eco-6); top -0.052 ns on one endpoint of the word order (top-eco-5), the same in the own flat run | `signoff run` on closing-2's partition (5962eb3), group-eco-6 (a34fd81) and top-eco-5 (793c799); `make own-flat-timing` on top-eco-5 |
-| hold, fast corner | >= 0 | partition +0.046 ns (closing-2), +0.051 ns (group-eco-6); top +0.087 ns at sign-off (top-eco-5); flat +0.050 ns | same runs |
+| core clock, slow corner with OCV | 8.333 ns, WNS >= 0 | partition +0.098 ns (closing-2 and closing-4, mended RTL); top -0.234 ns on two ends of the word order's select (closing-1, the last finished top), -0.052 ns on one (top-eco-5), the same in the own flat run of each | `signoff run` on closing-2's partition (5962eb3), closing-1's top (a3c0d08) and top-eco-5 (793c799); `make own-flat-timing` on closing-1 and top-eco-5 |
+| hold, fast corner | >= 0 | partition +0.046 ns (closing-2 and closing-4); top +0.103 ns at sign-off (closing-1), +0.087 ns (top-eco-5); flat -0.025 ns on 2 endpoints (closing-1), +0.050 ns (top-eco-5) | same runs |
 | AXI4-Lite clock | 16.666 ns, divided from `clk` | top placed: clk_axi +2.134 ns | top-grt-6, placement report |
 | link input, channel output, AXI delays | 4.2, 3.3, 7.5 ns | every port group passes flat in all four contexts at both corners (least setup +2.007 ns, least hold +0.119 ns in func) | `make own-flat-timing` on top-eco-5 and group-eco-5 |
 | shift_pct (sustained workload) | >= 99 | 99.54 | bench `workload`, commit fc6b5d4 |
@@ -106,25 +94,22 @@ flow runs after placement, the tree, global routing, fill and the ECO,
 stands in for them. The top's runs leave out the extra DRC rules
 (`signoff/sde_top.toml`), as a release does above 10,000 cells.
 
-The partition's routed cells grew from 443,621 um2 at synthesis to
-704,305 um2 on group-eco-5, and its clock tree was a defect: the tree
-builder used `sg13g2_buf_16` for every one of its 1,836 buffers (88,193
-um2 with the gates), about four loads each. With buffers up to
-`sg13g2_buf_8` the tree of group-eco-6 takes 47,608 um2, and the routed
-cells 660,799 um2 (doc/floorplan.rst).
-
 `make signoff` builds both levels with their ECOs, runs the command on both
-and the own checks. From an empty build folder it takes longer than one
-working session here: the partition's flow to its ECO took 58 min at 8
-threads (closing-3), its whole run 5,886 s at 3 threads (closing-1) and
-about 2 h at 5 (group-eco-6 with `--record`), the top from synthesis to
-global route about 30 minutes (closing-3), its route stage 1 h 30 min on
-top-route-13, 2 h 04 min on closing-1's second placement and 3 h 13 min on
-closing-2's (11,545 s in the router, ahead of its antenna repair), its
-first ECO pass 1 h 37 min (closing-1), its two ECO passes about 1.5 h
-together on top-eco-5 and its whole run about 1 h (top-eco-5). The
-closing run therefore goes on across sessions in one build folder, whose
-stages are redone only when their inputs' content changes. The top's route gate
+and the own checks. Its stages took these times on this kind of machine:
+
+| stage | threads | time | run |
+|---|---|---|---|
+| partition, synthesis to ECO | 8 | 58 min, 1 h 22 min | closing-3, closing-4 |
+| partition, whole run | 3 | 67 min, 98 min | closing-4, closing-1 |
+| top, synthesis to global route | 12 | about 30 min | closing-3, closing-4 |
+| top, route stage | 12 | 2 h 04 min, 3 h 13 min (ahead of the antenna repair), more than 2 h 50 min (not finished) | closing-1 (05b7fb3), closing-2, closing-4 |
+| top, first ECO pass | 12 | 1 h 37 min | closing-1 |
+| top, both ECO passes | 12 | about 1.5 h | top-eco-5 |
+| top, whole run | 8 | about 1 h | top-eco-5 |
+
+From an empty build folder that is at least 9 hours, longer than one working
+session here, so the closing run goes on in one build folder, whose stages
+are redone only when their inputs' content changes. The top's route gate
 takes -1.2 ns of setup and -0.1 ns of hold at global route (flow/top.mk),
 since the top is repaired again on sign-off's parasitics.
 
