@@ -23,14 +23,14 @@ The register tree was 14 levels deep because a buffer stood every 100 um
 on its upper levels. We measured the arrival at every register's clock pin
 at the slow corner, grouped by the branch it hangs on:
 
-==========================  =================  ================  ===============
+==========================  ==================  ================  ===============
 distance (um)               ungated flops (ns)  gated flops (ns)  fanout over 8
-==========================  =================  ================  ===============
-100                         2.01 to 2.43       1.93 to 2.21      none
-150                         1.82 to 2.24       1.93 to 2.20      none
-200                         1.70 to 2.11       1.55 to 1.92      4 nets of 16
-200, no delay balancing     1.20 to 1.62       1.82 to 2.16      4 nets of 16
-==========================  =================  ================  ===============
+==========================  ==================  ================  ===============
+100                         2.01 to 2.43        1.93 to 2.21      none
+150                         1.82 to 2.24        1.93 to 2.20      none
+200                         1.70 to 2.11        1.55 to 1.92      4 nets of 16
+200, no delay balancing     1.20 to 1.62        1.82 to 2.16      4 nets of 16
+==========================  ==================  ================  ===============
 
 Without the builder's balancing the gated branches came 0.7 ns after the
 ungated flops. At 200 um the builder left four gated roots with a fanout
